@@ -235,14 +235,17 @@ request is accepted. For each pixel of the window:
 
 * every write accepted before that edge, or at that same edge, is returned;
 * a write accepted after that edge and no later than the edge at which the
-  window's last beat is transferred may or may not be returned, pixel by
-  pixel, and the order is free there;
+  window's last beat is transferred may or may not be returned, window index
+  by window index, and the order is free there;
 * a write accepted after the last beat's transfer is not returned.
 
 A pixel is returned with the value of the newest write to it that the load
 sees, or with what the tile held before, where no write is seen. Where two
-window indices name the same clamped pixel, both lanes carry one bank read and
-so the same value.
+window indices name the same clamped pixel, each is a separate return under
+this rule. They share one bank read when they are scheduled into one beat, but
+the look-ahead and the eight-lane cap can put them into different beats, so
+a write to that pixel accepted after the load can be seen by one index and not
+by the other. Without such a write they carry the same value.
 
 To keep this order, a slice holds a load whose window touches a region with
 writes in flight (accepted and not yet written to the banks) until those writes
@@ -523,7 +526,7 @@ Where requests meet
    * - write and load accepted at the same edge
      - the write is returned by the load
    * - write to a pixel of a window between the load and its last beat
-     - free, pixel by pixel
+     - free, window index by window index
    * - two writes to one pixel
      - the later accepted one wins
    * - write and load competing for a bank
@@ -531,7 +534,8 @@ Where requests meet
    * - write with a zero mask
      - accepted, writes nothing, holds no load for long
    * - clamped window indices on one pixel
-     - one bank read, the same value in each lane
+     - the same value, unless a write to the pixel races the load, which one
+       index may see and another not
    * - ``core_halo_ready`` low
      - beat held, scheduling stops, writes go on
    * - register read during MBIST

@@ -1,0 +1,1252 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the assembled top, written from the interface specification.
+module hlu_top_tb;
+  import hlu_tb_pkg::*;
+
+  // Clock and edge count
+
+  real    period_ns;
+  logic   clk;
+  longint edge_number;
+  longint sampled_edge;
+  event   sampled;
+
+  initial begin
+    real high_ns;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    edge_number = 0;
+  end
+
+  always @(posedge clk) begin
+    edge_number <= edge_number + 1;
+  end
+
+  // Ports
+
+  logic         rst_n;
+  logic         disp_req_valid;
+  logic         disp_req_ready;
+  logic [63:0]  disp_req_data;
+  logic         disp_rsp_valid;
+  logic         disp_rsp_ready;
+  logic [63:0]  disp_rsp_data;
+  logic         core_halo_valid [8];
+  logic         core_halo_ready [8];
+  logic [511:0] core_halo_data [8];
+  logic [7:0]   core_halo_lane_valid [8];
+  logic [47:0]  core_halo_lane_index [8];
+  logic [7:0]   core_halo_tag [8];
+  logic         core_halo_last [8];
+  logic         core_wr_valid [8];
+  logic         core_wr_ready [8];
+  logic [6:0]   core_wr_quad [8];
+  logic [7:0]   core_wr_mask [8];
+  logic [511:0] core_wr_data [8];
+  logic         scan_en;
+  logic [143:0] scan_in;
+  logic [143:0] scan_out;
+
+  hlu_top dut (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .disp_req_valid           (disp_req_valid),
+    .disp_req_ready           (disp_req_ready),
+    .disp_req_data            (disp_req_data),
+    .disp_rsp_valid           (disp_rsp_valid),
+    .disp_rsp_ready           (disp_rsp_ready),
+    .disp_rsp_data            (disp_rsp_data),
+    .core0_halo_valid         (core_halo_valid[0]),
+    .core0_halo_ready         (core_halo_ready[0]),
+    .core0_halo_data          (core_halo_data[0]),
+    .core0_halo_lane_valid    (core_halo_lane_valid[0]),
+    .core0_halo_lane_index    (core_halo_lane_index[0]),
+    .core0_halo_tag           (core_halo_tag[0]),
+    .core0_halo_last          (core_halo_last[0]),
+    .core0_wr_valid           (core_wr_valid[0]),
+    .core0_wr_ready           (core_wr_ready[0]),
+    .core0_wr_quad            (core_wr_quad[0]),
+    .core0_wr_mask            (core_wr_mask[0]),
+    .core0_wr_data            (core_wr_data[0]),
+    .core1_halo_valid         (core_halo_valid[1]),
+    .core1_halo_ready         (core_halo_ready[1]),
+    .core1_halo_data          (core_halo_data[1]),
+    .core1_halo_lane_valid    (core_halo_lane_valid[1]),
+    .core1_halo_lane_index    (core_halo_lane_index[1]),
+    .core1_halo_tag           (core_halo_tag[1]),
+    .core1_halo_last          (core_halo_last[1]),
+    .core1_wr_valid           (core_wr_valid[1]),
+    .core1_wr_ready           (core_wr_ready[1]),
+    .core1_wr_quad            (core_wr_quad[1]),
+    .core1_wr_mask            (core_wr_mask[1]),
+    .core1_wr_data            (core_wr_data[1]),
+    .core2_halo_valid         (core_halo_valid[2]),
+    .core2_halo_ready         (core_halo_ready[2]),
+    .core2_halo_data          (core_halo_data[2]),
+    .core2_halo_lane_valid    (core_halo_lane_valid[2]),
+    .core2_halo_lane_index    (core_halo_lane_index[2]),
+    .core2_halo_tag           (core_halo_tag[2]),
+    .core2_halo_last          (core_halo_last[2]),
+    .core2_wr_valid           (core_wr_valid[2]),
+    .core2_wr_ready           (core_wr_ready[2]),
+    .core2_wr_quad            (core_wr_quad[2]),
+    .core2_wr_mask            (core_wr_mask[2]),
+    .core2_wr_data            (core_wr_data[2]),
+    .core3_halo_valid         (core_halo_valid[3]),
+    .core3_halo_ready         (core_halo_ready[3]),
+    .core3_halo_data          (core_halo_data[3]),
+    .core3_halo_lane_valid    (core_halo_lane_valid[3]),
+    .core3_halo_lane_index    (core_halo_lane_index[3]),
+    .core3_halo_tag           (core_halo_tag[3]),
+    .core3_halo_last          (core_halo_last[3]),
+    .core3_wr_valid           (core_wr_valid[3]),
+    .core3_wr_ready           (core_wr_ready[3]),
+    .core3_wr_quad            (core_wr_quad[3]),
+    .core3_wr_mask            (core_wr_mask[3]),
+    .core3_wr_data            (core_wr_data[3]),
+    .core4_halo_valid         (core_halo_valid[4]),
+    .core4_halo_ready         (core_halo_ready[4]),
+    .core4_halo_data          (core_halo_data[4]),
+    .core4_halo_lane_valid    (core_halo_lane_valid[4]),
+    .core4_halo_lane_index    (core_halo_lane_index[4]),
+    .core4_halo_tag           (core_halo_tag[4]),
+    .core4_halo_last          (core_halo_last[4]),
+    .core4_wr_valid           (core_wr_valid[4]),
+    .core4_wr_ready           (core_wr_ready[4]),
+    .core4_wr_quad            (core_wr_quad[4]),
+    .core4_wr_mask            (core_wr_mask[4]),
+    .core4_wr_data            (core_wr_data[4]),
+    .core5_halo_valid         (core_halo_valid[5]),
+    .core5_halo_ready         (core_halo_ready[5]),
+    .core5_halo_data          (core_halo_data[5]),
+    .core5_halo_lane_valid    (core_halo_lane_valid[5]),
+    .core5_halo_lane_index    (core_halo_lane_index[5]),
+    .core5_halo_tag           (core_halo_tag[5]),
+    .core5_halo_last          (core_halo_last[5]),
+    .core5_wr_valid           (core_wr_valid[5]),
+    .core5_wr_ready           (core_wr_ready[5]),
+    .core5_wr_quad            (core_wr_quad[5]),
+    .core5_wr_mask            (core_wr_mask[5]),
+    .core5_wr_data            (core_wr_data[5]),
+    .core6_halo_valid         (core_halo_valid[6]),
+    .core6_halo_ready         (core_halo_ready[6]),
+    .core6_halo_data          (core_halo_data[6]),
+    .core6_halo_lane_valid    (core_halo_lane_valid[6]),
+    .core6_halo_lane_index    (core_halo_lane_index[6]),
+    .core6_halo_tag           (core_halo_tag[6]),
+    .core6_halo_last          (core_halo_last[6]),
+    .core6_wr_valid           (core_wr_valid[6]),
+    .core6_wr_ready           (core_wr_ready[6]),
+    .core6_wr_quad            (core_wr_quad[6]),
+    .core6_wr_mask            (core_wr_mask[6]),
+    .core6_wr_data            (core_wr_data[6]),
+    .core7_halo_valid         (core_halo_valid[7]),
+    .core7_halo_ready         (core_halo_ready[7]),
+    .core7_halo_data          (core_halo_data[7]),
+    .core7_halo_lane_valid    (core_halo_lane_valid[7]),
+    .core7_halo_lane_index    (core_halo_lane_index[7]),
+    .core7_halo_tag           (core_halo_tag[7]),
+    .core7_halo_last          (core_halo_last[7]),
+    .core7_wr_valid           (core_wr_valid[7]),
+    .core7_wr_ready           (core_wr_ready[7]),
+    .core7_wr_quad            (core_wr_quad[7]),
+    .core7_wr_mask            (core_wr_mask[7]),
+    .core7_wr_data            (core_wr_data[7]),
+    .scan_en                  (scan_en),
+    .scan_in                  (scan_in),
+    .scan_out                 (scan_out)
+  );
+
+  // Bench state
+
+  typedef struct {
+    logic [63:0] data;
+    int          gap;
+  } packet_request_t;
+
+  typedef struct {
+    logic [63:0] value;
+    logic [63:0] mask;
+    longint      packet_edge;
+  } response_expectation_t;
+
+  halo_scoreboard        board [8];
+  write_agent            writer [8];
+  halo_agent             receiver [8];
+  longint                write_last_accept_edge [8];
+
+  packet_request_t       packet_queue [$];
+  bit                    packet_offering;
+  packet_request_t       packet_offer;
+  longint                packet_offer_edge;
+  int                    packet_gap_left;
+  longint                packet_last_accept_edge;
+  longint                packets_accepted;
+
+  response_expectation_t expected_responses [$];
+  logic [63:0]           expected_results [$];
+  int                    response_ready_percent;
+  bit                    response_holding;
+  logic [63:0]           response_held_data;
+  longint                error_responses_received;
+  longint                register_responses_received;
+  longint                results_received;
+
+  bit                    mbist_running;
+  bit                    mbist_finished;
+  bit                    mbist_failed;
+  logic [63:0]           mbist_fail_map;
+  logic [63:0]           mbist_next_fail_map;
+  longint                mbist_launch_edge;
+  longint                mbist_first_result_edge;
+  longint                mbist_last_result_edge;
+  longint                mbist_tests_finished;
+  int                    error_count_model;
+  march_operation_t      march [$];
+
+  int                    reset_cycles_left;
+  bit                    random_inputs;
+  bit                    reset_seen;
+  bit                    reset_low;
+  longint                reset_first_low_edge;
+  longint                reset_rise_edge;
+  longint                resets_checked;
+  longint                closed_cycles_checked;
+  longint                reset_last_open_edge;
+
+  longint                max_edges;
+  string                 test_name;
+  int                    seed;
+
+  initial begin
+    for (int core = 0; core < 8; core++) begin
+      board[core] = new($sformatf("core%0d", core));
+      writer[core] = new($sformatf("core%0d write", core));
+      receiver[core] = new($sformatf("core%0d halo", core), board[core]);
+      write_last_accept_edge[core] = -1;
+    end
+    packet_offering = 0;
+    packet_offer = '{data: '0, gap: 0};
+    packet_offer_edge = 0;
+    packet_gap_left = 0;
+    packet_last_accept_edge = -1;
+    packets_accepted = 0;
+    response_ready_percent = 100;
+    response_holding = 0;
+    response_held_data = '0;
+    error_responses_received = 0;
+    register_responses_received = 0;
+    results_received = 0;
+    mbist_running = 0;
+    mbist_finished = 0;
+    mbist_failed = 0;
+    mbist_fail_map = '0;
+    mbist_next_fail_map = '0;
+    mbist_launch_edge = -1;
+    mbist_first_result_edge = -1;
+    mbist_last_result_edge = -1;
+    mbist_tests_finished = 0;
+    error_count_model = 0;
+    reset_cycles_left = 0;
+    random_inputs = 0;
+    reset_seen = 0;
+    reset_low = 0;
+    reset_first_low_edge = -1;
+    reset_rise_edge = -1;
+    resets_checked = 0;
+    closed_cycles_checked = 0;
+    reset_last_open_edge = -1;
+    sampled_edge = 0;
+    max_edges = 30000;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    march_c_minus(march);
+
+    rst_n = 1'b1;
+    disp_req_valid = 1'b0;
+    disp_req_data = '0;
+    disp_rsp_ready = 1'b1;
+    for (int core = 0; core < 8; core++) begin
+      core_halo_ready[core] = 1'b1;
+      core_wr_valid[core] = 1'b0;
+      core_wr_quad[core] = '0;
+      core_wr_mask[core] = '0;
+      core_wr_data[core] = '0;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // Inputs change at the falling edge and transfers are judged a quarter period later
+
+  initial begin
+    #(0.001);
+    forever begin
+      @(negedge clk);
+      drive_phase();
+      #(period_ns / 8.0);
+      probe_ready_independence();
+      #(period_ns / 8.0);
+      sample_phase();
+      -> sampled;
+    end
+  end
+
+  // Each ready is flipped and restored before the edge, and no valid may follow it
+  task automatic probe_ready_independence();
+    logic response_before;
+    logic halo_before [8];
+    response_before = disp_rsp_valid;
+    disp_rsp_ready = ~disp_rsp_ready;
+    for (int core = 0; core < 8; core++) begin
+      halo_before[core] = core_halo_valid[core];
+      core_halo_ready[core] = ~core_halo_ready[core];
+    end
+    #(period_ns / 32.0);
+    if (reset_seen && rst_n === 1'b1) begin
+      if (disp_rsp_valid !== response_before) begin
+        report_error($sformatf("edge %0d: disp_rsp_valid follows disp_rsp_ready", edge_number + 1), "valid follows ready");
+      end
+      for (int core = 0; core < 8; core++) begin
+        if (core_halo_valid[core] !== halo_before[core]) begin
+          report_error($sformatf("edge %0d: core%0d_halo_valid follows its ready", edge_number + 1, core), "valid follows ready");
+        end
+      end
+    end
+    disp_rsp_ready = ~disp_rsp_ready;
+    for (int core = 0; core < 8; core++) begin
+      core_halo_ready[core] = ~core_halo_ready[core];
+    end
+    #(period_ns / 32.0);
+  endtask
+
+  task automatic drive_phase();
+    longint next_edge;
+    next_edge = edge_number + 1;
+    scan_en = 1'b0;
+    for (int word = 0; word < 5; word++) begin
+      scan_in[32*word +: 32] = $urandom;
+    end
+
+    if (reset_cycles_left > 0) begin
+      reset_cycles_left--;
+      rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    if (random_inputs) begin
+      disp_req_valid = 1'($urandom);
+      disp_req_data = {$urandom, $urandom};
+      disp_rsp_ready = 1'($urandom);
+      for (int core = 0; core < 8; core++) begin
+        core_halo_ready[core] = 1'($urandom);
+        core_wr_valid[core] = 1'($urandom);
+        core_wr_quad[core] = 7'($urandom);
+        core_wr_mask[core] = 8'($urandom);
+        core_wr_data[core] = random_quad_data();
+      end
+      return;
+    end
+
+    // dispatch sender
+    if (!packet_offering && packet_queue.size() > 0) begin
+      if (packet_gap_left == 0 && packet_queue[0].gap > 0) begin
+        packet_gap_left = packet_queue[0].gap;
+        packet_queue[0].gap = 0;
+      end
+      if (packet_gap_left > 0) begin
+        packet_gap_left--;
+      end else begin
+        packet_offer = packet_queue.pop_front();
+        packet_offering = 1;
+        packet_offer_edge = next_edge;
+      end
+    end
+    disp_req_valid = packet_offering;
+    disp_req_data = packet_offering ? packet_offer.data : {$urandom, $urandom};
+    disp_rsp_ready = (response_ready_percent >= 100) ? 1'b1 : 1'($urandom_range(99) < response_ready_percent);
+
+    for (int core = 0; core < 8; core++) begin
+      writer[core].drive(next_edge, core_wr_valid[core], core_wr_quad[core], core_wr_mask[core], core_wr_data[core]);
+      core_halo_ready[core] = receiver[core].drive_ready();
+    end
+  endtask
+
+  task automatic sample_phase();
+    longint current;
+    bit closed;
+    current = edge_number + 1;
+    sampled_edge = current;
+
+    if (current > max_edges) begin
+      report_error($sformatf("watchdog: test %s still running at edge %0d", test_name, current));
+      finish_test();
+    end
+
+    // ports closed from the second edge after rst_n is first low up to the first edge with it high, since the top registers rst_n at its port
+    if (rst_n === 1'b0) begin
+      if (!reset_low) begin
+        reset_low = 1;
+        reset_first_low_edge = current;
+        for (int core = 0; core < 8; core++) begin
+          board[core].drop_windows();
+          board[core].forget_tile();
+          receiver[core].forget();
+        end
+        expected_responses.delete();
+        expected_results.delete();
+        response_holding = 0;
+        mbist_running = 0;
+        mbist_finished = 0;
+        mbist_failed = 0;
+        mbist_fail_map = '0;
+        mbist_first_result_edge = -1;
+        error_count_model = 0;
+      end
+      reset_seen = 1;
+    end
+    closed = 0;
+    if (reset_low) begin
+      closed = (current > reset_first_low_edge + 1);
+      if (rst_n === 1'b1) begin
+        reset_low = 0;
+        reset_rise_edge = current;
+        resets_checked++;
+        if (reset_last_open_edge > reset_first_low_edge) begin
+          $display("reset low from edge %0d: a port still open or a valid still raised %0d edges later", reset_first_low_edge,
+                   reset_last_open_edge - reset_first_low_edge);
+        end
+        packet_offer_edge = current;
+        for (int core = 0; core < 8; core++) begin
+          writer[core].restart_wait(current);
+        end
+      end
+    end
+
+    if (!reset_seen) begin
+      return;
+    end
+
+    if (closed) begin
+      closed_cycles_checked++;
+      if ((disp_req_valid === 1'b1 && disp_req_ready !== 1'b0) || disp_rsp_valid !== 1'b0) begin
+        reset_last_open_edge = current;
+      end
+      for (int core = 0; core < 8; core++) begin
+        if ((core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) || core_halo_valid[core] !== 1'b0) begin
+          reset_last_open_edge = current;
+        end
+      end
+      if (disp_req_valid === 1'b1 && disp_req_ready !== 1'b0) begin
+        report_error($sformatf("edge %0d: dispatch packet accepted in reset (rst_n low from edge %0d)", current, reset_first_low_edge), "transfer in reset");
+      end
+      if (disp_rsp_valid !== 1'b0) begin
+        report_error($sformatf("edge %0d: response valid raised in reset (rst_n low from edge %0d)", current, reset_first_low_edge), "valid in reset");
+      end
+      for (int core = 0; core < 8; core++) begin
+        if (core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) begin
+          report_error($sformatf("edge %0d: core%0d write accepted in reset (rst_n low from edge %0d)", current, core,
+                                 reset_first_low_edge), "transfer in reset");
+        end
+        if (core_halo_valid[core] !== 1'b0) begin
+          report_error($sformatf("edge %0d: core%0d halo valid raised in reset (rst_n low from edge %0d)", current, core,
+                                 reset_first_low_edge), "valid in reset");
+        end
+      end
+      return;
+    end
+    if (rst_n !== 1'b1) begin
+      return;
+    end
+
+    sample_response(current);
+
+    for (int core = 0; core < 8; core++) begin
+      if (writer[core].sample(current, core_wr_ready[core])) begin
+        write_last_accept_edge[core] = current;
+        if (mbist_running && mbist_first_result_edge >= 0) begin
+          report_error($sformatf("edge %0d: core%0d write accepted while MBIST results are sent (first at edge %0d)", current, core,
+                                 mbist_first_result_edge));
+        end
+        board[core].write_accepted(current, core_wr_quad[core], core_wr_mask[core], core_wr_data[core]);
+      end
+    end
+
+    if (packet_offering && disp_req_ready === 1'b1) begin
+      packet_offering = 0;
+      packet_last_accept_edge = current;
+      packets_accepted++;
+      packet_accepted(current, disp_req_data);
+    end
+
+    for (int core = 0; core < 8; core++) begin
+      void'(receiver[core].sample(current, core_halo_valid[core], core_halo_ready[core], core_halo_data[core],
+                                  core_halo_lane_valid[core], core_halo_lane_index[core], core_halo_tag[core],
+                                  core_halo_last[core]));
+      board[core].watch(current, core_halo_ready[core]);
+    end
+  endtask
+
+  // Dispatch decoder reference
+
+  function automatic void expect_error(longint current, logic [63:0] packet);
+    response_expectation_t expectation;
+    expectation.value = error_response(packet);
+    expectation.mask = '1;
+    expectation.packet_edge = current;
+    expected_responses.push_back(expectation);
+    if (error_count_model < 65535) begin
+      error_count_model++;
+    end
+  endfunction
+
+  function automatic void expect_register(longint current, int register_number, logic [31:0] value, logic [31:0] care);
+    response_expectation_t expectation;
+    expectation.value = register_data_response(register_number, value);
+    expectation.mask = {32'hFFFFFFFF, care};
+    expectation.packet_edge = current;
+    expected_responses.push_back(expectation);
+  endfunction
+
+  function automatic void packet_accepted(longint current, logic [63:0] packet);
+    int register_number;
+    bit results_started;
+    register_number = int'(packet[59:52]);
+    results_started = mbist_running && mbist_first_result_edge >= 0;
+    case (packet[63:60])
+      4'd1: begin
+        if (mbist_running) begin
+          report_error($sformatf("edge %0d: wave packet accepted while MBIST runs (launched at edge %0d)", current, mbist_launch_edge));
+        end
+        board[packet[59:57]].load_accepted(current, int'(packet[56:55]), int'(packet[54:52]), packet[51:44]);
+      end
+      4'd2: begin
+        if (register_number == REGISTER_MBIST_CONTROL) begin
+          if (packet[0] && !mbist_running) begin
+            launch_mbist(current);
+          end
+        end else if (register_number == REGISTER_ERROR_COUNT) begin
+          error_count_model = 0;
+        end else begin
+          expect_error(current, packet);
+        end
+      end
+      4'd3: begin
+        case (register_number)
+          REGISTER_ID: expect_register(current, register_number, HLU_ID_VALUE, '1);
+          REGISTER_MBIST_CONTROL: expect_register(current, register_number, {31'b0, mbist_running}, results_started ? 32'hFFFFFFFE : '1);
+          REGISTER_MBIST_STATUS: expect_register(current, register_number, {29'b0, mbist_failed, mbist_finished, mbist_running},
+                                                 mbist_running ? (results_started ? 32'hFFFFFFF8 : 32'hFFFFFFFB) : '1);
+          REGISTER_MBIST_FAIL_LOW: expect_register(current, register_number, mbist_fail_map[31:0], mbist_running ? '0 : '1);
+          REGISTER_MBIST_FAIL_HIGH: expect_register(current, register_number, mbist_fail_map[63:32], mbist_running ? '0 : '1);
+          REGISTER_ERROR_COUNT: expect_register(current, register_number, 32'(error_count_model), '1);
+          default: expect_error(current, packet);
+        endcase
+      end
+      default: expect_error(current, packet);
+    endcase
+  endfunction
+
+  function automatic void launch_mbist(longint current);
+    bist_result_t result;
+    mbist_running = 1;
+    mbist_launch_edge = current;
+    mbist_first_result_edge = -1;
+    mbist_next_fail_map = '0;
+    expected_results.delete();
+    for (int macro = 0; macro < 64; macro++) begin
+      result = march_expected(macro, march);
+      expected_results.push_back(mbist_result_response(macro, result.fail, result.address, result.count));
+      mbist_next_fail_map[macro] = result.fail;
+    end
+    for (int core = 0; core < 8; core++) begin
+      writer[core].check_wait = 0;
+    end
+    $display("edge %0d: MBIST launched", current);
+  endfunction
+
+  function automatic void sample_response(longint current);
+    if (response_holding) begin
+      if (disp_rsp_valid !== 1'b1) begin
+        report_error($sformatf("edge %0d: response valid dropped before its transfer", current));
+      end else if (disp_rsp_data !== response_held_data) begin
+        report_error($sformatf("edge %0d: response payload changed while held", current));
+      end
+    end
+    response_holding = (disp_rsp_valid === 1'b1 && disp_rsp_ready !== 1'b1);
+    response_held_data = disp_rsp_data;
+    if ($isunknown(disp_rsp_valid)) begin
+      report_error($sformatf("edge %0d: response valid unknown", current));
+      return;
+    end
+    if (disp_rsp_valid !== 1'b1 || disp_rsp_ready !== 1'b1) begin
+      return;
+    end
+
+    if (disp_rsp_data[63:60] == 4'd4) begin
+      if (expected_results.size() == 0) begin
+        report_error($sformatf("edge %0d: unexpected MBIST result %h", current, disp_rsp_data));
+        return;
+      end
+      if (disp_rsp_data !== expected_results[0]) begin
+        report_error($sformatf("edge %0d: MBIST result %h (macro %0d fail %0d address %0d count %0d), expected %h (macro %0d fail %0d address %0d count %0d)",
+                               current, disp_rsp_data, disp_rsp_data[59:54], disp_rsp_data[53], disp_rsp_data[52:46],
+                               disp_rsp_data[45:38], expected_results[0], expected_results[0][59:54], expected_results[0][53],
+                               expected_results[0][52:46], expected_results[0][45:38]));
+      end
+      void'(expected_results.pop_front());
+      results_received++;
+      if (mbist_first_result_edge < 0) begin
+        mbist_first_result_edge = current;
+        for (int core = 0; core < 8; core++) begin
+          if (board[core].outstanding() != 0) begin
+            report_error($sformatf("edge %0d: MBIST results sent with %0d windows of core%0d not delivered", current,
+                                   board[core].outstanding(), core));
+          end
+        end
+      end
+      if (expected_results.size() == 0) begin
+        mbist_finished_at(current);
+      end
+      return;
+    end
+
+    if (expected_responses.size() == 0) begin
+      report_error($sformatf("edge %0d: unexpected response %h", current, disp_rsp_data));
+      return;
+    end
+    if ((disp_rsp_data & expected_responses[0].mask) !== (expected_responses[0].value & expected_responses[0].mask)) begin
+      report_error($sformatf("edge %0d: response %h to the packet accepted at edge %0d, expected %h under mask %h", current,
+                             disp_rsp_data, expected_responses[0].packet_edge, expected_responses[0].value,
+                             expected_responses[0].mask));
+    end
+    void'(expected_responses.pop_front());
+    if (disp_rsp_data[63:60] == 4'd15) begin
+      error_responses_received++;
+    end else begin
+      register_responses_received++;
+    end
+  endfunction
+
+  function automatic void mbist_finished_at(longint current);
+    mbist_running = 0;
+    mbist_finished = 1;
+    mbist_fail_map = mbist_next_fail_map;
+    mbist_failed = (mbist_next_fail_map != 0);
+    mbist_last_result_edge = current;
+    mbist_tests_finished++;
+    for (int core = 0; core < 8; core++) begin
+      if (board[core].outstanding() != 0) begin
+        report_error($sformatf("edge %0d: core%0d has %0d windows outstanding after MBIST", current, core, board[core].outstanding()));
+        board[core].drop_windows();
+      end
+      board[core].forget_tile();
+    end
+    $display("edge %0d: last MBIST result, %0d cycles after the launch", current, current - mbist_launch_edge);
+  endfunction
+
+  // Test helpers
+
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(sampled);
+    end
+  endtask
+
+  task automatic push_packet(logic [63:0] data, int gap = 0);
+    packet_request_t request;
+    request.data = data;
+    request.gap = gap;
+    packet_queue.push_back(request);
+  endtask
+
+  // Unlisted fields carry random bits, which the design must ignore
+  task automatic push_wave(int core, int x, int y, int gap = 0);
+    logic [63:0] packet;
+    packet = wave_packet(core, x, y, 8'($urandom));
+    packet[43:0] = {12'($urandom), 32'($urandom)};
+    push_packet(packet, gap);
+  endtask
+
+  task automatic push_register_write(int register_number, logic [31:0] data);
+    logic [63:0] packet;
+    packet = register_write_packet(register_number, data);
+    packet[51:32] = 20'($urandom);
+    push_packet(packet);
+  endtask
+
+  function automatic bit traffic_busy();
+    if (packet_queue.size() > 0 || packet_offering || expected_responses.size() > 0 || expected_results.size() > 0) begin
+      return 1;
+    end
+    for (int core = 0; core < 8; core++) begin
+      if (writer[core].busy() || board[core].outstanding() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_quiet(longint limit = 8000);
+    longint start;
+    start = sampled_edge;
+    while (traffic_busy()) begin
+      if (sampled_edge - start > limit) begin
+        report_error($sformatf("edge %0d: traffic not drained after %0d cycles (packets queued %0d, responses expected %0d, results expected %0d)",
+                               sampled_edge, limit, packet_queue.size(), expected_responses.size(), expected_results.size()));
+        for (int core = 0; core < 8; core++) begin
+          $display("core%0d: writes queued %0d offering %0d, windows outstanding %0d", core, writer[core].queue.size(),
+                   writer[core].offering, board[core].outstanding());
+        end
+        finish_test();
+      end
+      tick();
+    end
+    tick(4);
+  endtask
+
+  task automatic apply_reset(int cycles, bit randomize);
+    random_inputs = randomize;
+    reset_cycles_left = cycles;
+    tick(cycles);
+    random_inputs = 0;
+  endtask
+
+  task automatic finish_test();
+    longint windows;
+    windows = 0;
+    for (int core = 0; core < 8; core++) begin
+      board[core].summary();
+      windows += board[core].windows_completed;
+      if (board[core].outstanding() != 0) begin
+        report_error($sformatf("core%0d: %0d windows still outstanding at the end", core, board[core].outstanding()));
+      end
+    end
+    $display("packets %0d, register responses %0d, error responses %0d, MBIST results %0d, resets %0d, closed cycles %0d, windows %0d",
+             packets_accepted, register_responses_received, error_responses_received, results_received, resets_checked,
+             closed_cycles_checked, windows);
+    if (expected_responses.size() != 0 || expected_results.size() != 0) begin
+      report_error($sformatf("%0d responses and %0d MBIST results never arrived", expected_responses.size(), expected_results.size()));
+    end
+    print_error_summary();
+    if (bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int interior_x();
+    return 1 + $urandom_range(1);
+  endfunction
+
+  function automatic int interior_y();
+    return 1 + $urandom_range(5);
+  endfunction
+
+  function automatic longint total_windows();
+    longint windows;
+    windows = 0;
+    for (int core = 0; core < 8; core++) begin
+      windows += board[core].windows_completed;
+    end
+    return windows;
+  endfunction
+
+  task automatic fill_all_tiles();
+    for (int core = 0; core < 8; core++) begin
+      fill_tile(writer[core]);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic random_writes(int core, int count, int max_gap);
+    for (int number = 0; number < count; number++) begin
+      logic [7:0] mask;
+      mask = 8'($urandom);
+      if ($urandom_range(9) == 0) begin
+        mask = '0;
+      end else if ($urandom_range(3) == 0) begin
+        mask = 8'hFF;
+      end
+      writer[core].push(7'($urandom), mask, random_quad_data(), $urandom_range(max_gap));
+    end
+  endtask
+
+  task automatic random_traffic(int waves, int writes_per_core, int max_packet_gap, int max_write_gap);
+    for (int number = 0; number < waves; number++) begin
+      push_wave($urandom_range(7), $urandom_range(3), $urandom_range(7), $urandom_range(max_packet_gap));
+    end
+    for (int core = 0; core < 8; core++) begin
+      random_writes(core, writes_per_core, max_write_gap);
+    end
+  endtask
+
+  task automatic set_halo_ready(int percent);
+    for (int core = 0; core < 8; core++) begin
+      receiver[core].ready_percent = percent;
+    end
+  endtask
+
+  task automatic read_register_now(int register_number);
+    logic [63:0] packet;
+    packet = register_read_packet(register_number);
+    packet[51:0] = {20'($urandom), 32'($urandom)};
+    push_packet(packet);
+  endtask
+
+  task automatic expect_totals(longint windows, longint registers, longint errors, longint results);
+    expect_at_least("windows", total_windows(), windows);
+    expect_at_least("register responses", register_responses_received, registers);
+    expect_at_least("error responses", error_responses_received, errors);
+    expect_at_least("MBIST results", results_received, results);
+  endtask
+
+  task automatic wait_mbist_end(longint limit);
+    longint start;
+    start = sampled_edge;
+    while (mbist_running) begin
+      if (sampled_edge - start > limit) begin
+        report_error($sformatf("edge %0d: MBIST not finished %0d cycles after launch, %0d results left", sampled_edge,
+                               sampled_edge - mbist_launch_edge, expected_results.size()));
+        finish_test();
+      end
+      tick();
+    end
+  endtask
+
+  // The specification gives no bound for the reopening after MBIST, so 200 cycles only catch a port that stays closed
+  task automatic reopen_writes();
+    for (int core = 0; core < 8; core++) begin
+      writer[core].restart_wait(sampled_edge + 1);
+      writer[core].wait_limit = 200;
+      writer[core].check_wait = 1;
+    end
+    tick(210);
+    for (int core = 0; core < 8; core++) begin
+      writer[core].wait_limit = 4;
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint latency;
+    longint worst_latency;
+    real worst_average;
+    int first [8];
+    apply_reset(40, 0);
+    tick(30);
+    fill_all_tiles();
+
+    worst_latency = 0;
+    for (int core = 0; core < 8; core++) begin
+      window_record window;
+      push_wave(core, 1, 2);
+      wait_quiet();
+      window = board[core].completed[board[core].completed.size() - 1];
+      latency = window.first_beat_edge - window.accept_edge;
+      $display("core%0d: first beat %0d cycles after the wave packet, %0d beats", core, latency, window.beats);
+      if (window.beats > 9) begin
+        report_error($sformatf("core%0d: interior window of %0d beats, limit 9", core, window.beats));
+      end
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
+    end
+    $display("FIGURE halo_latency_cycles %0d", worst_latency);
+
+    // back-to-back interior windows on all eight slices
+    for (int core = 0; core < 8; core++) begin
+      first[core] = board[core].completed.size();
+    end
+    for (int number = 0; number < 40; number++) begin
+      for (int core = 0; core < 8; core++) begin
+        push_wave(core, interior_x(), interior_y());
+      end
+    end
+    wait_quiet();
+    worst_average = 0.0;
+    for (int core = 0; core < 8; core++) begin
+      int start;
+      int last;
+      real average;
+      start = first[core] + 2;
+      last = board[core].completed.size() - 1;
+      average = real'(board[core].completed[last].last_beat_edge - board[core].completed[start].last_beat_edge) / real'(last - start);
+      $display("core%0d: %0.2f cycles a window over %0d windows", core, average, last - start);
+      if (average > worst_average) begin
+        worst_average = average;
+      end
+    end
+    $display("FIGURE window_cycles %0.2f", worst_average);
+    if (worst_average > 9.0) begin
+      report_error($sformatf("sustained interior windows every %0.2f cycles on the slowest slice, limit 9.0", worst_average));
+    end
+
+    // mixed traffic for activity
+    set_halo_ready(90);
+    random_traffic(120, 40, 1, 2);
+    wait_quiet();
+    expect_totals(8 * 40 + 8 + 120, 0, 0, 0);
+  endtask
+
+  task automatic test_registers();
+    int bad_registers [$];
+    apply_reset(40, 0);
+    tick(30);
+
+    // reset values
+    for (int register_number = 0; register_number < 6; register_number++) begin
+      read_register_now(register_number);
+    end
+    wait_quiet();
+
+    // writes to read-only registers, unlisted registers, reserved kinds
+    for (int register_number = 0; register_number < 5; register_number++) begin
+      if (register_number != REGISTER_MBIST_CONTROL) begin
+        push_register_write(register_number, $urandom);
+      end
+    end
+    bad_registers = '{6, 7, 8'h10, 8'h55, 8'h80, 8'hFF};
+    foreach (bad_registers[position]) begin
+      read_register_now(bad_registers[position]);
+      push_register_write(bad_registers[position], $urandom);
+    end
+    for (int kind = 0; kind < 16; kind++) begin
+      if (kind < 1 || kind > 3) begin
+        push_packet({4'(kind), 60'({$urandom, $urandom})});
+      end
+    end
+    wait_quiet();
+    read_register_now(REGISTER_ERROR_COUNT);
+    wait_quiet();
+    if (error_count_model != 4 + 12 + 13) begin
+      report_error($sformatf("bench expected %0d errors, planned 29", error_count_model));
+    end
+
+    // unanswered writes that clear ERROR_COUNT and leave MBIST_CONTROL alone
+    push_register_write(REGISTER_ERROR_COUNT, $urandom);
+    push_register_write(REGISTER_MBIST_CONTROL, 32'hFFFFFFFE);
+    read_register_now(REGISTER_ERROR_COUNT);
+    read_register_now(REGISTER_MBIST_CONTROL);
+    read_register_now(REGISTER_MBIST_STATUS);
+    wait_quiet();
+
+    // mixed packets under response back-pressure
+    fill_all_tiles();
+    response_ready_percent = 40;
+    for (int number = 0; number < 150; number++) begin
+      int choice;
+      choice = $urandom_range(9);
+      if (choice < 4) begin
+        push_wave($urandom_range(7), $urandom_range(3), $urandom_range(7), $urandom_range(2));
+      end else if (choice < 7) begin
+        read_register_now($urandom_range(4));
+      end else if (choice < 8) begin
+        push_register_write(bad_registers[$urandom_range(5)], $urandom);
+      end else if (choice < 9) begin
+        read_register_now(6 + $urandom_range(249));
+      end else begin
+        push_packet({4'($urandom_range(4, 15)), 60'({$urandom, $urandom})});
+      end
+    end
+    for (int core = 0; core < 8; core++) begin
+      random_writes(core, 20, 4);
+    end
+    wait_quiet();
+    response_ready_percent = 100;
+    read_register_now(REGISTER_ERROR_COUNT);
+    read_register_now(REGISTER_ID);
+    wait_quiet();
+
+    expect_totals(40, 40, 40, 0);
+  endtask
+
+  task automatic add_top_faults();
+    hlu_fault_pkg::clear_faults();
+    hlu_fault_pkg::add_fault(3, 0, 0, hlu_fault_pkg::STUCK_AT_1);
+    hlu_fault_pkg::add_fault(12, 100, 2, hlu_fault_pkg::STUCK_AT_0);
+    hlu_fault_pkg::add_fault(12, 30, 7, hlu_fault_pkg::STUCK_AT_1);
+    hlu_fault_pkg::add_fault(21, 127, 40, hlu_fault_pkg::STUCK_AT_0);
+    hlu_fault_pkg::add_fault(46, -1, 9, hlu_fault_pkg::INVERTED);
+    hlu_fault_pkg::add_fault(63, 64, 63, hlu_fault_pkg::INVERTED);
+  endtask
+
+  task automatic test_mbist();
+    apply_reset(40, 0);
+    tick(30);
+
+    add_top_faults();
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    read_register_now(REGISTER_MBIST_STATUS);
+    read_register_now(REGISTER_MBIST_CONTROL);
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    push_packet({4'd9, 60'h123456789ABCDEF});
+    push_wave(5, 2, 3, 20);
+    read_register_now(REGISTER_ID);
+    while (!mbist_running) begin
+      tick();
+    end
+    wait_mbist_end(7000);
+    $display("FIGURE mbist_cycles %0d", mbist_last_result_edge - mbist_launch_edge);
+    if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
+      report_error($sformatf("last MBIST result %0d cycles after the launch, limit 6000", mbist_last_result_edge - mbist_launch_edge));
+    end
+    hlu_fault_pkg::clear_faults();
+    wait_quiet();
+    if (packet_last_accept_edge <= mbist_last_result_edge) begin
+      report_error("the packets after the held wave were taken before the test ended");
+    end
+
+    // registers after the test
+    read_register_now(REGISTER_MBIST_STATUS);
+    read_register_now(REGISTER_MBIST_FAIL_LOW);
+    read_register_now(REGISTER_MBIST_FAIL_HIGH);
+    read_register_now(REGISTER_MBIST_CONTROL);
+    wait_quiet();
+    if (mbist_fail_map != 64'h8000_4000_0020_1008) begin
+      report_error($sformatf("bench fail map %h differs from the planned faults", mbist_fail_map));
+    end
+    reopen_writes();
+
+    // traffic again
+    fill_all_tiles();
+    random_traffic(40, 20, 1, 2);
+    wait_quiet();
+    expect_totals(40, 7, 1, 64);
+  endtask
+
+  task automatic test_mbist_traffic();
+    apply_reset(40, 0);
+    tick(30);
+    fill_all_tiles();
+
+    // launch behind a stream of waves, with writes still offered on every core
+    set_halo_ready(80);
+    for (int number = 0; number < 40; number++) begin
+      push_wave($urandom_range(7), $urandom_range(3), $urandom_range(7));
+    end
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    for (int number = 0; number < 16; number++) begin
+      push_wave(number % 8, $urandom_range(3), $urandom_range(7));
+    end
+    for (int core = 0; core < 8; core++) begin
+      random_writes(core, 80, 0);
+    end
+    while (!mbist_running) begin
+      tick();
+    end
+    set_halo_ready(100);
+    wait_mbist_end(7000);
+    $display("MBIST mid-traffic: last result %0d cycles after the launch", mbist_last_result_edge - mbist_launch_edge);
+    if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
+      report_error($sformatf("last MBIST result %0d cycles after the launch, limit 6000", mbist_last_result_edge - mbist_launch_edge));
+    end
+    reopen_writes();
+    wait_quiet();
+
+    // tiles written again, then traffic
+    fill_all_tiles();
+    set_halo_ready(80);
+    random_traffic(80, 30, 1, 2);
+    wait_quiet();
+    expect_totals(40 + 16 + 80, 0, 0, 64);
+  endtask
+
+  task automatic test_ordering();
+    longint same_edge;
+    longint close_checks;
+    longint between;
+    apply_reset(40, 0);
+    tick(30);
+    fill_all_tiles();
+
+    // queued waves, then a wave packet and a write into its window offered together
+    for (int round = 0; round < 3; round++) begin
+      for (int core = 0; core < 8; core++) begin
+        int x;
+        int y;
+        x = $urandom_range(3);
+        y = $urandom_range(7);
+        receiver[core].ready_percent = (round == 2) ? 0 : 100;
+        for (int number = 0; number < 5; number++) begin
+          push_wave(core, $urandom_range(3), $urandom_range(7));
+        end
+        tick(6);
+        writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'hFF, random_quad_data(), 0);
+        push_wave(core, x, y);
+        tick();
+        writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom), random_quad_data(), 0);
+        writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom), random_quad_data(), 2);
+        tick(10);
+        receiver[core].ready_percent = 100;
+      end
+      wait_quiet();
+    end
+
+    // writes a few cycles ahead of the wave packet
+    for (int trial = 0; trial < 40; trial++) begin
+      int core;
+      int x;
+      int y;
+      core = trial % 8;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      while (packet_queue.size() > 0 || packet_offering || writer[core].busy()) begin
+        tick();
+      end
+      writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'hFF, random_quad_data(), 0);
+      push_wave(core, x, y, 1 + trial % 6);
+    end
+    wait_quiet();
+
+    // random mix on every core with back-pressure
+    set_halo_ready(70);
+    random_traffic(200, 60, 2, 3);
+    wait_quiet();
+
+    same_edge = 0;
+    close_checks = 0;
+    between = 0;
+    for (int core = 0; core < 8; core++) begin
+      same_edge += board[core].same_edge_hits;
+      close_checks += board[core].close_write_checks;
+      between += board[core].between_new_values + board[core].between_old_values;
+    end
+    expect_at_least("write and wave packet at one edge on a window pixel", same_edge, 40);
+    expect_at_least("pixels written up to 8 cycles before their wave packet", close_checks, 100);
+    expect_at_least("pixels written between a wave packet and its last beat", between, 100);
+    expect_totals(120 + 40 + 200, 0, 0, 0);
+  endtask
+
+  task automatic test_reset();
+    // random inputs before the first reset, then a minimum-length reset with random inputs
+    random_inputs = 1;
+    tick(20);
+    apply_reset(32, 1);
+    first_cycle_offers();
+    wait_quiet();
+    read_all_registers_zero();
+    fill_all_tiles();
+    set_halo_ready(80);
+    random_traffic(40, 20, 1, 2);
+    wait_quiet();
+
+    // reset alone
+    tick(10);
+    apply_reset(32, 0);
+    first_cycle_offers();
+    wait_quiet();
+
+    // reset in mid-traffic after errors were counted
+    for (int round = 0; round < 2; round++) begin
+      push_packet({4'd0, 60'd0});
+      push_packet(register_read_packet(8'h77));
+      wait_quiet();
+      fill_all_tiles();
+      set_halo_ready(50);
+      random_traffic(60, 40, 0, 0);
+      tick(30 + $urandom_range(40));
+      discard_traffic();
+      apply_reset(32, 1);
+      set_halo_ready(100);
+      first_cycle_offers();
+      wait_quiet();
+      read_all_registers_zero();
+      fill_all_tiles();
+      random_traffic(24, 10, 1, 1);
+      wait_quiet();
+    end
+
+    // reset while MBIST runs, after which no result may come
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    tick(300);
+    if (!mbist_running) begin
+      report_error("MBIST not running 300 cycles after its launch");
+    end
+    discard_traffic();
+    apply_reset(32, 1);
+    first_cycle_offers();
+    wait_quiet();
+    read_all_registers_zero();
+    tick(1300);
+    fill_all_tiles();
+    random_traffic(24, 10, 1, 1);
+    wait_quiet();
+
+    expect_at_least("resets", resets_checked, 5);
+    expect_at_least("cycles checked closed in reset", closed_cycles_checked, 5 * 30);
+  endtask
+
+  task automatic discard_traffic();
+    packet_queue.delete();
+    packet_offering = 0;
+    for (int core = 0; core < 8; core++) begin
+      writer[core].flush();
+    end
+  endtask
+
+  // Offers made at the first edge with rst_n high are taken within 24 cycles, but not at that edge
+  task automatic first_cycle_offers();
+    read_register_now(REGISTER_ID);
+    for (int core = 0; core < 8; core++) begin
+      writer[core].push(7'($urandom), 8'($urandom), random_quad_data(), 0);
+      writer[core].wait_limit = 24;
+      writer[core].check_wait = 1;
+    end
+    tick(26);
+    for (int core = 0; core < 8; core++) begin
+      writer[core].wait_limit = 4;
+      if (write_last_accept_edge[core] <= reset_rise_edge || write_last_accept_edge[core] > reset_rise_edge + 24) begin
+        report_error($sformatf("core%0d write offered at edge %0d accepted at edge %0d, expected within 24 cycles after it", core,
+                               reset_rise_edge, write_last_accept_edge[core]));
+      end
+    end
+    if (packet_last_accept_edge <= reset_rise_edge || packet_last_accept_edge > reset_rise_edge + 24) begin
+      report_error($sformatf("packet offered at edge %0d accepted at edge %0d, expected within 24 cycles after it", reset_rise_edge,
+                             packet_last_accept_edge));
+    end
+  endtask
+
+  task automatic read_all_registers_zero();
+    for (int register_number = 0; register_number < 6; register_number++) begin
+      read_register_now(register_number);
+    end
+    wait_quiet();
+  endtask
+
+  initial begin
+    tick();
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "mbist": test_mbist();
+      "mbist_traffic": test_mbist_traffic();
+      "ordering": test_ordering();
+      "reset": test_reset();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
