@@ -63,7 +63,8 @@
  "spec": "doc/interface.rst",
  "model": "model/hlu_model.py",
  "macros": [
-  "fakeram7_128x64"
+  "fakeram7_128x64",
+  "hlu_slice"
  ],
  "platform": "asap7",
  "flow": {

@@ -463,29 +463,43 @@ MBIST at the top
 A write of 1 to bit 0 of ``MBIST_CONTROL`` launches a March C- test of all 64
 macros: ascending w0; ascending r0 w1; ascending r1 w0; descending r0 w1;
 descending r1 w0; ascending r0, over the 128 words, 1,280 operations in all.
-From the launch the top sends no more waves. Register packets are still taken
-during the test, but the first wave packet after the launch waits on
-``disp_req_*`` (``disp_req_ready`` low) until the test ends, and the packets
-behind it wait with it. Every slice finishes the work it has accepted and
+Waves accepted before the launch packet are delivered in full before the test
+starts, so the test waits for the wave queues to empty. From the launch the top
+sends no more waves. Register packets are still taken during the test, but the
+first wave packet after the launch waits on ``disp_req_*`` (``disp_req_ready``
+low) until the test ends, and the packets behind it wait with it. During a test
+the port decides from an offer that has stood for one cycle, so a sender must
+keep its offer unchanged until it is accepted, and the port takes at most one
+packet every other cycle. Every slice finishes the work it has accepted and
 stops taking writes (``coreN_wr_ready`` low), then the macros are tested in
 lockstep.
 
 The test ends with 64 MBIST result packets, one for each macro in ascending
 macro order. A macro that passed reports fail, address and count as zero. At
-the launch, bits 1 and 2 of ``MBIST_STATUS`` and both fail registers are
-cleared. They take the new results when the test ends, before the first result
-packet is offered. The last is sent within 6,000 cycles of the launch packet's
-transfer, provided that the cores accept their halo beats and
-``disp_rsp_ready`` stays high, with no register reads or errors competing for
-the response channel. After the last result packet the slices take
-waves and writes again, with their write trackers cleared and their tile
-contents undefined.
+the launch, bit 2 of ``MBIST_STATUS`` and both fail registers are cleared. Each
+fail bit is set as its result packet leaves, and bit 2 is the OR of the fail
+bits, so a read during the test shows the results sent so far. Bit 1 is set
+when the last result packet has left, and stays set until a reset. The last is
+sent within 6,000 cycles of the launch packet's transfer, provided that the
+cores accept their halo beats and ``disp_rsp_ready`` stays high, with no
+register reads or errors competing for the response channel. After the last
+result packet the slices take waves and writes again, with their write trackers
+cleared and their tile contents undefined.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low. While it is low, and for a short
-time after it rises, no port accepts a transfer and no valid is raised:
+``rst_n`` is synchronous and active low. A port closes when the reset reaches
+the logic behind it, and stays closed (no transfer accepted, no valid raised)
+until a short time after ``rst_n`` rises:
+
+* at the slice, every port is closed from the first edge after the one at
+  which ``rst_n`` is first sampled low;
+* at the top, the dispatch ports close within 2 edges, and the core link of
+  slice N within N + 3 edges, after the edge at which ``rst_n`` is first
+  sampled low, because the reset reaches slice N through N + 2 spine
+  registers. A transfer taken on a core link in that time is cleared with
+  everything else.
 
 .. list-table::
    :header-rows: 1

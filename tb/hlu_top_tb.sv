@@ -399,7 +399,8 @@ module hlu_top_tb;
       finish_test();
     end
 
-    // ports closed from the second edge after rst_n is first low up to the first edge with it high, since the top registers rst_n at its port
+    // The dispatch ports close 2 edges after rst_n is first low and core link N after N + 3, as the reset travels the spine;
+    // all stay closed up to the first edge with rst_n high.
     if (rst_n === 1'b0) begin
       if (!reset_low) begin
         reset_low = 1;
@@ -449,7 +450,8 @@ module hlu_top_tb;
         reset_last_open_edge = current;
       end
       for (int core = 0; core < 8; core++) begin
-        if ((core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) || core_halo_valid[core] !== 1'b0) begin
+        if (current >= reset_first_low_edge + core + 3 &&
+            ((core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) || core_halo_valid[core] !== 1'b0)) begin
           reset_last_open_edge = current;
         end
       end
@@ -460,6 +462,9 @@ module hlu_top_tb;
         report_error($sformatf("edge %0d: response valid raised in reset (rst_n low from edge %0d)", current, reset_first_low_edge), "valid in reset");
       end
       for (int core = 0; core < 8; core++) begin
+        if (current < reset_first_low_edge + core + 3) begin
+          continue;
+        end
         if (core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) begin
           report_error($sformatf("edge %0d: core%0d write accepted in reset (rst_n low from edge %0d)", current, core,
                                  reset_first_low_edge), "transfer in reset");

@@ -1,0 +1,166 @@
+// Dispatch decoder. Request packets enter a two-entry buffer whose ready is a
+// register at the port, and the packet at the head is decoded and retired in
+// order, at most one a cycle. A wave waits at the head while its slice has no
+// credit, and a register read or an error waits for space in the response
+// queue, so every packet behind it waits as well. From a launch packet to the
+// end of the test no wave may cross the port, so ready is then raised only for
+// an offer that has stood for a cycle and is not a wave.
+module hlu_top_dispatch (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        ports_open,
+
+  // dispatch request port
+  input  logic        disp_req_valid,
+  output logic        disp_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] disp_req_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // wave issue
+  input  logic [7:0]  has_credit,
+  input  logic        mbist_running,
+  output logic        wave_send,
+  output logic [2:0]  wave_slice,
+  output logic [12:0] wave_payload,
+
+  // register access
+  output logic [7:0]  register_number,
+  output logic        register_write,
+  output logic        register_write_bit,
+  input  logic        register_readable,
+  input  logic        register_writable,
+  input  logic [31:0] register_read_data,
+  output logic        error_event,
+
+  // response queue
+  input  logic        response_space,
+  output logic        response_push,
+  output logic        response_is_error,
+  output logic [3:0]  response_kind,
+  output logic [31:0] response_data
+);
+
+  localparam logic [3:0] KIND_WAVE = 4'd1;
+  localparam logic [3:0] KIND_WRITE = 4'd2;
+  localparam logic [3:0] KIND_READ = 4'd3;
+  localparam logic [7:0] LAUNCH_REGISTER = 8'h01;
+
+  // kind, bits 59:52, tag and data bit 0; every other bit is ignored
+  localparam int PACKET_WIDTH = 21;
+
+  logic [1:0]              entry_valid;
+  logic [1:0]              entry_valid_next;
+  logic                    write_pointer;
+  logic                    read_pointer;
+  logic [PACKET_WIDTH-1:0] entry_packet [2];
+  logic                    accept;
+  logic                    offered_wave;
+  logic                    offered_launch;
+  logic [1:0]              entry_launch;
+  logic                    waves_blocked;
+
+  logic [PACKET_WIDTH-1:0] head;
+  logic                    head_valid;
+  logic [3:0]              head_kind;
+  logic [7:0]              head_field;
+  logic [7:0]              head_tag;
+  logic                    is_wave;
+  logic                    is_write;
+  logic                    is_read;
+  logic                    is_error;
+  logic                    needs_response;
+  logic                    wave_clear;
+  logic                    retire;
+
+  assign accept = disp_req_valid & disp_req_ready;
+
+  // request buffer
+  // A free entry loads the port every cycle and only its valid bit looks at
+  // disp_req_valid, which keeps the late input off the data enables.
+  for (genvar index = 0; index < 2; index++) begin : gen_entry
+    logic                    entry_clk;
+    logic [PACKET_WIDTH-1:0] packet;
+
+    hlu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (disp_req_ready & (write_pointer == index[0])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      packet <= {disp_req_data[63:44], disp_req_data[0]};
+    end
+
+    assign entry_packet[index] = packet;
+    assign entry_launch[index] = packet[20:9] == {KIND_WRITE, LAUNCH_REGISTER} & packet[0];
+  end
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (retire) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+    if (accept) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      disp_req_ready <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ retire;
+      disp_req_ready <= ports_open & ~&entry_valid_next & (~waves_blocked | (disp_req_valid & ~accept & ~offered_wave));
+    end
+  end
+
+  // wave block at the port
+  // A launch write taken now, one still in the buffer, or a test running
+  // holds back waves; the sender is expected to keep an offer that is not taken.
+  assign offered_wave = disp_req_data[63:60] == KIND_WAVE;
+  assign offered_launch = disp_req_data[63:52] == {KIND_WRITE, LAUNCH_REGISTER} & disp_req_data[0];
+  assign waves_blocked = mbist_running | |(entry_valid & entry_launch) | (accept & offered_launch);
+
+  // head decode
+  assign head = entry_packet[read_pointer];
+  assign head_valid = entry_valid[read_pointer];
+  assign head_kind = head[20:17];
+  assign head_field = head[16:9];
+  assign head_tag = head[8:1];
+
+  assign is_wave = head_kind == KIND_WAVE;
+  assign is_write = head_kind == KIND_WRITE & register_writable;
+  assign is_read = head_kind == KIND_READ & register_readable;
+  assign is_error = ~(is_wave | is_write | is_read);
+  assign needs_response = is_read | is_error;
+
+  // retire in order
+  assign wave_slice = head_field[7:5];
+  assign wave_clear = ~mbist_running & has_credit[wave_slice];
+  assign retire = head_valid & (is_wave ? wave_clear : (~needs_response | response_space));
+
+  // wave: core 59:57, wave_x 56:55, wave_y 54:52, tag 51:44
+  assign wave_send = retire & is_wave;
+  assign wave_payload = {head_field[4:0], head_tag};
+
+  // register write or read
+  assign register_number = head_field;
+  assign register_write = retire & is_write;
+  assign register_write_bit = head[0];
+  assign error_event = retire & is_error;
+
+  // register data or error response
+  assign response_push = retire & needs_response;
+  assign response_is_error = is_error;
+  assign response_kind = head_kind;
+  assign response_data = register_read_data;
+
+endmodule
