@@ -6,7 +6,7 @@
 module hlu_slice
   import hlu_slice_pkg::*;
 #(
-  parameter int LOOKAHEAD = 8  // 8 to 16
+  parameter int LOOKAHEAD = 11  // 8 to 16, set by trial synthesis
 ) (
   input  logic         clk,
   input  logic         rst_n,

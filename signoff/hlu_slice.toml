@@ -19,6 +19,28 @@ sdc = ["constraints/hlu_slice_mbist.sdc", "constraints/hlu_slice_common.sdc"]
 name = "shift"
 sdc = ["constraints/hlu_slice_shift.sdc", "constraints/hlu_slice_common.sdc"]
 
+# spine-facing ports: the top's spine register sits next to the slice, so 40% of the
+# period is outside and 60% is the slice's own
+[[timing.port]]
+name = ["rst_n", "wave_*", "bist_*", "scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# the core link keeps its functional budget in scan shift
+[[timing.port]]
+name = ["core_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
