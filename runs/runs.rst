@@ -1,0 +1,162 @@
+Giewont-HLU runs
+================
+
+Every figure in the project's documents names one of these runs. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup
+uncertainty, in functional mode with ideal clocks unless a row says
+otherwise. Hold is not repaired before the clock tree, so the hold column is
+for information only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - slice-place-la8
+     - 7c6f595
+     - global placement, repair
+     - +14.6
+     - 0
+     - -13.1
+     - not routed
+     - not run
+     - 23,961 cells, core 116.5 x 111.8 um, 51.4%
+   * - slice-place-la11
+     - 0ec77fb
+     - global placement, repair
+     - +15.4
+     - 0
+     - -13.5
+     - not routed
+     - not run
+     - 26,530 cells, core 121.1 x 111.8 um, 52%
+   * - top-place-standin
+     - 0246995
+     - global placement, repair
+     - +2.4 (own registers)
+     - -53,000 (scan ports)
+     - -17
+     - not routed
+     - not run
+     - 15,960 cells, die 927.7 x 135.3 um
+
+Trial synthesis and LOOKAHEAD
+-----------------------------
+
+The plan sets ``LOOKAHEAD`` from trial synthesis, as the value between 8 and
+16 whose mapped slice comes nearest the planned 26,000 cells. Each value was
+synthesized with the flow's own script (``flow/synth.tcl``, LVT at the slow
+corner) and the RTL of commit 7c6f595, with the parameter given on the
+``read_slang`` command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LOOKAHEAD
+     - mapped cells
+     - flops
+     - against 26,000
+   * - 8
+     - 23,752
+     - 5,454
+     - -2,248
+   * - 10
+     - 24,922
+     - 5,512
+     - -1,078
+   * - 11
+     - 25,740
+     - 5,541
+     - -260
+   * - 12
+     - 26,284
+     - 5,570
+     - +284
+   * - 16
+     - 29,431
+     - 5,686
+     - +3,431
+
+We set 11, the nearest. Every value from 7 up gives 9 beats at all 32 wave
+positions (reference model), so the choice costs no throughput. The placed
+slice at 11 (run slice-place-la11) meets timing with +15.4 ps, against
++14.6 ps at 8, so the larger pixel queue costs no slack at this stage.
+
+slice-place-la11
+----------------
+
+The slice flow ran from a clean build through synthesis, floorplan, power
+grid, global placement, the scan flop swap and timing repair (``make
+slice-place``, 8 threads, about 4 minutes). The floorplan report reads::
+
+   core 121.122 x 111.780 um, 13539.0 um2
+   utilization estimate: synthesized 47.4%, placed 51.3% (target 50%), routed 56.0%
+   die 123.282 x 116.100 um
+   north edge: 1108 core link pins over 116.532 um on M3 and M5, 9.51 pins/um
+
+and the placed cell report::
+
+   flop            5541     2019.7 um2
+   logic          14565     1575.5 um2
+   buffer          3515      337.5 um2
+   macro              8     2889.2 um2
+   cells          26530, SLVT 437 (1.6%)
+
+The ten worst functional paths all start in the scheduler, from the schedule
+register into the lane ranking (``u_scheduler.schedule_row[0][2]`` to
+``lane_column[28]``, +15.4 ps) or from the read/write turn into the pixel
+queue (``u_write_path.read_turn`` to ``u_scheduler.slot[102]``, +15.9 ps).
+The flow's own view, with ``scan_en`` left free so that shift paths get hold
+repair later, reads -4.4 ps WNS, all on ``scan_en`` to the scan flops' SE
+pins, which functional mode holds at 0.
+
+The die is 123.3 um wide, against the plan's estimate of 110 um, because the
+width follows the synthesized area at the 56% target. The top is then about
+1,004 um wide. This is revisited at RTL freeze, when the routed area is known.
+
+What was not run: clock tree, routing, extraction, and every sign-off check
+after ``--early``.
+
+top-place-standin
+-----------------
+
+The top's own logic was synthesized (6,444 cells, 2,260 flops, 128 clock
+gates), floorplanned with eight slices from a stand-in abstract of 110 x 113
+um and placed with port buffers. The 256 scan ports that pass through to the
+slices miss setup by up to 223 ps, which comes from the stand-in Liberty's
+assumed 550 ps at the slice's spine pins, not from the design. The worst path
+into a top register has +2.4 ps, within the top's own logic +31 ps. The run
+shows that the strip, the north buffer row (8,864 port buffers) and the M7 to
+M9 grid fit. It must be repeated with the slice's own abstract and timing
+views, which the slice-place-la11 run now gives as an abstract only.
+
+Function runs
+-------------
+
+``signoff run --only design,bench`` on commit 0ec77fb passes at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - figures
+   * - ``hlu_slice``
+     - 10 of 10
+     - ``bench_halo_latency_cycles`` 7, ``bench_window_cycles`` 9
+   * - ``hlu_top``
+     - 8 of 8
+     - ``bench_window_cycles`` 9, ``bench_mbist_cycles`` 1437
+
+The first mutant run of the top (commit dd2bb10) caught 25 of the 30 drawn
+mutants, one short of the bar, with survivors in the collars, tracker, spine
+and BIST interface of single slices. The benches' MBIST runs then put faults
+into a few macros only, while a mutant sits in one instance. The later
+mutant figures are in the README.
