@@ -294,7 +294,9 @@ is sampled at the slice's port. Each bank keeps its own result:
 * ``addr``, the word address of the first failing read;
 * ``count``, the number of failing reads, saturating at 255.
 
-A cycle with ``bist_cmd_clear`` clears all eight results. ``bist_result_fail``,
+A cycle with ``bist_cmd_clear`` clears all eight results, in order with the
+operations: the clear takes effect 5 cycles after it is sampled, as a compare
+does. ``bist_result_fail``,
 ``bist_result_addr`` and ``bist_result_count`` give the result of the bank
 named by ``bist_cmd_select`` two cycles earlier, as it stood after every
 operation sampled at least 7 cycles before. Operations sampled while
