@@ -296,11 +296,11 @@ is sampled at the slice's port. Each bank keeps its own result:
 
 A cycle with ``bist_cmd_clear`` clears all eight results, in order with the
 operations: the clear takes effect 5 cycles after it is sampled, as a compare
-does. ``bist_result_fail``,
-``bist_result_addr`` and ``bist_result_count`` give the result of the bank
-named by ``bist_cmd_select`` two cycles earlier, as it stood after every
-operation sampled at least 7 cycles before. Operations sampled while
-``bist_result_idle`` is low are ignored.
+does. A read sampled in the same cycle as a clear loses its result, so the top
+never sends one there. ``bist_result_fail``, ``bist_result_addr`` and
+``bist_result_count`` give the result of the bank named by ``bist_cmd_select``
+two cycles earlier, as it stood after every operation sampled at least 7 cycles
+before. Operations sampled while ``bist_result_idle`` is low are ignored.
 
 When ``bist_cmd_hold`` falls, the slice clears its write tracker, lowers
 ``bist_result_idle`` and accepts waves and writes again within two cycles. The
@@ -453,8 +453,8 @@ Configuration registers
    * - 0x05
      - ``ERROR_COUNT``
      - read, write
-     - error responses, counted when the offending packet is accepted, 16
-       bits, saturating; any write clears it
+     - error responses, counted in packet order, 16 bits, saturating; any
+       write clears it
 
 Macro *m* is bank ``m mod 8`` of slice ``m div 8``. Registers read as zero
 from reset, ``HLU_ID`` aside.
@@ -479,10 +479,10 @@ lockstep.
 The test ends with 64 MBIST result packets, one for each macro in ascending
 macro order. A macro that passed reports fail, address and count as zero. At
 the launch, bit 2 of ``MBIST_STATUS`` and both fail registers are cleared. Each
-fail bit is set as its result packet leaves, and bit 2 is the OR of the fail
-bits, so a read during the test shows the results sent so far. Bit 1 is set
-when the last result packet has left, and stays set until a reset. The last is
-sent within 6,000 cycles of the launch packet's transfer, provided that the
+fail bit is set as its result packet is offered, and bit 2 is the OR of the
+fail bits, so a read during the test shows the results sent so far. Bit 1 is
+set when the last result packet has left, and stays set until a reset. The last
+is sent within 6,000 cycles of the launch packet's transfer, provided that the
 cores accept their halo beats and ``disp_rsp_ready`` stays high, with no
 register reads or errors competing for the response channel. After the last
 result packet the slices take waves and writes again, with their write trackers

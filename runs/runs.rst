@@ -99,7 +99,7 @@ slice-place``, 8 threads, about 4 minutes). The floorplan report reads::
    core 121.122 x 111.780 um, 13539.0 um2
    utilization estimate: synthesized 47.4%, placed 51.3% (target 50%), routed 56.0%
    die 123.282 x 116.100 um
-   north edge: 1108 core link pins over 116.532 um on M3 and M5, 9.51 pins/um
+   north edge: 1108 core link pins over 121.122 um on M3 and M5, 9.15 pins/um
 
 and the placed cell report::
 
@@ -118,8 +118,9 @@ repair later, reads -4.4 ps WNS, all on ``scan_en`` to the scan flops' SE
 pins, which functional mode holds at 0.
 
 The die is 123.3 um wide, against the plan's estimate of 110 um, because the
-width follows the synthesized area at the 56% target. The top is then about
-1,004 um wide. This is revisited at RTL freeze, when the routed area is known.
+width follows the synthesized area at the 56% target. The top's floorplan with
+this abstract is 1,031.6 x 138.2 um, with 5.0 um channels. This is revisited at
+RTL freeze, when the routed area is known.
 
 What was not run: clock tree, routing, extraction, and every sign-off check
 after ``--early``.

@@ -1,0 +1,882 @@
+Giewont-HLU design plan
+=======================
+
+Giewont-HLU is the halo load unit of one shader cluster, built in ASAP7 for
+1.1 GHz at SS, 0.63 V, 100 C. Eight loader slices (``hlu_slice``, one
+hardened partition placed eight times) each keep the 32x32-pixel tile of one
+core in eight 128x64 SRAMs and return the 10x6-pixel window around an 8x4-pixel
+wave, eight 64-bit pixels a beat. A shared top (``hlu_top``) decodes the
+cluster dispatch link, sends waves along a spine to the slices and runs MBIST
+on all 64 macros. Everything runs on the single clock ``clk``.
+
+What is seen at the ports and registers, with the outcome wherever requests
+meet, is given in *Giewont-HLU interface*. This plan describes how the design
+produces it. The review of the plan and of the design as built is kept in
+*Giewont-HLU design review*.
+
+Figures that rest on the abstract SRAM model (``fakeram7_128x64``, which has a
+typical-only Liberty and no real layout) are marked *(estimate)*. They are the
+SRAM's size, timing and power, and everything derived from them. Figures
+marked *measured* come from the testbenches of the two levels.
+
+The slice
+---------
+
+Pixel (x, y) of the tile sits in bank ``4*(y mod 2) + (x mod 4)`` at word
+``8*(y div 2) + (x div 4)``, as in *Giewont-HLU interface*, section Tile
+layout. A 4x2 quad is therefore one word of all eight banks, and a write beat
+fills one word address in every bank it enables.
+
+The units below are listed in the order in which a wave's data flows through
+them. The write path joins that flow at the bank collars.
+
+Wave port
+~~~~~~~~~
+
+The request register takes ``wave_x``, ``wave_y`` and ``wave_tag`` when
+``wave_valid`` and ``wave_ready`` are both high. It holds one wave, and
+``wave_ready`` is a register that is high only while the request register is
+empty. A wave that reaches an idle slice moves on into the pixel queue at the
+next edge. A wave that arrives while a window is still
+being scheduled waits in the request register until that window has issued its
+last request. ``wave_ready`` is also low during reset and from the edge that
+samples ``bist_cmd_hold``.
+
+In its first cycle in the request register the wave is checked against the
+dirty-region tracker, exactly once. The result is a count of tracker swaps to
+wait for, which counts down in the request register and then in the pixel
+queue. The scheduler issues nothing from a window until its count is zero.
+
+Dirty-region tracker
+~~~~~~~~~~~~~~~~~~~~
+
+The tracker divides the tile into 64 regions of 4x4 pixels (region
+``8*(y div 4) + (x div 4)``, and quad *q* lies in region
+``8*(q div 16) + (q mod 8)``). It keeps two phases, *open* and *closed*, each a
+64-bit region map with a 2-bit count of writes in flight.
+
+* A write is marked one edge after it is accepted, from the write port
+  register, into the phase that was open in the cycle before that edge. The
+  mark sets the region's bit and increments that phase's count.
+* A write lands at the SRAM edge that writes it, whatever its mask, and
+  decrements the count of the phase it was marked in. A write with mask 0
+  passes the same stages and lands the same way.
+* At every edge after a cycle in which the closed count is zero, the closed
+  map is cleared and the phases swap. With no writes in flight they swap at
+  every edge.
+* A load is checked in its first cycle in the request register, against both
+  maps and also against a write that sits in the write port register and has
+  not been marked yet. That bypass is what makes a write accepted at the same
+  edge as the load count as older. If the window touches the open map or that
+  write, the load waits for two swaps, and if it touches only the closed map,
+  for one. The swap at the end of the check cycle counts.
+
+At most three writes are in flight at once, since each is counted for at most
+three edges and one write is accepted a cycle, so 2 bits suffice.
+
+With the depths as built, the tracker never changes a value that a load
+returns. A write lands at most 4 edges after its acceptance, and 3 if it is not
+held for the read's turn. A load's first SRAM read is sampled 4 edges after its
+acceptance at the earliest. A write accepted at the same edge as the load can
+land at the load's earliest read edge only if it was held, and it then takes
+its banks in the first cycle in which the load can issue, so the load's reads
+of those banks wait.
+Every write accepted earlier lands earlier still. The tracker's holds are
+therefore seen only as load delay. For example, with nothing else in flight, a
+write into region 9 is accepted at edge 100. It is marked at edge 101, where
+the phases also swap, so it lies in the closed map, and it lands at 103. A load
+over region 9 accepted at 101 finds the bit in the closed map and waits for one
+swap, which comes at 104. Its first bank read moves from edge 105 to 107,
+though the write had landed at 103 in either case.
+
+We keep the tracker because the requirements name it and because it keeps the
+ordering rule if closure adds a register to the write path. The path from the
+north-edge port registers to the banks is long, and such a register is the
+likeliest change of the slice. A register added after the write port register
+leaves the mark and the check in step, and the pipeline model covers it, but
+it makes four writes in flight possible, so the counts must then grow to
+3 bits. A register added in front of the write port register would make a same-edge
+write miss the check, so it must be matched by one in front of the request
+register.
+
+Ordering rule
+~~~~~~~~~~~~~
+
+A load returns every write accepted before or at the edge at which the load was
+accepted. Writes accepted after that edge and up to its last beat may or may
+not be seen, window index by window index, and writes after the last beat are
+not. Writes are never held for a load, so ``core_wr_ready`` never depends on
+``core_halo_ready``. The rule at the slice and at the top ports is stated in
+*Giewont-HLU interface*, section Ordering of writes and loads.
+
+Address generator and pixel queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator expands a window into its 60 pixel requests, each carrying the
+bank, the word and the window position (row and column, so index
+``w = 10*r + c``). Coordinates are clamped to 0..31 before the bank and word are
+formed, so at a tile edge several requests name the same pixel.
+
+Requests are emitted in row pairs (rows 0-1, 2-3, 4-5), within a pair column by
+column, and top row first within a column. The first eight requests of an
+interior window are therefore (r0,c0), (r1,c0), (r0,c1), (r1,c1) and so on.
+Within a row pair any eight consecutive requests hit eight different banks,
+because they span four or five columns and two of them with the same x mod 4
+(columns c and c + 4) lie in different rows. Across the boundary of two row
+pairs this does not hold. Requests 16 to 23 of an interior window contain
+(r0,c8) and (r2,c0), both in bank 7 (x mod 4 = 3, odd y). The scheduler's
+look-ahead absorbs the repeat.
+
+The pixel queue holds the oldest ``LOOKAHEAD`` pending requests of the current
+window. Every cycle the requests that did not issue move up in order, and the
+generator refills the tail from the next eight requests of the window. When the
+window has issued its last request and a wave waits in the request register,
+the queue loads the first ``LOOKAHEAD`` requests of the new window at the same
+edge. These are formed directly from the request register, so windows follow
+each other with no idle cycle.
+
+Conflict scheduler
+~~~~~~~~~~~~~~~~~~
+
+Every cycle the scheduler issues a set of requests from the pixel queue, oldest
+first. A request issues when:
+
+* every older request in the queue for the same bank names the same word, so
+  that it either takes a free bank or shares the read of an older request for
+  the same pixel (up to four requests at a tile corner);
+* its bank is not taken by a write in that cycle;
+* fewer than eight requests before it issue, so a beat holds at most eight,
+  shared ones included. This limit binds only for ``LOOKAHEAD`` above 8.
+
+The issued set, the bank words and the tag go into the schedule register. In
+the next cycle the issued requests are ranked by window index into lanes, and
+the bank read enables and words are formed. The lane descriptors are then
+registered beside the bank input registers and travel with the beat.
+
+An interior window needs at least 9 beats whatever ``LOOKAHEAD`` is, because
+one bank serves one read a cycle and the busiest banks hold 9 of its pixels.
+The window's columns run from x0 - 1 to x0 + 8 with x0 a multiple of 8, so
+x mod 4 takes the values 3, 0, 1, 2, 3, 0, 1, 2, 3, 0. Values 0 and 3 occur
+three times and 1 and 2 twice. Its six rows give three even and three odd y.
+Banks with x mod 4 of 0 or 3 therefore hold 3 x 3 = 9 pixels and the others
+2 x 3 = 6, 60 in all. The eight lanes alone would allow 60 / 8 = 7.5 beats, so
+the banks set the bound.
+
+Working the issue rule cycle by cycle over all 32 wave positions gives:
+
+=============  ================================  ====================
+``LOOKAHEAD``  beats per window, worst position  beats, best position
+=============  ================================  ====================
+4              15                                15
+5              12                                12
+6              12                                11
+7 to 16        9                                 9
+=============  ================================  ====================
+
+Clamped windows read fewer distinct pixels (45 at wave (0,0)) but still have
+one bank with 9 of them, so every position takes 9 beats from ``LOOKAHEAD`` 7
+up. The RTL is written for 8 to 16.
+
+Write path and bank contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write beat takes one quad. Pixel i of ``core_wr_data`` goes to bank i at word
+``core_wr_quad`` when ``core_wr_mask[i]`` is set. The SRAM has no bit mask and
+needs none, since a pixel is a whole word.
+
+The write port register holds one beat. In the cycle after acceptance the write
+normally moves into the write stage, which sits beside the schedule register,
+and its masked banks count as taken for the reads issued in that same cycle.
+The two stages then load the bank input registers at the same edge. If a
+write cycle kept a read request from its bank, a ``read_turn`` flag is set,
+and a write in the port register in the next cycle waits there for that cycle
+while the read goes. A write therefore waits there at most one cycle, and a window makes
+progress at least every other cycle.
+
+=======  ===============================================================
+edge     write accepted at edge a, not held
+=======  ===============================================================
+a        write port register, bank arbitration against the pixel queue
+a+1      marked in the tracker; write stage
+a+2      bank input registers
+a+3      SRAM edge, the write lands
+=======  ===============================================================
+
+A held write spends one more cycle in the port register and lands at a+4.
+
+``core_wr_ready`` is a register. It is high when the slice is out of reset,
+``bist_cmd_hold`` is low, and it is not the case that a write will be waiting
+in the port register while the read has the turn. Ready therefore never falls
+for two cycles in a row on account of contention, and a write offered
+continuously is accepted within 2 cycles, inside the 4 of *Giewont-HLU
+interface*, section Bank contention.
+
+Bank collars
+~~~~~~~~~~~~
+
+Each bank has a collar beside its pin edge. It holds:
+
+* the bank input register (chip enable, write enable, address, write data),
+  which drives the SRAM pins directly, with the multiplexer ahead of it. An
+  MBIST operation takes priority, then a write, then a read. A read and a write
+  never meet on one bank, since the scheduler issues no read to a bank that a
+  write takes;
+* the read-data register at the SRAM outputs, loaded only when the read-data
+  stage can move on. A read whose beat is held by back-pressure stays on the
+  SRAM outputs, since no further read of that bank is issued until it moves.
+  This relies on the SRAM keeping its outputs through writes and idle cycles,
+  as the bench's SRAM model does *(estimate)*;
+* the MBIST comparator, which compares the read-data register one cycle later
+  with the expected background that travels with the operation;
+* the bank's result: a sticky fail bit, the first failing address and a
+  saturating 8-bit count of failing reads.
+
+An MBIST operation is sampled into the slice's MBIST port register at edge s
+and applied only if ``bist_result_idle`` was high as seen at that edge. It
+reaches the bank input register at s+1, the SRAM at s+2, the read-data register
+at s+3, the compare register at s+4 and the result registers at s+5. A clear
+travels down a matching pipeline and takes effect at s+5 too, so clears and
+compares stay in order. The select is registered at the port, and the selected
+bank's result is registered at the outputs, so the result of the selected bank
+appears two cycles after the select. Together this gives the 7 cycles stated in
+*Giewont-HLU interface*, section MBIST at the slice.
+
+The banks are instantiated in a generate loop named ``gen_bank``, and the top
+places the slices in one named ``gen_slice``. The bench's SRAM model takes the
+macro number (8 x slice + bank) from these names.
+
+Read crossbar
+~~~~~~~~~~~~~
+
+The crossbar is an 8x8 crossbar of 64-bit pixels from the eight read-data
+registers to the eight lanes, 512 multiplexers of eight inputs. The lane
+descriptors reach the read-data stage with their beat, where each lane's window
+index is formed as ``10*r + c``. Each lane selects one bank, so one bank read
+can feed up to four lanes at a clamped corner. An unused lane carries zero data
+and index 0. The crossbar has no register of its own and feeds the output
+register and the skid buffer.
+
+Halo output and skid buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output register drives ``core_halo_*`` directly. Behind it is a skid buffer
+of 3 entries of 577 bits (data, lane valid bits, lane indices, tag and last
+flag). ``core_halo_ready`` acts only on the clock-gate enables of the output
+register and the skid entries and on the few flops that control them.
+
+The scheduler issues only while the skid buffer is empty, and the SRAM and
+read-data stages hold two cycles after the skid buffer first takes a beat.
+Suppose the output register cannot take a beat at edge s. That beat goes into
+the skid buffer, and the scheduler issues nothing from the cycle after edge s
+on. At edge s four newer beats are on their way, in the read-data register, in
+the SRAM stage, in the bank input registers and in the schedule register. The
+read-data and SRAM stages run for two more cycles, so the first two follow it
+into the skid buffer, and the other two stop in the read-data register and on
+the SRAM outputs. At most 3 beats are therefore caught in the skid buffer. The
+count is reached whenever the core holds ready low for three cycles during a
+stream of beats, as in the back-pressure run of the slice bench. Once the core
+takes beats again and the skid buffer empties, the scheduler restarts, so each
+stall costs a few cycles of throughput and no beat is lost or repeated.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM samples its inputs on a clock edge and shows the read data after that
+edge, so it counts as a pipeline stage. A wave accepted at edge t meets these
+edges on its way to the core port:
+
+====  ===============================  ==============================================
+edge  register loaded                  work in the following cycle
+====  ===============================  ==============================================
+t     request register                 region check, first requests of the window
+t+1   pixel queue                      conflict check and issue, compaction, refill
+t+2   schedule register, write stage   lane ranking, bank reads, MBIST, write and
+                                       read multiplexer
+t+3   bank input and lane registers    SRAM setup
+t+4   SRAM's own edge                  SRAM read (218 ps, *estimate*)
+t+5   read-data register               read crossbar, skid multiplexer
+t+6   output register                  core-link wire
+====  ===============================  ==============================================
+
+The first beat is transferred at edge t+7, 7 cycles after the wave (*measured*
+``halo_latency_cycles`` 7), against the specification's limit of 8. One
+register can still be added during closure. A register added to the beat path
+also adds one skid entry of 577 flops, and one added to the write path is
+covered under the tracker above.
+
+An interior window takes 9 beats and beats of two windows never mix, so
+back-to-back interior windows give one window every 9 cycles (*measured*
+``window_cycles`` 9.00).
+
+Slice flops
+~~~~~~~~~~~
+
+Flops set the scan chains and much of the area. Counted from the RTL at
+``LOOKAHEAD`` 11:
+
+==========================================================  ======
+unit                                                        flops
+==========================================================  ======
+wave port and address generator                             37
+dirty-region tracker                                        133
+pixel queue, schedule register and lane descriptors         486
+write port register and write stage (2 x 527, and control)  1,063
+bank collars, 8 x (input 73, read data 65, MBIST 17)        1,240
+lane descriptors in the SRAM and read-data stages           188
+skid buffer, 3 x 577                                        1,731
+output register and its control                             589
+MBIST port                                                  71
+reset                                                       2
+slice                                                       5,540
+==========================================================  ======
+
+Synthesis maps 5,541.
+
+Look-ahead and slice size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LOOKAHEAD`` is set within 8 to 16 by trial synthesis, as the value whose mapped
+cell count comes nearest the slice's 26,000. The trials, mapped to the ASAP7
+LVT cells at the slow corner before scan insertion and placement, are recorded
+in *Giewont-HLU runs*, section Trial synthesis and LOOKAHEAD:
+
+=============  ============  ======
+``LOOKAHEAD``  mapped cells  flops
+=============  ============  ======
+8              23,752        5,454
+10             24,922        5,512
+11             25,740        5,541
+12             26,284        5,570
+16             29,431        5,686
+=============  ============  ======
+
+Each request slot costs about 29 flops and some 650 cells of compare, rank
+and compaction logic. The RTL's default is ``LOOKAHEAD`` 11, 260 cells below
+the plan. The figures in this plan are for 11 unless stated.
+
+The top
+-------
+
+The top is a strip with the dispatch logic at its west end and the spine along
+its south edge.
+
+Dispatch decoder and configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Request packets enter on ``disp_req_*`` at the west end into a two-entry
+buffer, whose ready is a register at the port. The buffer keeps only the
+fields that the decoder uses (kind, bits 59:52, the tag and bit 0). The packet
+at the head is decoded and retired in order, at most one a cycle. The kind
+field selects a wave request, a register write or a register read, as listed in
+*Giewont-HLU interface*, sections Request packets and Configuration registers.
+A wave waits at the head while its slice has no credit and while MBIST runs,
+and a register read or an error waits for room in the response queue. The
+packets behind it wait with it.
+
+An error is counted in ``ERROR_COUNT`` when its packet retires at the head.
+Packets retire in order, so any later read of the register includes it.
+
+From the cycle in which a launch packet is taken until the test ends, no wave
+may cross the port. The port then raises ready only for an offer that has stood
+for one cycle and is not a wave, so it takes at most one packet every other
+cycle.
+
+Response channel
+~~~~~~~~~~~~~~~~
+
+Register data and error responses wait in packet order in a two-entry queue,
+and MBIST results in an 8-entry queue that the controller never overfills. The
+output register at the port takes from the two in turn when both have a
+packet. ``disp_rsp_valid`` and ``disp_rsp_data`` come from that register.
+Results arrive in ascending macro order, so the macro number is a counter.
+
+``MBIST_FAIL_LOW`` and ``MBIST_FAIL_HIGH`` are cleared at the launch, and each
+fail bit is set when its result packet is loaded into the output register. A
+register response read after that leaves behind the result packet, so no
+response shows a fail bit ahead of its packet. Bit 1 of ``MBIST_STATUS`` is set
+when the last result packet has been transferred.
+
+Wave distributor and spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine has one register stage at each slice position. Outbound it carries
+the wave bus, the MBIST command bus (hold, clear, operation and readback
+request) and, on a chain of its own, the reset. Each stage hands a wave
+addressed to its own slice to that position's wave queue and drives its slice's
+``bist_cmd_*`` inputs. On the way back it carries the credits, as one bit per
+slice, the idle flags, ANDed along the chain, and the MBIST results on one
+16-bit bus, where the stage addressed by a readback request puts its slice's
+result in the slot. The stages are one slice pitch apart, about 128 um, which
+keeps the rule of a register at least every 200 um.
+
+The distributor holds a credit counter for each slice and sends a wave only to
+a slice with a credit. A wave retired in cycle a is in stage n at edge a+1+n,
+in the output register of queue n at a+2+n, and can be taken by the slice at
+a+3+n. Its credit enters stage n at that edge, reaches stage 0 at a+3+2n and
+is counted at a+4+2n, in time for a send in that cycle. The round trip is
+therefore 2n+4 cycles, and queue n is that deep, from 4 entries at slice 0 to
+18 at slice 7, 88 in all. An entry holds 13 bits (position and tag), so the
+queues take 1,144 flops. The distributor can then send to one slice every cycle
+until the slice itself falls behind. A busy slice holds only its own queue, and
+the others keep receiving waves until a wave for the busy slice reaches the
+head of the dispatch buffer.
+
+A wave packet accepted on ``disp_req_*`` at edge a reaches slice N's wave port
+at a+3+N, so the first beat of an uncontended window leaves slice N
+10 + N cycles after the packet (*measured*, 17 cycles at slice 7).
+
+MBIST controller
+~~~~~~~~~~~~~~~~
+
+A write of 1 to bit 0 of ``MBIST_CONTROL`` launches the test. The controller
+proceeds in these steps:
+
+1. It stops the waves and waits until every credit is home, so every wave
+   accepted before the launch has reached its slice and will be delivered
+   before the banks are taken.
+2. It raises ``bist_cmd_hold`` and waits at least 24 cycles and until every
+   slice reports idle. A change of hold takes 9 cycles to reach slice 7, 2 in
+   the slice and 9 for the idle flag to come back, 20 in all, and the 24 keep
+   a stale idle from the previous test from being taken for a new one.
+3. It sends one clear, then March C- at one operation a cycle: ascending w0,
+   ascending r0 w1, ascending r1 w0, descending r0 w1, descending r1 w0,
+   ascending r0. That is 1,280 operations on all 64 macros in lockstep, each
+   slice a fixed number of cycles behind the controller.
+4. It waits in a drain state for 9 cycles. The last operation's compare
+   reaches the result registers 5 edges after the slice samples it, and a
+   readback request travels to its slice as fast as an operation does and
+   reads the bank's result one edge after it arrives. The first request must
+   therefore leave at least 5 cycles after the last operation, which takes 4
+   cycles in the drain state, the exact minimum. With 3, the first macro read
+   back loses the compare of the last operation.
+5. It reads the 64 results back, slice by slice and bank by bank, with at most
+   8 requests outstanding so that the result queue never overflows. Requests
+   go in macro order and a later request never addresses a nearer slice, so
+   results come back in macro order and never meet on the bus.
+6. ``bist_cmd_hold`` falls when the last result packet leaves the port, and the
+   slices clear their trackers and reopen.
+
+The budget is 6,000 cycles from the launch packet's transfer to the last result,
+with the cores accepting beats and ``disp_rsp_ready`` high:
+
+==============================  =====================  ==================================
+case                            cycles (*measured*)    where the cycles go
+==============================  =====================  ==================================
+no traffic, response ready      1,437                  about 2 to start, 1 for the
+                                                       credits, 25 of hold, 1,280 of
+                                                       March C-, 9 of drain, 121 for
+                                                       readback and sending
+no traffic, response ready 50%  1,463 to 1,467         the results wait at the port
+launched mid-traffic            1,865 to 2,353         waves queued before the launch are
+                                                       delivered first, with the cores at
+                                                       80% halo ready and writes offered
+==============================  =====================  ==================================
+
+The worst case with ready cores is a full queue at slice 7 with writes
+competing: 20 windows (18 queued, one waiting in the request register and one
+being scheduled), each at most 18 cycles with alternating writes plus about 8
+of tracker wait. That adds about 520 cycles to the 1,437, about 2,000 in all,
+and the measured mid-traffic runs, with halo back-pressure added, stay below
+2,400, well inside 6,000.
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+``rst_n`` is registered at a port register at the west end, which resets the
+decoder, registers, response channel, distributor and MBIST controller. From
+there one register at each slice position carries it east. The register at
+position n resets that position's spine stage, its wave queue and slice n, so
+slice n's ``rst_n`` lags the top pin by n + 2 cycles. A counter at the west end
+opens the dispatch port once the last position is out of reset.
+
+Reset
+-----
+
+A reset clears every window, write and wave in flight, the write trackers, the
+queues and credits, and the MBIST state and results. Windows in flight are
+dropped without their remaining beats, and the tile contents are undefined
+afterwards. The minimum lengths and the opening times are given in
+*Giewont-HLU interface*, section Reset. This section explains how the design
+meets them.
+
+At the slice
+~~~~~~~~~~~~
+
+``rst_n`` goes through two registers to the slice's logic. Every control flop
+(valid bits, pointers, counters, tracker maps and counts, MBIST state and
+results) has a synchronous reset from the second register. Data registers have
+none. The flops that drive the handshakes (``wave_ready``, ``core_wr_ready``,
+``core_halo_valid`` and ``bist_result_idle``) are instead enabled by the AND of
+``rst_n`` itself and the first register, so they close at once and open only
+when the logic behind them is out of reset.
+
+When ``rst_n`` is first sampled low at edge r, the handshake flops go low at
+edge r, so no port takes part in a transfer after r. The logic is reset from
+edge r + 2 on, which also clears a transfer accepted at edge r. When ``rst_n``
+is first sampled high at edge u, the logic is reset for the last time at u + 1
+and the handshake flops rise at the same edge. A transfer offered in the first
+cycle after ``rst_n`` rises is therefore accepted at u + 2, 2 cycles after
+``rst_n`` rises, within the 4 allowed.
+
+Since every control flop is reset directly, one edge with the logic in reset
+clears the slice, and no stage has to drain. One cycle of ``rst_n`` low is
+therefore enough for the slice as built. The specification's 8 cycles leave
+room for closure, for example for a reset register per region of the slice.
+
+At the top
+~~~~~~~~~~
+
+Every top flop with a reset is reset directly too, but the reset does not reach
+every position at once. It runs east along the spine at one stage a cycle, while
+the credits, idle flags and results run west at one stage a cycle, so the two
+cross at two stages a cycle. With ``rst_n`` low for L cycles, each position is
+in reset for L edges, starting one edge later than its western neighbour. A
+value that flows west passes a position two edges later in that position's
+reset window than it passed the position east of it. If L is 1, such a value
+can slip through the gaps. For example, a credit that leaves slice 4's stage at
+the edge before that stage's reset reaches stage 3 just after stage 3 has left
+reset, and the distributor, already reset to a full count, counts one credit
+more than queue 4 can hold. With L of 2 or more every westbound value meets a
+position in reset and is dropped. The minimum at the top is therefore
+2 cycles. In general it is the number of registers per slice position on the
+reset chain plus the number on the return path. The specification's 32 cycles
+leave ample room for registers added during closure.
+
+The dispatch port is closed from the second edge after the edge at which
+``rst_n`` is first sampled low, and the core link of slice N from the
+(N + 3)rd, as *Giewont-HLU interface*, section Reset, states. A transfer taken
+on a core link in that time is cleared with everything else. After ``rst_n``
+rises, the core link of slice N opens N + 4 cycles later and the dispatch port
+11 cycles later (*measured*), once every slice and queue is out of reset,
+within the 24 allowed.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 909 ps (1.1 GHz) in functional and MBIST
+modes, and at 10 ns for scan shift.
+
+=========  ======  ========================================================
+mode       period  what it times
+=========  ======  ========================================================
+``func``   909 ps  functional paths, with ``scan_en`` at 0. The rise and
+                   fall of ``bist_cmd_hold`` (the handover of the banks)
+                   are timed here.
+``mbist``  909 ps  the same clock with ``bist_cmd_hold`` held at 1 by case
+                   analysis at every slice, so the banks stay with MBIST
+``shift``  10 ns   scan shift with ``scan_en`` at 1, hold checked as in
+                   the other modes
+=========  ======  ========================================================
+
+``clk`` enters the top at the middle of its south edge. A balanced trunk runs
+east and west along the spine to each slice's clock pin, at the middle of the
+slice's south edge, and to the top's own leaves. The top's leaves are balanced
+to the insertion delay that the slice's Liberty view states. Port budgets count
+from the mean clock arrival at the port registers, so the port registers of each
+level hang on one balanced level of its tree.
+
+The SRAMs are clocked ahead of their collar registers, on a branch of their own
+that taps the slice's tree earlier. Their model asks 50 ps of hold on every
+input, 55 ps with the 10% derate on a typical-only model *(estimate)*. A collar
+register's clock-to-output is about 27 ps at the fast corner, so with the 8 ps
+hold uncertainty the SRAM's clock must arrive at least 55 + 8 - 27 = 36 ps
+earlier. We set the offset at about 40 ps at the fast corner, where hold is
+checked. Clock buffers are about twice as slow at the slow corner (a ``BUFx2``
+takes about 10 ps at FF and 20 ps at SS), so the offset is about 80 ps there.
+It costs no setup. The collar register still has 909 - 80 - 27 - 55 = 747 ps
+to reach the SRAM pin, and the SRAM's read path gains the 80 ps. The
+alternative, some five hold buffers on each of the 584 SRAM inputs of a slice,
+is avoided. The area plan keeps room for one hold buffer (``HB1xp67``, about
+7 ps at FF) on each input in case the offset comes out short.
+
+Every clock gate is the kit's ICG behind ``hlu_clock_gate``, with ``scan_en``
+as its test enable. The registers that load only on a transfer (output register,
+skid entries, write port register and write stage, bank input data, read-data
+registers, pixel queue, schedule and lane registers, wave queues and the
+response queues) are gated. The slice has 35 clock gates and the top's own
+logic 128.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The figures here are from the trial floorplan at ``LOOKAHEAD`` 11 and are
+revisited at RTL freeze. The die is 123.3 x 116.1 um, and its core, inside
+margins of 1.08 um at the sides and 2.16 um at top and bottom, is
+121.1 x 111.8 um. Its utilization counts standard cells, taps and macros over
+the core, as placement and sign-off do, and is 56% on the routed design.
+
+The height follows from the bank columns. Each bank (16.72 x 21.6 um
+*(estimate)*) has a keep-out of 2.16 um, and the banks of a column sit at a
+pitch of 25.92 um, a multiple of 4.32 um that keeps every bank origin on a row
+and on an M4 pin track. Four banks and the 10 um strip of core-link port
+registers give the core's 111.8 um. The width then follows from the routed
+utilization:
+
+==============================================  ===========
+item                                            area
+==============================================  ===========
+mapped cells                                    3,525 um²
+scan flops in place of plain ones               404 um²
+growth to the routed design, 18%                707 um²
+eight banks *(estimate)*                        2,889 um²
+taps, 25 um spacing                             53 um²
+total                                           7,579 um²
+core at 56%                                     13,539 um²
+==============================================  ===========
+
+The 18% growth covers port buffers and repair at placement (2%), then the clock
+tree, the hold buffers on the SRAM inputs, scan stitching and repair after
+routing. The same numbers give 51.3% after placement.
+
+.. code-block:: text
+
+      north edge: 1,108 core-link pins, M3 and M5
+   +----------------------------------------------------+
+   |  port registers of the core link (about 10 um)     |
+   +--------+----------------------------------+--------+
+   | bank 0 | collar   skid buffer    collar   | bank 4 |
+   | (MY)   |                                  |        |
+   | bank 1 | collar                   collar  | bank 5 |
+   |        |           read crossbar          |        |
+   | bank 2 | collar                   collar  | bank 6 |
+   |        |                                  |        |
+   | bank 3 | collar   wave port, generator,   | bank 7 |
+   |        |   tracker, scheduler, MBIST port |        |
+   +--------+----------------------------------+--------+
+      south edge: spine pins (wave, MBIST, reset, scan, clk)
+
+The west column holds banks 0 to 3 (even rows of the tile), bank 0 to the
+north, and is mirrored (MY), so its pins face east. The east column holds banks
+4 to 7 (odd rows) in R0, pins facing west. The banks sit at y = 2.16, 28.08,
+54.0 and 79.92 um, the west column at x = 1.08 um and the east one at
+x = 105.5 um. Besides its 2.16 um keep-out, each bank has a soft blockage to
+5 um on its pin side, which keeps ordinary logic out of the band where hold
+buffers and pin access go. The central column between the blockages is
+77.7 um wide, and each collar sits against its bank's pin edge.
+
+The north edge carries all 1,108 core-link signals (579 halo, 529 write). Every
+core-link bus of 8 bits or a multiple of 8 is split by pixel, so that pixels 0
+to 3 sit over the west column that stores them and pixels 4 to 7 over the east
+one. The other signals (handshakes, last flag and quad) sit in the middle. Both
+M3 (pitch 36 nm) and M5 (pitch 48 nm) are vertical, so they can leave a
+horizontal edge. With one free track between pins, the 121.1 um edge has about
+1,680 places on M3 and 1,260 on M5, less the M5 tracks under the power straps.
+The 1,108 pins use under 40% of them.
+
+The south edge carries 82 pins (clock, reset, wave request, MBIST bus and scan)
+in its central 77.7 um, the scan pins spread out and the clock in the middle.
+The slice routes on M1 to M6.
+
+Top
+~~~
+
+The top follows from the slice. Its trial floorplan, built with the trial
+slice, is 1,031.6 x 138.2 um, and it is revisited with the slice at RTL
+freeze. The eight
+slices sit in one row, each under its core, at a pitch of 128.3 um (the slice
+and a 5 um channel, rounded up to a 0.432 um grid that keeps the slice's pins
+on the top's tracks), with about 5 um at each end. Channels stay at most 10 um.
+
+From north to south the strip holds:
+
+* a 4 um row of port buffers over each slice's north edge, one buffer for each
+  core-link port (8,864 in all), since sign-off wants a buffer at every top
+  port that switches. Each top pin lies straight above its slice pin, on the
+  same layer;
+* the slices, 116.1 um;
+* a 3 um gap and the 15 um spine along the south edge, with the spine stages,
+  wave queues, reset chain and clock trunk.
+
+The dispatch decoder, configuration registers, response channel, distributor
+and MBIST controller sit at the west end of the spine, where the dispatch link
+enters on the west edge. The top routes on M1 to M7 and keeps M8 and M9 for
+power.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails along the rows (0.54 um pitch), M5 straps
+0.12 um wide and M6 straps 0.288 um wide, each as a VDD/VSS pair every 5.4 um.
+The M5 straps also run over the banks to reach their M4 supply pins, and the
+slice's width is stepped by whole sites until no strap pair ends on a bank's
+supply pin. The M6 straps are the slice's supply pins.
+
+The top has M7 straps that land on the slices' M6 pins and feed the spine, and
+an M8/M9 mesh. The mesh is fed at the cluster's bumps on a 25 um grid, VDD and
+VSS alternating, so each rail's bumps are 35.4 um apart diagonally. Each bump
+is fed over its pad area on M9.
+
+Power density, roughly:
+
+==================================================  ==================  =======================
+part                                                power               density over 14,310 um²
+==================================================  ==================  =======================
+eight SRAMs at 3 mW each                            24 mW               1.7 W/mm²
+clocks of 5,541 flops, 0.75 fJ a cycle each         4.6 mW
+clock wiring, data switching and the 512-bit buses  5.3 mW
+slice *(estimate)*                                  about 34 mW, 54 mA  about 2.4 W/mm²
+==================================================  ==================  =======================
+
+The static IR limit of 3% is shared out as 0.8% (5.0 mV) inside a slice and
+2.2% (13.9 mV) from the bumps to the slice pins, since the two drops add. The
+top draws about 280 mW (0.44 A) over 0.143 mm², about 4 mA for each of its
+roughly 114 VDD bumps *(estimate)*. The top's drop is run on a placed top with
+this bump map before its grid is frozen.
+
+Test
+----
+
+Every flop is on a scan chain of at most 400 flops, stitched by placement. Each
+slice has 16 chains, so it can hold 6,400 flops, and its 5,541 give 346 or 347
+a chain. The top has 16 chains of its own (``scan_in[143:128]``) for its 2,260
+flops, about 141 a chain. Chain ``16*N + i`` of the top runs through slice N.
+
+ASAP7's scan flops have only an inverted output (QN), so each chain inverts at
+every flop. The scan chain description gives each chain's length and parity,
+and the shift simulation expects the pattern inverted where the length is odd.
+
+The scan flops have no asynchronous reset, so every register resets
+synchronously. Clock gates take ``scan_en`` as their test enable, so every
+gated register shifts in ``shift`` mode.
+
+MBIST runs at speed on ``clk`` as described under the MBIST controller. The
+MBIST and scan chain descriptions are handed over with the design.
+
+Budgets
+-------
+
+======================  ==========================  ============================================
+path or figure          budget                      derivation and margin
+======================  ==========================  ============================================
+period                  909 ps, less 27 ps setup    a register-to-register path has about (909 -
+                        uncertainty and 5% OCV      27 - 25) / 1.05 = 816 ps of cells and wire,
+                                                    with 25 ps setup
+core link               364 ps outside at each      every core-link port is registered inside
+                        end, at both levels         the slice, which leaves 518 ps inside the
+                                                    cycle. In flat timing the top's port buffer
+                                                    and about 4 um of wire, some 20 ps
+                                                    *(estimate)*, come out of the slice's share
+slice spine ports       40% of the period, 364 ps,  ``rst_n``, ``wave_*``, ``bist_*`` and
+                        outside                     ``scan_*``. The top drives and takes them at
+                                                    the spine register of the slice's position.
+                                                    ``rst_n`` reaches the north-edge handshake
+                                                    flops within the remaining 518 ps
+dispatch link           500 ps outside              into the buffer entries and the ready
+                                                    register at the west end, 382 ps inside
+SRAM read               218 ps clock to output,     into the read-data register next to the
+                        240 ps derated              bank. The 80 ps early SRAM clock at SS
+                        *(estimate)*                leaves about 690 ps for the wire
+SRAM inputs             50 ps setup and hold, 55    straight from the collar register. Setup
+                        ps derated *(estimate)*     leaves 747 ps at SS, hold needs a 36 ps
+                                                    early clock at FF, 40 ps planned
+halo latency            8 cycles allowed            7 *measured*, one register to spare
+window rate             9 cycles per interior       9.00 *measured*, 9 pixels in the busiest
+                        window                      bank
+MBIST                   6,000 cycles allowed        1,437 *measured* without traffic, up to
+                                                    2,353 launched mid-traffic
+IR drop                 0.8% slice, 2.2% top        5.0 mV and 13.9 mV at 0.63 V
+utilization             56% of the slice core,      the trial floorplan estimates 51.3% after
+                        macros included             placement and 56.0% routed
+SLVT                    at most 35% of cells        LVT is the default library, 1.6% SLVT
+                                                    after placement of the trial slice
+cells                   26,000 for each slice,      25,740 mapped at ``LOOKAHEAD`` 11, 26,530
+                        15,000 for the top          after placement. The top's own logic maps
+                                                    to 6,444 cells (2,260 flops, 128 clock
+                                                    gates), and with the 8,864 port buffers of
+                                                    placement it comes to 15,308, 2% over the
+                                                    estimate
+scan                    400 flops a chain, 16       5,541 flops per slice, at most 347 a chain
+                        chains a level
+======================  ==========================  ============================================
+
+Protocol model results
+----------------------
+
+Two Murphi models check the write and load ordering before and alongside the
+RTL, and ``make model`` runs both (about 3.5 minutes on 4 threads).
+``hlu_messages.m`` models writes accepted and landing, loads accepted, held
+and released, phase swaps and the MBIST drain as messages between the units;
+a message that a unit does not expect in its state is an error. It checks data
+(a load returns every write accepted at or before it), order and liveness.
+``hlu_pipeline.m`` is the slice pipeline cycle by cycle: both port registers,
+the two phase maps and counts, the pixel queue with its look-ahead and lane
+cap, the write stage beside the schedule register, the bank stage with the
+read/write alternation, and the output path.
+
+The pipeline model runs at the smallest size at which requests collide: 2
+banks, 2 words, 2 regions, 2 wave positions, windows of 3 requests, a
+look-ahead of 3 with 2 lanes. The read-data, skid and output registers are
+merged into one queue, so it does not check the 7-cycle latency or the skid
+depth, and writes to bank 1 alone were cut to keep the run under five minutes.
+Neither model covers reset, tags, the spine or edge clamping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - states
+     - time
+   * - messages, plan
+     - no error, three liveness properties hold
+     - 3,383,424
+     - 58 s
+   * - pipeline, plan
+     - no error
+     - 4,052,928
+     - 119 s
+   * - pipeline, writes held two extra cycles before their grant
+     - no error
+     - 561,792
+     - 9 s
+   * - pipeline, write stalled for a pending load
+     - deadlock in 2 edges
+     - 110
+     - under 1 s
+   * - pipeline, load check blind to a same-edge write, writes held two
+       extra cycles
+     - stale read
+     - 11,141
+     - under 1 s
+   * - messages, load checked before a same-edge write is marked
+     - stale read
+     -
+     - under 1 s
+   * - messages, swap notice overtaken by a check result
+     - stale read
+     -
+     - under 1 s
+
+``make model-bad`` runs the five failing variants and requires each to report
+its own error, so the models are seen to fail on a bad design.
+
+What the models found:
+
+* The write stall of the first plan deadlocks, as the design review found. In
+  the shortest trace a write to quad 0 with an empty mask and a wave over
+  region 0 are accepted at the same edge; the load waits for two swaps, the
+  second swap waits for the write, and the write waits for the load. The slice
+  bench's ordering runs contain this case.
+* At the depths built here the tracker never changes a returned value. A model
+  with no tracker at all passes too (1,948,984 states), as described under
+  Dirty-region tracker. Once a write can wait two cycles longer before its
+  grant, the blind check loses data and the full tracker still passes, which
+  is why the tracker is kept.
+* A held load is released at most 7 edges after its acceptance, against 1
+  without writes in flight. A bound of 6 extra cycles passes and 5 fails.
+* A write stays in the port register for at most 2 cycles, and a released
+  window with room in the output path issues a beat at least every other
+  cycle.
+
+What the plan left open and the models settled: a write is marked one edge
+after its acceptance, into the phase open in the cycle before; it lands at the
+SRAM edge, an empty mask included; a swap follows every cycle in which the
+closed count is zero; a load is checked in the cycle after its acceptance
+against the maps and the still unmarked write in the port register, and a swap
+at the next edge already counts for it; the write stage sits beside the
+schedule register, so the scheduler sees a write's banks one cycle before both
+reach the bank input registers; and the alternation flag is set only when a
+granted write took a bank that the window needed.
