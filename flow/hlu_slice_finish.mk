@@ -1,0 +1,9 @@
+# Loader slice finishing settings
+
+# fillers for both flavours of row
+export SLICE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# streaming
+export SLICE_LYT = $(ASAP7)/KLayout/asap7.lyt
+export SLICE_CELL_GDS = $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+export SLICE_GDS_ALLOW_EMPTY = fakeram7_.*
