@@ -37,6 +37,15 @@ for information only.
      - not routed
      - not run
      - 26,530 cells, core 121.1 x 111.8 um, 52%
+   * - slice-route-1
+     - 3056201
+     - detailed route, fill, GDS
+     - +0.5 (extracted)
+     - 0
+     - -0.2 (fast corner, extracted)
+     - 0
+     - 0 router markers
+     - 31,402 cells after the tree, 56.1% routed
    * - top-place-standin
      - 0246995
      - global placement, repair
@@ -137,6 +146,57 @@ into a top register has +2.4 ps, within the top's own logic +31 ps. The run
 shows that the strip, the north buffer row (8,864 port buffers) and the M7 to
 M9 grid fit. It must be repeated with the slice's own abstract and timing
 views, which the slice-place-la11 run now gives as an abstract only.
+
+slice-route-1
+-------------
+
+The first pass of the slice past placement: clock tree, repair, global and
+detailed route, fill and GDS (``make slice-final``), from the placed slice of
+run slice-place-la11. The SRAM clock pins were disconnected before the tree
+and hung afterwards on the ungated branch above their collars' clock gates, so
+each bank is clocked 41.2 to 45.9 ps ahead of its collar at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, slow (ps)
+     - hold WNS slow / fast (ps)
+   * - tree, before repair
+     - -136.0 / -43,740
+     - -47.1 / -53.1
+   * - tree, after repair
+     - -7.8 / -20.3
+     - +16.7 / +9.0
+   * - global route, after repair
+     - -0.5 / -0.5
+     - +12.1 / +2.0
+   * - detailed route, extracted
+     - +0.5 / 0
+     - +10.5 / -0.2
+
+The first tree run stopped in hold repair::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 5886 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Hold started at -53 ps at the fast corner, from the skew of a 130 to 165 ps
+tree under the 5% derate, and 961 of the 1,601 fast-corner misses were on scan
+inputs, because the chains are stitched by location without regard to
+clock-gate branches. With the kit's HB delay cells allowed to hold repair the
+second run passed with 3,456 of them. Global route needed three extra
+iterations and then had no overflow (M2 38.6%, M3 43.3%, M4 26.9%, M5 16.0%).
+Detailed route went from 12,687 markers to 0 in six iterations, 36.5 minutes
+on 8 threads, 243,936 um of wire.
+
+The remaining -0.2 ps hold miss is on input ports (``core_wr_mask[0]`` and
+``scan_in``) at the fast corner. The global-route stage repairs hold only when
+the worst hold is negative, not when it is below the 10 ps margin, so at
++2.0 ps it skipped repair. The fix is to compare against the margin and rerun
+from global route. The banks are empty cells in the GDS, since the kit ships
+no layout for fakeram. Not run on this database: ``signoff``, the timing views
+and the abstract.
 
 Function runs
 -------------
