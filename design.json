@@ -54,9 +54,11 @@
    "+test=registers +seed=2",
    "+test=mbist",
    "+test=mbist_traffic +seed=3",
-   "+test=mbist_traffic +seed=9",
+   "+test=mbist_traffic +seed=7",
    "+test=ordering +seed=4",
    "+test=ordering +seed=8",
+   "+test=positions",
+   "+test=contention +seed=10",
    "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
   ]
  },

@@ -48,6 +48,7 @@
    "+test=contention +seed=3",
    "+test=contention +seed=6",
    "+test=backpressure +seed=4",
+   "+test=turns +seed=11",
    "+test=mbist",
    "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7"

@@ -119,6 +119,10 @@ module hlu_slice_tb;
   int               wave_wait_limit;
   longint           wave_last_accept_edge;
   longint           write_last_accept_edge;
+  longint           halo_last_beat_edge;
+  longint           idle_checks;
+  bit               turn_recording;
+  slice_replay      replay;
 
   int               reset_cycles_left;
   bit               random_inputs;
@@ -147,6 +151,7 @@ module hlu_slice_tb;
 
   initial begin
     board = new("slice");
+    board.fixed_latency = 7;
     writer = new("slice write");
     receiver = new("slice halo", board);
     wave_offering = 0;
@@ -156,6 +161,10 @@ module hlu_slice_tb;
     wave_wait_limit = -1;
     wave_last_accept_edge = -1;
     write_last_accept_edge = -1;
+    halo_last_beat_edge = -1;
+    idle_checks = 0;
+    turn_recording = 0;
+    replay = new("slice");
     reset_cycles_left = 0;
     random_inputs = 0;
     reset_seen = 0;
@@ -374,6 +383,9 @@ module hlu_slice_tb;
 
     check_hold(current);
 
+    if (turn_recording) begin
+      replay.record(core_wr_ready === 1'b1, core_wr_valid === 1'b1 && core_wr_ready === 1'b1, core_wr_mask, core_wr_quad);
+    end
     write_fire = writer.sample(current, core_wr_ready);
     if (write_fire) begin
       board.write_accepted(current, core_wr_quad, core_wr_mask, core_wr_data);
@@ -395,8 +407,10 @@ module hlu_slice_tb;
       end
     end
 
-    void'(receiver.sample(current, core_halo_valid, core_halo_ready, core_halo_data, core_halo_lane_valid,
-                          core_halo_lane_index, core_halo_tag, core_halo_last));
+    if (receiver.sample(current, core_halo_valid, core_halo_ready, core_halo_data, core_halo_lane_valid,
+                        core_halo_lane_index, core_halo_tag, core_halo_last)) begin
+      halo_last_beat_edge = current;
+    end
     board.watch(current, core_halo_ready);
   endtask
 
@@ -432,6 +446,7 @@ module hlu_slice_tb;
         report_error($sformatf("edge %0d: bist_result_idle rose with %0d accepted windows not delivered", current,
                                board.outstanding()));
       end
+      check_idle_rise(current);
     end
     if (idle_sampled) begin
       if (bist_result_idle !== 1'b1) begin
@@ -446,6 +461,27 @@ module hlu_slice_tb;
     end
     if (!hold_sampled && hold_fall_edge >= 0 && current >= hold_fall_edge + 2 && bist_result_idle !== 1'b0) begin
       report_error($sformatf("edge %0d: bist_result_idle still high, bist_cmd_hold low since edge %0d", current, hold_fall_edge));
+    end
+  endtask
+
+  // Idle follows the drain: not before the hold is sampled and the last beat has left, and, as the
+  // bench allows, within 2 cycles of the last write's landing 4 edges after its acceptance
+  task automatic check_idle_rise(longint current);
+    longint earliest;
+    longint latest;
+    earliest = hold_rise_edge + 1;
+    if (halo_last_beat_edge + 1 > earliest) begin
+      earliest = halo_last_beat_edge + 1;
+    end
+    latest = earliest;
+    if (write_last_accept_edge + 4 > latest) begin
+      latest = write_last_accept_edge + 4;
+    end
+    latest = latest + 2;
+    idle_checks++;
+    if (current < earliest || current > latest) begin
+      report_error($sformatf("edge %0d: bist_result_idle rose outside edges %0d to %0d (hold sampled at %0d, last beat %0d, last write %0d)",
+                             current, earliest, latest, hold_rise_edge, halo_last_beat_edge, write_last_accept_edge), "idle");
     end
   endtask
 
@@ -533,9 +569,16 @@ module hlu_slice_tb;
     end
   endtask
 
+  // With no load in flight nothing competes for the banks, so a write is taken in the cycle it is offered
   task automatic fill_and_wait();
+    bit quiet;
+    quiet = (board.outstanding() == 0 && !waves_busy() && !writer.busy() && bist_hold_value == 1'b0 && !hold_sampled);
+    if (quiet) begin
+      writer.wait_limit = 0;
+    end
     fill_tile(writer);
     wait_quiet();
+    writer.wait_limit = 4;
   endtask
 
   // One window on an idle slice
@@ -608,6 +651,21 @@ module hlu_slice_tb;
       expected[bank].count = 0;
     end
   endfunction
+
+  // The operations start with the next cycle, or one later, behind a clear; results settle 7
+  // cycles after the last
+  task automatic run_march(ref march_operation_t march [$], input bit at_once = 0);
+    if (!at_once) begin
+      tick();
+    end
+    foreach (march[position]) begin
+      bist_operations.push_back(march[position]);
+    end
+    while (bist_operations.size() > 0) begin
+      tick();
+    end
+    tick(8);
+  endtask
 
   task automatic enter_hold();
     longint start;
@@ -717,11 +775,15 @@ module hlu_slice_tb;
     end
     wait_quiet();
     expect_at_least("windows", board.windows_completed, 128);
+    expect_at_least("isolated windows held to 7 cycles", board.latency_checks, 32);
+    expect_at_least("windows held to the plan's schedule", board.schedule_checks, 90);
+    expect_at_least("cycles with the halo payload held and no beat offered", receiver.idle_payload_checks, 500);
     expect_at_least("duplicate lane pairs", board.duplicate_checks, 500);
     expect_at_least("pixels checked", board.pixels_checked, 128 * 60);
   endtask
 
   task automatic test_ordering();
+    int held_cases;
     apply_reset(16, 0);
     tick(8);
     fill_and_wait();
@@ -738,6 +800,112 @@ module hlu_slice_tb;
       push_wave(x, y);
       tick();
       wait_quiet();
+    end
+
+    // Protocol model counterexample 1 (write stall for a pending load): a write and a load over its
+    // region at one edge, and the write one edge ahead, with masks zero and not, in both phases
+    // of the idle swap; the load must finish and return the write
+    for (int trial = 0; trial < 16; trial++) begin
+      int x;
+      int y;
+      int ahead;
+      logic [7:0] mask;
+      window_record window;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      ahead = trial % 2;
+      mask = (trial % 4 < 2) ? 8'h00 : (8'($urandom) | 8'h01);
+      tick((trial / 2) % 2);
+      writer.push(7'(window_quad(x, y, $urandom_range(59))), mask, random_quad_data(), 0);
+      push_wave(x, y, ahead);
+      wait_quiet(200);
+      window = board.completed[board.completed.size() - 1];
+      if (wave_last_accept_edge - write_last_accept_edge != ahead) begin
+        report_error($sformatf("counterexample 1 case: write at edge %0d, load at edge %0d, planned %0d apart", write_last_accept_edge,
+                               wave_last_accept_edge, ahead));
+      end
+      if (window.last_beat_edge - window.accept_edge > 60) begin
+        report_error($sformatf("counterexample 1 case: load after a write over its region took %0d cycles",
+                               window.last_beat_edge - window.accept_edge));
+      end
+    end
+
+    // writes held for a read turn, just ahead of a load over their region
+    held_cases = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      int x;
+      int y;
+      longint target;
+      window_record window;
+      push_wave(interior_x(), interior_y());
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      tick(2);
+      for (int count = 0; count < 5; count++) begin
+        writer.push(7'(window_quad(x, y, $urandom_range(59))), 8'hFF, random_quad_data(), 0);
+      end
+      target = writer.accepted + 5;
+      if (trial % 2 == 0) begin
+        while (writer.accepted < target - 1) begin
+          tick();
+        end
+        while (writer.offering == 0) begin
+          tick();
+        end
+      end else begin
+        while (writer.accepted < target) begin
+          tick();
+        end
+      end
+      push_wave(x, y);
+      wait_quiet();
+      window = board.completed[board.completed.size() - 1];
+      if (window.accept_edge - write_last_accept_edge <= 1 && window.accept_edge >= write_last_accept_edge) begin
+        held_cases++;
+      end
+    end
+    expect_at_least("loads at or one edge after a write into their region, behind an active window", held_cases, 12);
+
+    // Protocol model counterexamples 2 and 3 (blind same-edge check): a one-pixel write and a load
+    // over it at one edge, each bank in turn, with nothing else in flight; the load returns the pixel
+    for (int trial = 0; trial < 32; trial++) begin
+      int x;
+      int y;
+      int index;
+      x = trial % 4;
+      y = (trial / 4) % 8;
+      index = $urandom_range(59);
+      tick(6);
+      writer.push(7'(window_quad(x, y, index)), 8'(1 << window_bank(x, y, index)), random_quad_data(), 0);
+      push_wave(x, y);
+      wait_quiet(200);
+      if (wave_last_accept_edge != write_last_accept_edge) begin
+        report_error($sformatf("counterexample 2 case: write at edge %0d, load at edge %0d", write_last_accept_edge,
+                               wave_last_accept_edge));
+      end
+    end
+
+    // Protocol model counterexample 4 (check result overtaking an earlier swap): two writes into a
+    // region, then, with the write path idle again, a write and a load over that region at one edge
+    for (int trial = 0; trial < 16; trial++) begin
+      int x;
+      int y;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      tick(6);
+      writer.push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom), random_quad_data(), 0);
+      writer.push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom), random_quad_data(), trial % 3);
+      while (writer.busy()) begin
+        tick();
+      end
+      tick(trial % 5);
+      writer.push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom) | 8'h01, random_quad_data(), 0);
+      push_wave(x, y);
+      wait_quiet(200);
+      if (wave_last_accept_edge != write_last_accept_edge) begin
+        report_error($sformatf("counterexample 4 case: write at edge %0d, load at edge %0d", write_last_accept_edge,
+                               wave_last_accept_edge));
+      end
     end
 
     // write one to eight cycles ahead of the load
@@ -815,6 +983,21 @@ module hlu_slice_tb;
     expect_at_least("windows", board.windows_completed, 250);
   endtask
 
+  // A window makes progress at least every other cycle, whatever the write traffic
+  task automatic check_progress(int start, string label);
+    int windows;
+    windows = 0;
+    for (int number = start; number < board.completed.size(); number++) begin
+      if (board.completed[number].largest_beat_gap > 2) begin
+        report_error($sformatf("%s: window tag %h (wave (%0d,%0d)): %0d cycles between two of its beats, limit 2", label,
+                               board.completed[number].tag, board.completed[number].wave_x, board.completed[number].wave_y,
+                               board.completed[number].largest_beat_gap));
+      end
+      windows++;
+    end
+    expect_at_least($sformatf("windows checked for progress (%s)", label), windows, 8);
+  endtask
+
   task automatic test_contention();
     int start;
     int gap_windows;
@@ -831,16 +1014,22 @@ module hlu_slice_tb;
     end
     start = board.completed.size();
     wait_quiet();
-    gap_windows = 0;
-    for (int number = start; number < board.completed.size(); number++) begin
-      if (board.completed[number].largest_beat_gap > 2) begin
-        report_error($sformatf("window tag %h (wave (%0d,%0d)): %0d cycles between two of its beats under write traffic, limit 2",
-                               board.completed[number].tag, board.completed[number].wave_x, board.completed[number].wave_y,
-                               board.completed[number].largest_beat_gap));
+    gap_windows = board.completed.size() - start;
+    check_progress(start, "full-mask writes");
+    expect_at_least("windows under full-mask writes", gap_windows, 60);
+
+    // one bank written every cycle under back-to-back loads, so that a single request waits for it
+    for (int bank = 0; bank < 8; bank++) begin
+      start = board.completed.size();
+      for (int count = 0; count < 10; count++) begin
+        push_wave($urandom_range(3), $urandom_range(7));
       end
-      gap_windows++;
+      for (int count = 0; count < 120; count++) begin
+        writer.push(7'($urandom), 8'(1 << bank), random_quad_data(), 0);
+      end
+      wait_quiet();
+      check_progress(start, $sformatf("writes into bank %0d alone", bank));
     end
-    expect_at_least("windows checked for progress under writes", gap_windows, 60);
 
     // random masks, single-bank writes, random back-pressure
     for (int count = 0; count < 60; count++) begin
@@ -855,6 +1044,124 @@ module hlu_slice_tb;
 
     expect_at_least("write waits checked", writer.waits_checked, 1000);
     expect_at_least("windows", board.windows_completed, 120);
+  endtask
+
+  // Read turns and tracker holds, replayed cycle by cycle: short write bursts at every offset around
+  // a window, outside its regions and into them, with and without a window ahead of it
+  task automatic test_turns();
+    longint longest;
+    apply_reset(16, 0);
+    tick(8);
+    fill_and_wait();
+    tick(12);
+
+    // the look-ahead, from uncontended windows at every position
+    for (int position = 0; position < 32; position++) begin
+      push_wave(position % 4, position / 4);
+      wait_quiet();
+    end
+    replay.lookahead = board.lookahead_seen();
+    if ($countones(board.lookahead_candidates) != 1) begin
+      report_error($sformatf("uncontended windows leave look-ahead values %b (16 down to 8), not one", board.lookahead_candidates));
+    end
+
+    for (int trial = 0; trial < 480; trial++) begin
+      int x;
+      int y;
+      int first_window;
+      bit into_window;
+      bit ahead;
+      int first_gap;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      into_window = (trial % 2 == 1);
+      ahead = (trial % 4 == 3);
+      tick(12);
+      first_window = board.completed.size();
+      replay.start(sampled_edge + 1);
+      turn_recording = 1;
+      first_gap = into_window ? trial % 4 : trial % 14;
+      if (ahead) begin
+        push_wave($urandom_range(3), $urandom_range(7));
+        push_wave(x, y, 2 + (trial / 4) % 5);
+      end else begin
+        push_wave(x, y, into_window ? first_gap + (trial / 4) % 6 : 0);
+      end
+      for (int count = 0; count < 1 + trial % 5; count++) begin
+        logic [7:0] mask;
+        int quad;
+        mask = (trial % 3 == 0) ? 8'($urandom) : 8'(1 << ((trial + count) % 8));
+        if (into_window) begin
+          mask = (trial % 6 == 1) ? 8'h00 : 8'(1 << ((trial + count) % 8));
+        end
+        quad = into_window ? window_quad(x, y, $urandom_range(59)) : quad_outside(x, y);
+        writer.push(7'(quad), mask, random_quad_data(), (count == 0) ? first_gap : ((trial % 7 == 0) ? 1 : 0));
+      end
+      wait_quiet();
+      turn_recording = 0;
+      for (int number = first_window; number < board.completed.size(); number++) begin
+        replay.add_window(board.completed[number], board.completed[number].accept_edge);
+      end
+      replay.replay();
+    end
+    // Protocol model counterexample 6 (longest hold): wave A; one edge later a full write W1 into a
+    // quad of wave B's window outside A's regions; B and a second such write W2 together one edge
+    // after that; two edges later an empty write W3 into a region of both. B must come, at the
+    // first beat that the replay gives
+    longest = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      int ax;
+      int ay;
+      int bx;
+      int by;
+      int first_window;
+      int outside_quad;
+      int shared_quad;
+      ax = $urandom_range(3);
+      ay = $urandom_range(6);
+      bx = ax;
+      by = ay + 1;
+      outside_quad = -1;
+      shared_quad = -1;
+      for (int index = 0; index < 60; index++) begin
+        int quad;
+        quad = window_quad(bx, by, index);
+        if (window_touches_quad(ax, ay, quad)) begin
+          shared_quad = quad;
+        end else if (outside_quad < 0 || $urandom_range(3) == 0) begin
+          outside_quad = quad;
+        end
+      end
+      tick(12);
+      first_window = board.completed.size();
+      replay.start(sampled_edge + 1);
+      turn_recording = 1;
+      push_wave(ax, ay);
+      push_wave(bx, by, 1);
+      writer.push(7'(outside_quad), 8'hFF, random_quad_data(), 1);
+      writer.push(7'(outside_quad), 8'hFF, random_quad_data(), 0);
+      writer.push(7'(shared_quad), 8'h00, random_quad_data(), 1);
+      wait_quiet(400);
+      turn_recording = 0;
+      if (board.completed.size() != first_window + 2) begin
+        report_error($sformatf("counterexample 6 case: %0d of 2 windows delivered", board.completed.size() - first_window));
+      end else if (board.completed[first_window + 1].first_beat_edge - board.completed[first_window + 1].accept_edge > longest) begin
+        longest = board.completed[first_window + 1].first_beat_edge - board.completed[first_window + 1].accept_edge;
+      end
+      for (int number = first_window; number < board.completed.size(); number++) begin
+        replay.add_window(board.completed[number], board.completed[number].accept_edge);
+      end
+      replay.replay();
+    end
+
+    $display("counterexample 6: wave B's first beat at most %0d cycles after its acceptance", longest);
+
+    expect_at_least("cycles of core_wr_ready checked against the turn rule", replay.ready_checks, 8000);
+    expect_at_least("read turns taken from a write", replay.turns, 150);
+    expect_at_least("first beats checked against the tracker rule", replay.release_checks, 500);
+    expect_at_least("loads held by the tracker", replay.held_loads, 150);
+    expect_at_least("loads owed two swaps", replay.two_swap_loads, 60);
+    expect_at_least("cycles a load waited with two writes in the closed phase", replay.closed_pair_waits, 10);
   endtask
 
   task automatic test_backpressure();
@@ -911,6 +1218,7 @@ module hlu_slice_tb;
     longint pixels_before;
     apply_reset(16, 0);
     tick(8);
+    march_c_minus(march);
 
     // results read zero after reset
     clear_expectation(expected);
@@ -927,37 +1235,44 @@ module hlu_slice_tb;
     wait_quiet();
     check_bist_results("after operations with idle low", expected);
 
-    // hold in mid-traffic
+    // hold in mid-traffic, with full writes into the first words offered up to the hold, and
+    // March C- from the cycle after idle: a write that landed after idle would fail a read
     random_traffic(30, 200, 0, 0);
+    for (int count = 0; count < 60; count++) begin
+      writer.push(7'(count % 4), 8'hFF, random_quad_data(), 0);
+    end
     tick(25);
     enter_hold();
-    tick(20);
     if (waves_busy() == 0 && writer.busy() == 0) begin
       report_error("hold test left no traffic waiting at the closed ports");
     end
-
-    // March C- with faults at address 0, address 127 and a bank failing every read
     hlu_fault_pkg::clear_faults();
-    hlu_fault_pkg::add_fault(1, 0, 3, hlu_fault_pkg::STUCK_AT_0);
-    hlu_fault_pkg::add_fault(4, 127, 60, hlu_fault_pkg::STUCK_AT_1);
-    hlu_fault_pkg::add_fault(6, -1, 17, hlu_fault_pkg::INVERTED);
     bist_clear_request = 1;
-    tick();
-    march_c_minus(march);
-    for (int bank = 0; bank < 8; bank++) begin
-      expected[bank] = march_expected(bank, march);
+    run_march(march, 1);
+    clear_expectation(expected);
+    check_bist_results("March C- from the first idle cycle", expected);
+
+    // fault plans in a row, each test cleared before it but the last, which adds to plan 1's results
+    for (int plan = 0; plan < 3; plan++) begin
+      bist_result_t previous [8];
+      previous = expected;
+      hlu_fault_pkg::clear_faults();
+      for (int bank = 0; bank < 8; bank++) begin
+        add_plan_faults(plan, bank);
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        expected[bank] = march_expected(bank, march);
+        check_plan(plan, bank, expected[bank]);
+        if (plan == 2) begin
+          expected[bank] = accumulated(previous[bank], expected[bank]);
+        end
+      end
+      bist_clear_request = (plan < 2);
+      run_march(march);
+      check_bist_results((plan < 2) ? $sformatf("March C- with fault plan %0d", plan) : "March C- with fault plan 2, not cleared after plan 1",
+                         expected);
     end
-    if (expected[6].count != 255 || expected[1].address != 0 || expected[4].address != 127) begin
-      report_error("march reference does not give the planned faults");
-    end
-    foreach (march[position]) begin
-      bist_operations.push_back(march[position]);
-    end
-    while (bist_operations.size() > 0) begin
-      tick();
-    end
-    tick(8);
-    check_bist_results("March C- with faults", expected);
+    hlu_fault_pkg::clear_faults();
 
     // clear
     bist_clear_request = 1;
@@ -988,17 +1303,11 @@ module hlu_slice_tb;
                              probe_edge + 7));
     end
 
-    // fault-free March C-
+    // fault-free March C- after a clear
     hlu_fault_pkg::clear_faults();
     bist_clear_request = 1;
-    tick();
-    foreach (march[position]) begin
-      bist_operations.push_back(march[position]);
-    end
-    while (bist_operations.size() > 0) begin
-      tick();
-    end
-    tick(8);
+    run_march(march);
+    clear_expectation(expected);
     check_bist_results("fault-free March C-", expected);
 
     // release, rewrite the tile, traffic again
@@ -1010,6 +1319,32 @@ module hlu_slice_tb;
     random_traffic(60, 200, 3, 2);
     wait_quiet();
 
+    // a wave accepted at the hold edge, or up to three edges before it, on an otherwise idle slice
+    // must be delivered before idle rises; the second round adds a write over the wave's region at
+    // the same edge, protocol model counterexample 5 (write stall deadlock at message level)
+    for (int ahead = 0; ahead < 8; ahead++) begin
+      longint hold_windows;
+      int x;
+      int y;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      hold_windows = board.windows_completed;
+      if (ahead >= 4) begin
+        writer.push(7'(window_quad(x, y, $urandom_range(59))), (ahead == 4) ? 8'h00 : 8'($urandom), random_quad_data(), 0);
+      end
+      push_wave(x, y);
+      tick(ahead % 4);
+      enter_hold();
+      if (board.windows_completed != hold_windows + 1 || hold_rise_edge - wave_last_accept_edge != ahead % 4 ||
+          (ahead >= 4 && write_last_accept_edge != wave_last_accept_edge)) begin
+        report_error($sformatf("wave at the hold edge: accepted at edge %0d, hold sampled at %0d, planned %0d apart",
+                               wave_last_accept_edge, hold_rise_edge, ahead));
+      end
+      leave_hold();
+      wait_quiet();
+    end
+
+    expect_at_least("idle rises checked against the drain", idle_checks, 9);
     expect_at_least("cycles with the ports held closed", hold_checks, 2000);
     expect_at_least("windows after release", board.windows_completed - windows_before, 60);
     expect_at_least("pixels checked after release", board.pixels_checked - pixels_before, 60 * 50);
@@ -1128,6 +1463,7 @@ module hlu_slice_tb;
       "ordering": test_ordering();
       "contention": test_contention();
       "backpressure": test_backpressure();
+      "turns": test_turns();
       "mbist": test_mbist();
       "reset": test_reset();
       default: report_error($sformatf("unknown test %s", test_name));

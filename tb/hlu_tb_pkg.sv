@@ -72,6 +72,101 @@ package hlu_tb_pkg;
     return 8 * (window_pixel_y(wave_y, index) / 2) + (window_pixel_x(wave_x, index) / 4);
   endfunction
 
+  function automatic int window_bank(int wave_x, int wave_y, int index);
+    return 4 * (window_pixel_y(wave_y, index) % 2) + (window_pixel_x(wave_x, index) % 4);
+  endfunction
+
+  // Window index at each position of the generator's order: row pairs, column by column, top row first
+  function automatic int emitted_index(int position);
+    int pair;
+    int offset;
+    pair = position / 20;
+    offset = position % 20;
+    return 10 * (2 * pair + offset % 2) + offset / 2;
+  endfunction
+
+  // A quad whose region the window does not touch, so that no write holds the load
+  function automatic int quad_outside(int x, int y);
+    bit touched [64];
+    int quad;
+    for (int region = 0; region < 64; region++) begin
+      touched[region] = 0;
+    end
+    for (int index = 0; index < 60; index++) begin
+      touched[8 * (window_pixel_y(y, index) / 4) + window_pixel_x(x, index) / 4] = 1;
+    end
+    do begin
+      quad = $urandom_range(127);
+    end while (touched[8 * (quad / 16) + quad % 8]);
+    return quad;
+  endfunction
+
+  function automatic bit window_touches_quad(int x, int y, int quad);
+    for (int index = 0; index < 60; index++) begin
+      if (8 * (window_pixel_y(y, index) / 4) + window_pixel_x(x, index) / 4 == 8 * (quad / 16) + quad % 8) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Look-ahead values that trial synthesis may choose
+  localparam int LOOKAHEAD_LOW = 8;
+  localparam int LOOKAHEAD_HIGH = 16;
+
+  // Beats of a window with no write and no back-pressure, by the plan's rule: of the oldest
+  // pending requests, one issues when every older one for its bank names the same word, at most
+  // eight a beat, and the rest wait in order
+  function automatic void planned_beats(int wave_x, int wave_y, int lookahead, ref logic [59:0] beats [$]);
+    int pending [$];
+    beats.delete();
+    for (int position = 0; position < 60; position++) begin
+      pending.push_back(emitted_index(position));
+    end
+    while (pending.size() > 0) begin
+      logic [59:0] beat;
+      int          bank_word [8];
+      bit          bank_taken [8];
+      bit          bank_mixed [8];
+      int          kept [$];
+      int          lanes;
+      beat = '0;
+      lanes = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_taken[bank] = 0;
+        bank_mixed[bank] = 0;
+        bank_word[bank] = -1;
+      end
+      foreach (pending[position]) begin
+        int index;
+        int bank;
+        int word;
+        bit eligible;
+        index = pending[position];
+        bank = window_bank(wave_x, wave_y, index);
+        word = window_quad(wave_x, wave_y, index);
+        eligible = 0;
+        if (position < lookahead) begin
+          if (!bank_taken[bank]) begin
+            bank_taken[bank] = 1;
+            bank_word[bank] = word;
+          end else if (bank_word[bank] != word) begin
+            bank_mixed[bank] = 1;
+          end
+          eligible = !bank_mixed[bank];
+        end
+        if (eligible && lanes < 8) begin
+          beat[index] = 1'b1;
+          lanes++;
+        end else begin
+          kept.push_back(index);
+        end
+      end
+      beats.push_back(beat);
+      pending = kept;
+    end
+  endfunction
+
   // Dispatch packets
 
   localparam int REGISTER_ID = 0;
@@ -220,6 +315,89 @@ package hlu_tb_pkg;
     return result;
   endfunction
 
+  // Three fault plans over the macros, by a role that each slice gives its banks in a different
+  // order. In plan 0 every macro fails: roles 0 to 3 saturate, 4 to 7 fail a few reads at scattered
+  // first addresses, so that every address bit is seen at 0 and at 1. Plan 1 fails the roles of odd
+  // bit parity and plan 2 those of even parity, so that each select bit picks a failing and a
+  // passing bank, and every role saturates in one of the plans.
+  function automatic int plan_role(int macro);
+    return (macro % 8 + macro / 8) % 8;
+  endfunction
+
+  function automatic bit plan_fails(int plan, int macro);
+    int role;
+    role = plan_role(macro);
+    if (plan == 0) begin
+      return 1;
+    end
+    return (plan == 1) ? ($countones(role) % 2 == 1) : ($countones(role) % 2 == 0);
+  endfunction
+
+  function automatic bit plan_saturates(int plan, int macro);
+    int role;
+    role = plan_role(macro);
+    case (plan)
+      0: return role < 4;
+      1: return role == 1 || role == 4 || role == 7;
+      default: return role == 5 || role == 6;
+    endcase
+  endfunction
+
+  function automatic void add_fault_range(int macro, int first, int last, int bit_index, hlu_fault_pkg::fault_kind_t kind);
+    for (int address = first; address <= last; address++) begin
+      hlu_fault_pkg::add_fault(macro, address, bit_index, kind);
+    end
+  endfunction
+
+  function automatic void add_plan_faults(int plan, int macro);
+    int bit_index;
+    bit_index = (7 * macro + 3 + 11 * plan) % 64;
+    if (!plan_fails(plan, macro)) begin
+      return;
+    end
+    case (plan * 8 + plan_role(macro))
+      0: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::INVERTED);
+      1: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::STUCK_AT_1);
+      2: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::STUCK_AT_0);
+      3: add_fault_range(macro, 64, 127, bit_index, hlu_fault_pkg::INVERTED);
+      4: hlu_fault_pkg::add_fault(macro, 7'h55, bit_index, hlu_fault_pkg::STUCK_AT_0);
+      5: hlu_fault_pkg::add_fault(macro, 7'h2A, bit_index, hlu_fault_pkg::STUCK_AT_1);
+      6: begin
+        hlu_fault_pkg::add_fault(macro, 7'h7F, bit_index, hlu_fault_pkg::INVERTED);
+        hlu_fault_pkg::add_fault(macro, 7'h13, (bit_index + 9) % 64, hlu_fault_pkg::STUCK_AT_1);
+      end
+      7: begin
+        hlu_fault_pkg::add_fault(macro, 7'h6A, bit_index, hlu_fault_pkg::INVERTED);
+        hlu_fault_pkg::add_fault(macro, 7'h15, bit_index, hlu_fault_pkg::INVERTED);
+      end
+      9: add_fault_range(macro, 32, 95, bit_index, hlu_fault_pkg::INVERTED);
+      10: add_fault_range(macro, 96, 127, bit_index, hlu_fault_pkg::STUCK_AT_1);
+      12: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::INVERTED);
+      15: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::STUCK_AT_0);
+      16: hlu_fault_pkg::add_fault(macro, 7'h4B, bit_index, hlu_fault_pkg::STUCK_AT_0);
+      19: hlu_fault_pkg::add_fault(macro, 7'h34, bit_index, hlu_fault_pkg::STUCK_AT_1);
+      21: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::INVERTED);
+      default: hlu_fault_pkg::add_fault(macro, -1, bit_index, hlu_fault_pkg::STUCK_AT_1);
+    endcase
+  endfunction
+
+  // The plan's intent, held against the March reference
+  function automatic void check_plan(int plan, int macro, bist_result_t result);
+    if (result.fail != plan_fails(plan, macro) || (result.count == 255) != plan_saturates(plan, macro)) begin
+      report_error($sformatf("fault plan %0d: macro %0d gives fail %0d count %0d in the March reference, planned fail %0d saturated %0d",
+                             plan, macro, result.fail, result.count, plan_fails(plan, macro), plan_saturates(plan, macro)));
+    end
+  endfunction
+
+  // Results of a second test that was not cleared: the first failure stays, counts add and saturate
+  function automatic bist_result_t accumulated(bist_result_t first, bist_result_t second);
+    bist_result_t result;
+    result.fail = first.fail | second.fail;
+    result.address = first.fail ? first.address : second.address;
+    result.count = (first.count + second.count > 255) ? 255 : first.count + second.count;
+    return result;
+  endfunction
+
   // Load and write records
 
   typedef struct {
@@ -256,6 +434,9 @@ package hlu_tb_pkg;
     logic [63:0] value [60];
     longint      index_edge [60];
     bit          timed_out;
+    bit          isolated;
+    logic [59:0] carried [$];
+    longint      carried_edge [$];
 
     function new(int wave_x, int wave_y, logic [7:0] tag, longint accept_edge);
       this.wave_x = wave_x;
@@ -269,6 +450,7 @@ package hlu_tb_pkg;
       this.indices_seen = 0;
       this.largest_beat_gap = 0;
       this.timed_out = 0;
+      this.isolated = 0;
       for (int index = 0; index < 60; index++) begin
         this.seen[index] = 0;
         this.value[index] = '0;
@@ -290,6 +472,11 @@ package hlu_tb_pkg;
     longint         last_write_edge;
     logic [6:0]     last_write_quad;
     logic [7:0]     last_write_mask;
+    longint         last_disturbance_edge;
+    int             fixed_latency;
+    longint         learned_latency;
+    bit             latency_check;
+    bit [LOOKAHEAD_HIGH:LOOKAHEAD_LOW] lookahead_candidates;
 
     longint writes_accepted;
     longint loads_accepted;
@@ -303,11 +490,18 @@ package hlu_tb_pkg;
     longint between_new_values;
     longint between_old_values;
     longint windows_dropped;
+    longint schedule_checks;
+    longint latency_checks;
 
     function new(string name);
       this.name = name;
       this.window_limit_cycles = 400;
       this.head_ready_cycles = 0;
+      this.last_disturbance_edge = -100;
+      this.fixed_latency = -1;
+      this.learned_latency = -1;
+      this.latency_check = 1;
+      this.lookahead_candidates = '1;
       clear_statistics();
       forget_tile();
     endfunction
@@ -325,6 +519,8 @@ package hlu_tb_pkg;
       between_new_values = 0;
       between_old_values = 0;
       windows_dropped = 0;
+      schedule_checks = 0;
+      latency_checks = 0;
     endfunction
 
     // Tile undefined, as after reset or MBIST
@@ -363,11 +559,22 @@ package hlu_tb_pkg;
       last_write_edge = edge_number;
       last_write_quad = quad;
       last_write_mask = mask;
+      last_disturbance_edge = edge_number;
+    endfunction
+
+    // A write or a held beat changes the schedule of the windows around it
+    function void disturbed(longint edge_number);
+      last_disturbance_edge = edge_number;
+    endfunction
+
+    function bit undisturbed(window_record window);
+      return (last_disturbance_edge < window.accept_edge - 10) ? 1 : 0;
     endfunction
 
     function void load_accepted(longint edge_number, int wave_x, int wave_y, logic [7:0] tag);
       window_record window;
       window = new(wave_x, wave_y, tag, edge_number);
+      window.isolated = (pending.size() == 0) ? 1 : 0;
       pending.push_back(window);
       loads_accepted++;
       if (last_write_edge == edge_number && last_write_mask != 0) begin
@@ -516,9 +723,12 @@ package hlu_tb_pkg;
         end
       end
 
+      record_beat(window, edge_number, lane_valid, lane_index);
+
       window.beats++;
       if (window.first_beat_edge < 0) begin
         window.first_beat_edge = edge_number;
+        check_latency(window, edge_number);
       end
       if (window.previous_beat_edge >= 0 && edge_number - window.previous_beat_edge > window.largest_beat_gap) begin
         window.largest_beat_gap = int'(edge_number - window.previous_beat_edge);
@@ -533,6 +743,90 @@ package hlu_tb_pkg;
       end
     endfunction
 
+    function void record_beat(window_record window, longint edge_number, logic [7:0] lane_valid, logic [47:0] lane_index);
+      logic [59:0] carried;
+      carried = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_valid[lane] === 1'b1 && lane_index[6*lane +: 6] < 60) begin
+          carried[lane_index[6*lane +: 6]] = 1'b1;
+        end
+      end
+      window.carried.push_back(carried);
+      window.carried_edge.push_back(edge_number);
+    endfunction
+
+    // Without writes or back-pressure, every window's beats follow the plan's rule for one
+    // look-ahead, which trial synthesis sets from 8 to 16; it must be the same for all windows
+    function void check_schedule(window_record window, longint edge_number);
+      bit [LOOKAHEAD_HIGH:LOOKAHEAD_LOW] matching;
+      logic [59:0] planned [$];
+      int first_candidate;
+      if (!undisturbed(window)) begin
+        return;
+      end
+      schedule_checks++;
+      matching = '0;
+      first_candidate = -1;
+      for (int lookahead = LOOKAHEAD_LOW; lookahead <= LOOKAHEAD_HIGH; lookahead++) begin
+        if (lookahead_candidates[lookahead]) begin
+          planned_beats(window.wave_x, window.wave_y, lookahead, planned);
+          if (first_candidate < 0) begin
+            first_candidate = lookahead;
+          end
+          if (planned.size() == window.carried.size()) begin
+            matching[lookahead] = 1'b1;
+            foreach (planned[beat_number]) begin
+              if (planned[beat_number] !== window.carried[beat_number]) begin
+                matching[lookahead] = 1'b0;
+              end
+            end
+          end
+        end
+      end
+      if (matching == '0) begin
+        planned_beats(window.wave_x, window.wave_y, first_candidate, planned);
+        report_error($sformatf("%s edge %0d: wave (%0d,%0d) tag %h without contention: %0d beats that no look-ahead left (%b over 16 to 8) gives",
+                               name, edge_number, window.wave_x, window.wave_y, window.tag, window.carried.size(),
+                               lookahead_candidates), "schedule");
+        foreach (window.carried[beat_number]) begin
+          $display("  beat %0d carries %h, look-ahead %0d gives %h", beat_number + 1, window.carried[beat_number], first_candidate,
+                   (beat_number < planned.size()) ? planned[beat_number] : 60'd0);
+        end
+      end else begin
+        lookahead_candidates = matching;
+      end
+    endfunction
+
+    function int lookahead_seen();
+      for (int lookahead = LOOKAHEAD_LOW; lookahead <= LOOKAHEAD_HIGH; lookahead++) begin
+        if (lookahead_candidates[lookahead]) begin
+          return lookahead;
+        end
+      end
+      return -1;
+    endfunction
+
+    // A window on an idle slice, with no write near it, always takes the same latency
+    function void check_latency(window_record window, longint edge_number);
+      longint latency;
+      if (!latency_check || !window.isolated || !undisturbed(window)) begin
+        return;
+      end
+      latency = edge_number - window.accept_edge;
+      latency_checks++;
+      if (fixed_latency >= 0 && latency != fixed_latency) begin
+        report_error($sformatf("%s edge %0d: uncontended wave (%0d,%0d) tag %h accepted at edge %0d: first beat after %0d cycles, expected %0d",
+                               name, edge_number, window.wave_x, window.wave_y, window.tag, window.accept_edge, latency,
+                               fixed_latency), "latency");
+      end else if (fixed_latency < 0 && learned_latency >= 0 && latency != learned_latency) begin
+        report_error($sformatf("%s edge %0d: uncontended wave (%0d,%0d) tag %h accepted at edge %0d: first beat after %0d cycles, other such waves %0d",
+                               name, edge_number, window.wave_x, window.wave_y, window.tag, window.accept_edge, latency,
+                               learned_latency), "latency");
+      end else if (fixed_latency < 0 && learned_latency < 0) begin
+        learned_latency = latency;
+      end
+    endfunction
+
     function void finish_window(window_record window, longint edge_number);
       if (window.indices_seen != 60) begin
         report_error($sformatf("%s edge %0d: last beat after %0d of 60 indices (tag %h, wave (%0d,%0d))", name, edge_number,
@@ -541,6 +835,7 @@ package hlu_tb_pkg;
       if (window.beats < 8 || window.beats > 60) begin
         report_error($sformatf("%s edge %0d: window of %0d beats", name, edge_number, window.beats));
       end
+      check_schedule(window, edge_number);
 
       for (int first = 0; first < 60; first++) begin
         for (int second = first + 1; second < 60; second++) begin
@@ -601,9 +896,12 @@ package hlu_tb_pkg;
     endfunction
 
     function void summary();
-      $display("SCOREBOARD %s: writes %0d loads %0d windows %0d beats %0d pixels %0d unknown %0d duplicates %0d same-edge %0d close %0d between new %0d old %0d dropped %0d",
+      $display("SCOREBOARD %s: writes %0d loads %0d windows %0d beats %0d pixels %0d unknown %0d duplicates %0d same-edge %0d close %0d between new %0d old %0d dropped %0d schedule %0d latency %0d",
                name, writes_accepted, loads_accepted, windows_completed, beats_checked, pixels_checked, pixels_unknown,
-               duplicate_checks, same_edge_hits, close_write_checks, between_new_values, between_old_values, windows_dropped);
+               duplicate_checks, same_edge_hits, close_write_checks, between_new_values, between_old_values, windows_dropped,
+               schedule_checks, latency_checks);
+      $display("SCOREBOARD %s: look-ahead values that fit every uncontended window %b (16 down to 8), smallest %0d; latency of isolated windows %0d",
+               name, lookahead_candidates, lookahead_seen(), (fixed_latency >= 0) ? longint'(fixed_latency) : learned_latency);
     endfunction
   endclass
 
@@ -722,6 +1020,8 @@ package hlu_tb_pkg;
     logic [7:0]     held_tag;
     logic           held_last;
     longint         held_beats;
+    bit             payload_known;
+    longint         idle_payload_checks;
 
     function new(string name, halo_scoreboard board);
       this.name = name;
@@ -734,6 +1034,8 @@ package hlu_tb_pkg;
       this.held_tag = '0;
       this.held_last = 0;
       this.held_beats = 0;
+      this.payload_known = 0;
+      this.idle_payload_checks = 0;
     endfunction
 
     function logic drive_ready();
@@ -748,6 +1050,7 @@ package hlu_tb_pkg;
 
     function void forget();
       holding = 0;
+      payload_known = 0;
     endfunction
 
     // Returns 1 when a beat is transferred at edge_number
@@ -766,6 +1069,16 @@ package hlu_tb_pkg;
           report_error($sformatf("%s edge %0d: halo payload changed while held", name, edge_number));
         end
       end
+      // The output register loads only with a beat, so the payload stays put while none is offered
+      if (valid === 1'b0 && payload_known) begin
+        idle_payload_checks++;
+        if (data !== held_data || lane_valid !== held_lane_valid || lane_index !== held_lane_index || tag !== held_tag ||
+            last !== held_last) begin
+          report_error($sformatf("%s edge %0d: halo payload changed with no beat offered", name, edge_number), "idle payload");
+        end
+      end
+      payload_known = 1;
+
       fire = (valid === 1'b1 && ready === 1'b1);
       if (fire) begin
         board.beat(edge_number, data, lane_valid, lane_index, tag, last);
@@ -773,6 +1086,7 @@ package hlu_tb_pkg;
       holding = (valid === 1'b1 && ready !== 1'b1);
       if (holding) begin
         held_beats++;
+        board.disturbed(edge_number);
       end
       held_data = data;
       held_lane_valid = lane_valid;
@@ -780,6 +1094,293 @@ package hlu_tb_pkg;
       held_tag = tag;
       held_last = last;
       return fire;
+    endfunction
+  endclass
+
+  // Cycle-by-cycle replay of the plan's write path, read turns and tracker around a few windows on
+  // an otherwise idle slice, from what its ports showed. A write is marked one edge after its
+  // acceptance into the phase then open, and is granted in the cycle after acceptance unless the load
+  // has the turn; it lands three edges after its grant. When the granted write took a bank that a
+  // request among the oldest pending ones of the active window wanted, the load gets the next cycle,
+  // for which core_wr_ready drops while a write waits. A load checked against the tracker waits for
+  // its swaps in the request register and then in the pixel queue, and issues in the first cycle
+  // in which it is the current window with no swap owed; a beat issued in cycle c reaches the core
+  // port at edge c + 6. The history starts on an empty write path with no load in flight.
+  class slice_replay;
+    string         name;
+    int            lookahead;
+    longint        first_edge;
+    bit            ready_seen [$];
+    bit            accepted [$];
+    logic [7:0]    masks [$];
+    logic [6:0]    quads [$];
+    window_record  windows [$];
+    longint        slice_accept [$];
+
+    longint        ready_checks;
+    longint        turns;
+    longint        release_checks;
+    longint        held_loads;
+    longint        two_swap_loads;
+    longint        closed_pair_waits;
+
+    function new(string name);
+      this.name = name;
+      this.lookahead = LOOKAHEAD_LOW;
+      ready_checks = 0;
+      turns = 0;
+      release_checks = 0;
+      held_loads = 0;
+      two_swap_loads = 0;
+      closed_pair_waits = 0;
+    endfunction
+
+    function void start(longint first_edge);
+      this.first_edge = first_edge;
+      ready_seen.delete();
+      accepted.delete();
+      masks.delete();
+      quads.delete();
+      windows.delete();
+      slice_accept.delete();
+    endfunction
+
+    // One sample per edge from first_edge on
+    function void record(bit ready, bit accept, logic [7:0] mask, logic [6:0] quad);
+      ready_seen.push_back(ready);
+      accepted.push_back(accept);
+      masks.push_back(mask);
+      quads.push_back(quad);
+    endfunction
+
+    function void add_window(window_record window, longint slice_accept_edge);
+      windows.push_back(window);
+      slice_accept.push_back(slice_accept_edge);
+    endfunction
+
+    function bit touches(window_record window, logic [63:0] map);
+      for (int index = 0; index < 60; index++) begin
+        if (map[8 * (window_pixel_y(window.wave_y, index) / 4) + window_pixel_x(window.wave_x, index) / 4]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void replay();
+      // write port and turns
+      bit          port_valid;
+      bit          port_marked;
+      bit          port_phase;
+      logic [7:0]  port_mask;
+      logic [6:0]  port_quad;
+      bit          read_turn;
+      bit          grant;
+      bit          blocked;
+      longint      land_edge [$];
+      bit          land_phase [$];
+      // tracker
+      bit          open;
+      logic [63:0] map [2];
+      int          count [2];
+      // windows
+      int          required [$];
+      int          owed [$];
+      longint      take_edge [$];
+      longint      release_edge [$];
+      longint      first_issue [$];
+      longint      last_issue [$];
+      logic [59:0] issued [$];
+      int          next_beat [$];
+
+      port_valid = 0;
+      port_marked = 0;
+      port_phase = 0;
+      port_mask = '0;
+      port_quad = '0;
+      read_turn = 0;
+      grant = 0;
+      blocked = 0;
+      open = 0;
+      map[0] = '0;
+      map[1] = '0;
+      count[0] = 0;
+      count[1] = 0;
+      foreach (windows[number]) begin
+        required.push_back(-1);
+        owed.push_back(0);
+        release_edge.push_back(-1);
+        first_issue.push_back(-1);
+        last_issue.push_back(windows[number].carried_edge[windows[number].carried_edge.size() - 1] - 6);
+        issued.push_back('0);
+        next_beat.push_back(0);
+        take_edge.push_back(slice_accept[number] + 1);
+        if (number > 0 && last_issue[number - 1] + 1 > take_edge[number]) begin
+          take_edge[number] = last_issue[number - 1] + 1;
+        end
+      end
+
+      foreach (ready_seen[position]) begin
+        longint edge_number;
+        bit     swap;
+        bit     mark;
+        bit     mark_phase;
+        int     current;
+        edge_number = first_edge + position;
+
+        // core_wr_ready seen at this edge comes from the registers after the previous one
+        if (position > 0) begin
+          ready_checks++;
+          if (ready_seen[position] !== !(port_valid & read_turn)) begin
+            report_error($sformatf("%s edge %0d: core_wr_ready %b, the turn rule gives %b (write waiting %0d, load's turn %0d)", name,
+                                   edge_number, ready_seen[position], !(port_valid & read_turn), port_valid, read_turn), "write turn");
+          end
+        end
+
+        // tracker at this edge
+        swap = (count[!open] == 0);
+        mark = port_valid & !port_marked;
+        mark_phase = open;
+        if (grant) begin
+          land_edge.push_back(edge_number + 2);
+          land_phase.push_back(port_marked ? port_phase : open);
+        end
+        if (mark) begin
+          count[mark_phase]++;
+        end
+        while (land_edge.size() > 0 && land_edge[0] == edge_number) begin
+          count[land_phase[0]]--;
+          void'(land_edge.pop_front());
+          void'(land_phase.pop_front());
+        end
+        if (swap) begin
+          map[!open] = '0;
+        end
+        if (mark) begin
+          map[mark_phase][8 * (port_quad / 16) + port_quad % 8] = 1'b1;
+        end
+        if (swap) begin
+          open = !open;
+        end
+
+        // swaps owed by loads already checked
+        foreach (windows[number]) begin
+          if (required[number] >= 0 && edge_number > slice_accept[number]) begin
+            if (edge_number == slice_accept[number] + 1) begin
+              owed[number] = required[number];
+            end
+            if (swap && owed[number] > 0) begin
+              owed[number]--;
+            end
+          end
+        end
+
+        // write port and turn registers
+        read_turn = grant & blocked;
+        if (read_turn) begin
+          turns++;
+        end
+        if (mark) begin
+          port_phase = mark_phase;
+        end
+        port_marked = !accepted[position] & port_valid;
+        port_valid = accepted[position] | (port_valid & !grant);
+        if (accepted[position]) begin
+          port_mask = masks[position];
+          port_quad = quads[position];
+        end
+
+        // the cycle after the edge: checks of fresh loads, the current window and the grant
+        foreach (windows[number]) begin
+          if (slice_accept[number] == edge_number) begin
+            logic [63:0] unmarked;
+            unmarked = '0;
+            if (port_valid && !port_marked) begin
+              unmarked[8 * (port_quad / 16) + port_quad % 8] = 1'b1;
+            end
+            required[number] = touches(windows[number], map[open] | unmarked) ? 2 :
+                               (touches(windows[number], map[!open]) ? 1 : 0);
+            if (required[number] > 0) begin
+              held_loads++;
+            end
+            if (required[number] == 2) begin
+              two_swap_loads++;
+            end
+          end
+          while (next_beat[number] < windows[number].carried.size() &&
+                 windows[number].carried_edge[next_beat[number]] - 6 < edge_number) begin
+            issued[number] = issued[number] | windows[number].carried[next_beat[number]];
+            next_beat[number]++;
+          end
+        end
+        current = -1;
+        foreach (windows[number]) begin
+          if (edge_number >= take_edge[number] && edge_number <= last_issue[number]) begin
+            current = number;
+          end
+        end
+        if (current >= 0 && owed[current] > 0 && count[!open] == 2) begin
+          closed_pair_waits++;
+        end
+        grant = port_valid & !read_turn;
+        if (current >= 0 && release_edge[current] < 0 && required[current] >= 0 && owed[current] == 0 &&
+            edge_number > slice_accept[current]) begin
+          release_edge[current] = edge_number;
+        end
+
+        // the active window: any request of the look-ahead not on a taken bank and with no older one
+        // for its bank naming another word issues, and one on a taken bank gives the load the next turn
+        blocked = 0;
+        if (current >= 0 && release_edge[current] >= 0) begin
+          int  looked;
+          bit  any_issue;
+          int  bank_word [8];
+          bit  bank_mixed [8];
+          for (int bank = 0; bank < 8; bank++) begin
+            bank_word[bank] = -1;
+            bank_mixed[bank] = 0;
+          end
+          looked = 0;
+          any_issue = 0;
+          for (int order = 0; order < 60 && looked < lookahead; order++) begin
+            int index;
+            int bank;
+            int word;
+            index = emitted_index(order);
+            if (!issued[current][index]) begin
+              looked++;
+              bank = window_bank(windows[current].wave_x, windows[current].wave_y, index);
+              word = window_quad(windows[current].wave_x, windows[current].wave_y, index);
+              if (bank_word[bank] < 0) begin
+                bank_word[bank] = word;
+              end else if (bank_word[bank] != word) begin
+                bank_mixed[bank] = 1;
+              end
+              if (grant && port_mask[bank]) begin
+                blocked = 1;
+              end else if (!bank_mixed[bank]) begin
+                any_issue = 1;
+              end
+            end
+          end
+          if (any_issue && first_issue[current] < 0) begin
+            first_issue[current] = edge_number;
+            release_checks++;
+            if (windows[current].first_beat_edge != edge_number + 6) begin
+              report_error($sformatf("%s: wave (%0d,%0d) taken at edge %0d after %0d swaps owed: first beat at edge %0d, the tracker rule gives %0d",
+                                     name, windows[current].wave_x, windows[current].wave_y, slice_accept[current],
+                                     required[current], windows[current].first_beat_edge, edge_number + 6), "tracker");
+            end
+          end
+        end
+      end
+
+      foreach (windows[number]) begin
+        if (first_issue[number] < 0) begin
+          report_error($sformatf("%s: wave (%0d,%0d) taken at edge %0d never released in the replay", name, windows[number].wave_x,
+                                 windows[number].wave_y, slice_accept[number]), "tracker");
+        end
+      end
     endfunction
   endclass
 

@@ -215,6 +215,10 @@ module hlu_top_tb;
   longint                mbist_tests_finished;
   int                    error_count_model;
   march_operation_t      march [$];
+  int                    armed_plan;
+  bit                    plan_faults_due;
+  bit                    turn_recording;
+  slice_replay           replay [8];
 
   int                    reset_cycles_left;
   bit                    random_inputs;
@@ -233,6 +237,8 @@ module hlu_top_tb;
   initial begin
     for (int core = 0; core < 8; core++) begin
       board[core] = new($sformatf("core%0d", core));
+      board[core].latency_check = 0;
+      replay[core] = new($sformatf("core%0d", core));
       writer[core] = new($sformatf("core%0d write", core));
       receiver[core] = new($sformatf("core%0d halo", core), board[core]);
       write_last_accept_edge[core] = -1;
@@ -259,6 +265,9 @@ module hlu_top_tb;
     mbist_last_result_edge = -1;
     mbist_tests_finished = 0;
     error_count_model = 0;
+    armed_plan = -1;
+    plan_faults_due = 0;
+    turn_recording = 0;
     reset_cycles_left = 0;
     random_inputs = 0;
     reset_seen = 0;
@@ -419,6 +428,9 @@ module hlu_top_tb;
         mbist_fail_map = '0;
         mbist_first_result_edge = -1;
         error_count_model = 0;
+        armed_plan = -1;
+        plan_faults_due = 0;
+        hlu_fault_pkg::clear_faults();
       end
       reset_seen = 1;
     end
@@ -482,7 +494,18 @@ module hlu_top_tb;
 
     sample_response(current);
 
+    // The macro faults go in once every window accepted before the launch has been delivered, since
+    // the model's faults act on functional reads too
+    if (plan_faults_due && mbist_running && total_outstanding() == 0) begin
+      add_plan(armed_plan);
+      plan_faults_due = 0;
+    end
+
     for (int core = 0; core < 8; core++) begin
+      if (turn_recording) begin
+        replay[core].record(core_wr_ready[core] === 1'b1, core_wr_valid[core] === 1'b1 && core_wr_ready[core] === 1'b1,
+                            core_wr_mask[core], core_wr_quad[core]);
+      end
       if (writer[core].sample(current, core_wr_ready[core])) begin
         write_last_accept_edge[core] = current;
         if (mbist_running && mbist_first_result_edge >= 0) begin
@@ -575,11 +598,16 @@ module hlu_top_tb;
     mbist_first_result_edge = -1;
     mbist_next_fail_map = '0;
     expected_results.delete();
+    if (armed_plan >= 0) begin
+      add_plan(armed_plan);
+    end
     for (int macro = 0; macro < 64; macro++) begin
       result = march_expected(macro, march);
       expected_results.push_back(mbist_result_response(macro, result.fail, result.address, result.count));
       mbist_next_fail_map[macro] = result.fail;
     end
+    hlu_fault_pkg::clear_faults();
+    plan_faults_due = (armed_plan >= 0);
     for (int core = 0; core < 8; core++) begin
       writer[core].check_wait = 0;
     end
@@ -650,6 +678,9 @@ module hlu_top_tb;
   endfunction
 
   function automatic void mbist_finished_at(longint current);
+    hlu_fault_pkg::clear_faults();
+    armed_plan = -1;
+    plan_faults_due = 0;
     mbist_running = 0;
     mbist_finished = 1;
     mbist_fail_map = mbist_next_fail_map;
@@ -767,6 +798,15 @@ module hlu_top_tb;
     return 1 + $urandom_range(5);
   endfunction
 
+  function automatic int total_outstanding();
+    int windows;
+    windows = 0;
+    for (int core = 0; core < 8; core++) begin
+      windows += board[core].outstanding();
+    end
+    return windows;
+  endfunction
+
   function automatic longint total_windows();
     longint windows;
     windows = 0;
@@ -776,11 +816,37 @@ module hlu_top_tb;
     return windows;
   endfunction
 
+  // With no load in flight nothing competes for the banks, so a write is taken in the cycle it is offered
   task automatic fill_all_tiles();
+    bit quiet;
+    quiet = !traffic_busy() && !mbist_running;
     for (int core = 0; core < 8; core++) begin
+      if (quiet) begin
+        writer[core].wait_limit = 0;
+      end
       fill_tile(writer[core]);
     end
     wait_quiet();
+    for (int core = 0; core < 8; core++) begin
+      writer[core].wait_limit = 4;
+    end
+  endtask
+
+  // A window makes progress at least every other cycle, whatever the write traffic
+  task automatic check_progress(int start [8], string label);
+    int windows;
+    windows = 0;
+    for (int core = 0; core < 8; core++) begin
+      for (int number = start[core]; number < board[core].completed.size(); number++) begin
+        if (board[core].completed[number].largest_beat_gap > 2) begin
+          report_error($sformatf("%s: core%0d window tag %h (wave (%0d,%0d)): %0d cycles between two of its beats, limit 2", label,
+                                 core, board[core].completed[number].tag, board[core].completed[number].wave_x,
+                                 board[core].completed[number].wave_y, board[core].completed[number].largest_beat_gap));
+        end
+        windows++;
+      end
+    end
+    expect_at_least($sformatf("windows checked for progress (%s)", label), windows, 32);
   endtask
 
   task automatic random_writes(int core, int count, int max_gap);
@@ -986,21 +1052,30 @@ module hlu_top_tb;
     expect_totals(40, 40, 40, 0);
   endtask
 
-  task automatic add_top_faults();
+  function automatic void add_plan(int plan);
     hlu_fault_pkg::clear_faults();
-    hlu_fault_pkg::add_fault(3, 0, 0, hlu_fault_pkg::STUCK_AT_1);
-    hlu_fault_pkg::add_fault(12, 100, 2, hlu_fault_pkg::STUCK_AT_0);
-    hlu_fault_pkg::add_fault(12, 30, 7, hlu_fault_pkg::STUCK_AT_1);
-    hlu_fault_pkg::add_fault(21, 127, 40, hlu_fault_pkg::STUCK_AT_0);
-    hlu_fault_pkg::add_fault(46, -1, 9, hlu_fault_pkg::INVERTED);
-    hlu_fault_pkg::add_fault(63, 64, 63, hlu_fault_pkg::INVERTED);
-  endtask
+    for (int macro = 0; macro < 64; macro++) begin
+      add_plan_faults(plan, macro);
+    end
+    for (int macro = 0; macro < 64; macro++) begin
+      check_plan(plan, macro, march_expected(macro, march));
+    end
+  endfunction
+
+  function automatic logic [63:0] plan_fail_map(int plan);
+    logic [63:0] map;
+    for (int macro = 0; macro < 64; macro++) begin
+      map[macro] = plan_fails(plan, macro);
+    end
+    return map;
+  endfunction
 
   task automatic test_mbist();
     apply_reset(40, 0);
     tick(30);
 
-    add_top_faults();
+    // plan 0: every macro fails
+    armed_plan = 0;
     push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
     read_register_now(REGISTER_MBIST_STATUS);
     read_register_now(REGISTER_MBIST_CONTROL);
@@ -1016,20 +1091,39 @@ module hlu_top_tb;
     if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
       report_error($sformatf("last MBIST result %0d cycles after the launch, limit 6000", mbist_last_result_edge - mbist_launch_edge));
     end
-    hlu_fault_pkg::clear_faults();
     wait_quiet();
     if (packet_last_accept_edge <= mbist_last_result_edge) begin
       report_error("the packets after the held wave were taken before the test ended");
     end
-
-    // registers after the test
     read_register_now(REGISTER_MBIST_STATUS);
     read_register_now(REGISTER_MBIST_FAIL_LOW);
     read_register_now(REGISTER_MBIST_FAIL_HIGH);
     read_register_now(REGISTER_MBIST_CONTROL);
     wait_quiet();
-    if (mbist_fail_map != 64'h8000_4000_0020_1008) begin
-      report_error($sformatf("bench fail map %h differs from the planned faults", mbist_fail_map));
+    if (mbist_fail_map != plan_fail_map(0)) begin
+      report_error($sformatf("bench fail map %h differs from fault plan 0", mbist_fail_map));
+    end
+
+    // plans 1 and 2 right after, each a cycle later in phase: a macro that failed must start from zero
+    for (int plan = 1; plan < 3; plan++) begin
+      armed_plan = plan;
+      tick(plan);
+      push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+      while (!mbist_running) begin
+        tick();
+      end
+      wait_mbist_end(7000);
+      if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
+        report_error($sformatf("test with plan %0d: last MBIST result %0d cycles after the launch, limit 6000", plan,
+                               mbist_last_result_edge - mbist_launch_edge));
+      end
+      read_register_now(REGISTER_MBIST_STATUS);
+      read_register_now(REGISTER_MBIST_FAIL_LOW);
+      read_register_now(REGISTER_MBIST_FAIL_HIGH);
+      wait_quiet();
+      if (mbist_fail_map != plan_fail_map(plan)) begin
+        report_error($sformatf("bench fail map %h differs from fault plan %0d", mbist_fail_map, plan));
+      end
     end
     reopen_writes();
 
@@ -1037,13 +1131,35 @@ module hlu_top_tb;
     fill_all_tiles();
     random_traffic(40, 20, 1, 2);
     wait_quiet();
-    expect_totals(40, 7, 1, 64);
+    expect_at_least("MBIST tests finished", mbist_tests_finished, 3);
+    expect_totals(40, 13, 1, 192);
   endtask
 
   task automatic test_mbist_traffic();
     apply_reset(40, 0);
     tick(30);
     fill_all_tiles();
+
+    // Protocol model counterexample 5 (write stall deadlock at message level): on every core a
+    // write and a wave packet over its region at one edge, and the launch right behind them; the
+    // test must still run and end, with every window delivered first
+    for (int core = 0; core < 8; core++) begin
+      int x;
+      int y;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      writer[core].push(7'(window_quad(x, y, $urandom_range(59))), (core % 2 == 0) ? 8'h00 : 8'($urandom), random_quad_data(), core);
+      push_wave(core, x, y);
+    end
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    while (!mbist_running) begin
+      tick();
+    end
+    wait_mbist_end(7000);
+    reopen_writes();
+    wait_quiet();
+    fill_all_tiles();
+    armed_plan = seed % 3;
 
     // launch behind a stream of waves, with writes still offered on every core
     set_halo_ready(80);
@@ -1074,10 +1190,11 @@ module hlu_top_tb;
     set_halo_ready(80);
     random_traffic(80, 30, 1, 2);
     wait_quiet();
-    expect_totals(40 + 16 + 80, 0, 0, 64);
+    expect_totals(8 + 40 + 16 + 80, 0, 0, 128);
   endtask
 
   task automatic test_ordering();
+    int held_cases;
     longint same_edge;
     longint close_checks;
     longint between;
@@ -1106,6 +1223,110 @@ module hlu_top_tb;
         receiver[core].ready_percent = 100;
       end
       wait_quiet();
+    end
+
+    // Protocol model counterexample 1 (write stall for a pending load), at the top ports: a write
+    // on coreN_wr_* and a wave packet over its region at one edge, and the write one edge ahead,
+    // masks zero and not, in both phases of the idle swap; the load must finish and return the write
+    for (int trial = 0; trial < 32; trial++) begin
+      int core;
+      int x;
+      int y;
+      int ahead;
+      logic [7:0] mask;
+      window_record window;
+      core = trial % 8;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      ahead = (trial / 8) % 2;
+      mask = (trial / 16 == 0) ? 8'h00 : (8'($urandom) | 8'h01);
+      tick(trial % 2);
+      writer[core].push(7'(window_quad(x, y, $urandom_range(59))), mask, random_quad_data(), 0);
+      push_wave(core, x, y, ahead);
+      wait_quiet(300);
+      window = board[core].completed[board[core].completed.size() - 1];
+      if (packet_last_accept_edge - write_last_accept_edge[core] != ahead) begin
+        report_error($sformatf("counterexample 1 case on core%0d: write at edge %0d, wave packet at edge %0d, planned %0d apart", core,
+                               write_last_accept_edge[core], packet_last_accept_edge, ahead));
+      end
+      if (window.last_beat_edge - window.accept_edge > 80) begin
+        report_error($sformatf("counterexample 1 case on core%0d: load after a write over its region took %0d cycles", core,
+                               window.last_beat_edge - window.accept_edge));
+      end
+    end
+
+    // writes held for a read turn behind an active window, just ahead of a wave packet over their region
+    held_cases = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      int core;
+      int x;
+      int y;
+      longint target;
+      window_record window;
+      core = trial % 8;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      push_wave(core, interior_x(), interior_y());
+      tick(10);
+      for (int count = 0; count < 5; count++) begin
+        writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'hFF, random_quad_data(), 0);
+      end
+      target = writer[core].accepted + 5;
+      while (writer[core].accepted < target - (trial / 8) % 2) begin
+        tick();
+      end
+      push_wave(core, x, y);
+      wait_quiet();
+      window = board[core].completed[board[core].completed.size() - 1];
+      if (window.accept_edge >= write_last_accept_edge[core] && window.accept_edge - write_last_accept_edge[core] <= 2) begin
+        held_cases++;
+      end
+    end
+    expect_at_least("wave packets up to two edges after a write into their region, behind an active window", held_cases, 12);
+
+    // Protocol model counterexamples 2 and 3 (blind same-edge check), at the top ports: a one-pixel
+    // write on coreN_wr_* and a wave packet over it at one edge, each bank in turn, nothing else in flight
+    for (int trial = 0; trial < 64; trial++) begin
+      int core;
+      int x;
+      int y;
+      int index;
+      core = trial % 8;
+      x = (trial / 8) % 4;
+      y = $urandom_range(7);
+      index = $urandom_range(59);
+      writer[core].push(7'(window_quad(x, y, index)), 8'(1 << window_bank(x, y, index)), random_quad_data(), 0);
+      push_wave(core, x, y);
+      wait_quiet(300);
+      if (packet_last_accept_edge != write_last_accept_edge[core]) begin
+        report_error($sformatf("counterexample 2 case on core%0d: write at edge %0d, wave packet at edge %0d", core,
+                               write_last_accept_edge[core], packet_last_accept_edge));
+      end
+    end
+
+    // Protocol model counterexample 4 (check result overtaking an earlier swap), at the top ports:
+    // two writes into a region, then, with the write path idle again, a write and a wave packet
+    // over that region at one edge
+    for (int trial = 0; trial < 32; trial++) begin
+      int core;
+      int x;
+      int y;
+      core = trial % 8;
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom), random_quad_data(), 0);
+      writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom), random_quad_data(), trial % 3);
+      while (writer[core].busy()) begin
+        tick();
+      end
+      tick(trial % 5);
+      writer[core].push(7'(window_quad(x, y, $urandom_range(59))), 8'($urandom) | 8'h01, random_quad_data(), 0);
+      push_wave(core, x, y);
+      wait_quiet(300);
+      if (packet_last_accept_edge != write_last_accept_edge[core]) begin
+        report_error($sformatf("counterexample 4 case on core%0d: write at edge %0d, wave packet at edge %0d", core,
+                               write_last_accept_edge[core], packet_last_accept_edge));
+      end
     end
 
     // writes a few cycles ahead of the wave packet
@@ -1141,6 +1362,221 @@ module hlu_top_tb;
     expect_at_least("pixels written up to 8 cycles before their wave packet", close_checks, 100);
     expect_at_least("pixels written between a wave packet and its last beat", between, 100);
     expect_totals(120 + 40 + 200, 0, 0, 0);
+  endtask
+
+  task automatic test_positions();
+    int order [$];
+    longint turn_checks;
+    longint turns;
+    longint releases;
+    longint held;
+    apply_reset(40, 0);
+    tick(30);
+    fill_all_tiles();
+    tick(12);
+
+    turn_checks = 0;
+    turns = 0;
+    releases = 0;
+    held = 0;
+
+    // With its queue empty and the dispatch link otherwise idle, each core adds its own fixed delay
+    // to the slice's 7 cycles, so every isolated window of a core must show the latency of the first
+    for (int core = 0; core < 8; core++) begin
+      board[core].latency_check = 1;
+    end
+    // every position on every core, one window at a time on each
+    for (int position = 0; position < 32; position++) begin
+      order.push_back(position);
+    end
+    order.shuffle();
+    foreach (order[position]) begin
+      for (int core = 0; core < 8; core++) begin
+        push_wave(core, order[position] % 4, order[position] / 4);
+      end
+      wait_quiet();
+      tick(8);
+    end
+
+    // windows back to back over all positions on every core
+    for (int number = 0; number < 64; number++) begin
+      for (int core = 0; core < 8; core++) begin
+        push_wave(core, (number + core) % 4, ((number + core) / 4) % 8);
+      end
+    end
+    wait_quiet();
+    // read turns and tracker holds on every core, replayed cycle by cycle: short write bursts at every
+    // offset around the slice's acceptance of a window, outside its regions and into them, some with a
+    // window ahead; the slice takes a wave 7 cycles before its first beat
+    for (int trial = 0; trial < 120; trial++) begin
+      int x [8];
+      int y [8];
+      int first_window [8];
+      bit ahead;
+      tick(12);
+      ahead = (trial % 4 == 3);
+      for (int core = 0; core < 8; core++) begin
+        first_window[core] = board[core].completed.size();
+        replay[core].start(sampled_edge + 1);
+        replay[core].lookahead = board[core].lookahead_seen();
+        x[core] = $urandom_range(3);
+        y[core] = $urandom_range(7);
+      end
+      turn_recording = 1;
+      if (ahead) begin
+        for (int core = 0; core < 8; core++) begin
+          push_wave(core, $urandom_range(3), $urandom_range(7));
+        end
+      end
+      for (int core = 0; core < 8; core++) begin
+        push_wave(core, x[core], y[core]);
+      end
+      for (int core = 0; core < 8; core++) begin
+        bit into_window;
+        int first_gap;
+        into_window = ((trial + core) % 2 == 1);
+        first_gap = core + (ahead ? 8 : 0) + int'(board[core].learned_latency) - 7 - ((trial / 2 + core) % 9 - 2);
+        if (first_gap < 0) begin
+          first_gap = 0;
+        end
+        for (int count = 0; count < 1 + (trial + core) % 5; count++) begin
+          logic [7:0] mask;
+          int quad;
+          mask = into_window ? (((trial + core) % 6 == 1) ? 8'h00 : 8'(1 << ((trial + count + core) % 8))) :
+                 (((trial + core) % 3 == 0) ? 8'($urandom) : 8'(1 << ((trial + count + core) % 8)));
+          quad = into_window ? window_quad(x[core], y[core], $urandom_range(59)) : quad_outside(x[core], y[core]);
+          writer[core].push(7'(quad), mask, random_quad_data(), (count == 0) ? first_gap : ((trial % 7 == 0) ? 1 : 0));
+        end
+      end
+      wait_quiet();
+      turn_recording = 0;
+      for (int core = 0; core < 8; core++) begin
+        for (int number = first_window[core]; number < board[core].completed.size(); number++) begin
+          replay[core].add_window(board[core].completed[number],
+                                  board[core].completed[number].accept_edge + board[core].learned_latency - 7);
+        end
+        replay[core].replay();
+      end
+    end
+    // Protocol model counterexample 6 (longest hold) on every core: wave A; one edge after the
+    // slice takes it a full write W1 into a quad of wave B's window outside A's regions; B two edges
+    // after A with a second such write W2; two edges later an empty write W3 into a region of both.
+    // B must come, at the first beat that the replay gives
+    for (int trial = 0; trial < 16; trial++) begin
+      int first_window [8];
+      tick(12);
+      for (int core = 0; core < 8; core++) begin
+        first_window[core] = board[core].completed.size();
+        replay[core].start(sampled_edge + 1);
+      end
+      turn_recording = 1;
+      for (int core = 0; core < 8; core++) begin
+        int ax;
+        int ay;
+        int outside_quad;
+        int shared_quad;
+        int first_gap;
+        ax = $urandom_range(3);
+        ay = $urandom_range(6);
+        outside_quad = -1;
+        shared_quad = -1;
+        for (int index = 0; index < 60; index++) begin
+          int quad;
+          quad = window_quad(ax, ay + 1, index);
+          if (window_touches_quad(ax, ay, quad)) begin
+            shared_quad = quad;
+          end else if (outside_quad < 0 || $urandom_range(3) == 0) begin
+            outside_quad = quad;
+          end
+        end
+        push_wave(core, ax, ay);
+        push_wave(core, ax, ay + 1, 1);
+        first_gap = 3 * core + int'(board[core].learned_latency) - 7 + 1 + trial % 2;
+        writer[core].push(7'(outside_quad), 8'hFF, random_quad_data(), first_gap);
+        writer[core].push(7'(outside_quad), 8'hFF, random_quad_data(), 0);
+        writer[core].push(7'(shared_quad), 8'h00, random_quad_data(), 1);
+      end
+      wait_quiet();
+      turn_recording = 0;
+      for (int core = 0; core < 8; core++) begin
+        if (board[core].completed.size() != first_window[core] + 2) begin
+          report_error($sformatf("counterexample 6 case on core%0d: %0d of 2 windows delivered", core,
+                                 board[core].completed.size() - first_window[core]));
+        end
+        for (int number = first_window[core]; number < board[core].completed.size(); number++) begin
+          replay[core].add_window(board[core].completed[number],
+                                  board[core].completed[number].accept_edge + board[core].learned_latency - 7);
+        end
+        replay[core].replay();
+      end
+    end
+
+    for (int core = 0; core < 8; core++) begin
+      turn_checks += replay[core].ready_checks;
+      turns += replay[core].turns;
+      releases += replay[core].release_checks;
+      held += replay[core].held_loads;
+    end
+    expect_at_least("cycles of coreN_wr_ready checked against the turn rule", turn_checks, 15000);
+    expect_at_least("read turns taken from a write", turns, 300);
+    expect_at_least("first beats checked against the tracker rule", releases, 1000);
+    expect_at_least("loads held by the tracker", held, 300);
+
+    for (int core = 0; core < 8; core++) begin
+      expect_at_least($sformatf("core%0d isolated windows held to one latency", core), board[core].latency_checks, 32);
+      expect_at_least($sformatf("core%0d windows held to the plan's schedule", core), board[core].schedule_checks, 90);
+      expect_at_least($sformatf("core%0d cycles with the halo payload held and no beat offered", core),
+                      receiver[core].idle_payload_checks, 500);
+    end
+    expect_totals(8 * 278, 0, 0, 0);
+  endtask
+
+  task automatic test_contention();
+    int start [8];
+    apply_reset(40, 0);
+    tick(30);
+    fill_all_tiles();
+
+    // one bank written every cycle on each core under loads, so that a single request waits for it
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int core = 0; core < 8; core++) begin
+        start[core] = board[core].completed.size();
+      end
+      for (int number = 0; number < 6; number++) begin
+        for (int core = 0; core < 8; core++) begin
+          push_wave(core, $urandom_range(3), $urandom_range(7));
+        end
+      end
+      for (int core = 0; core < 8; core++) begin
+        for (int count = 0; count < 90; count++) begin
+          writer[core].push(7'($urandom), 8'(1 << ((bank + core) % 8)), random_quad_data(), 0);
+        end
+      end
+      wait_quiet();
+      check_progress(start, $sformatf("writes into one bank, bank %0d on core0", bank));
+    end
+
+    // full and random masks on every core with back-to-back loads and some back-pressure
+    for (int core = 0; core < 8; core++) begin
+      start[core] = board[core].completed.size();
+    end
+    for (int number = 0; number < 10; number++) begin
+      for (int core = 0; core < 8; core++) begin
+        push_wave(core, $urandom_range(3), $urandom_range(7));
+      end
+    end
+    for (int core = 0; core < 8; core++) begin
+      for (int count = 0; count < 150; count++) begin
+        writer[core].push(7'($urandom), (count % 3 == 0) ? 8'hFF : 8'($urandom), random_quad_data(), 0);
+      end
+    end
+    wait_quiet();
+    check_progress(start, "full and random masks");
+    set_halo_ready(60);
+    random_traffic(160, 80, 0, 1);
+    wait_quiet();
+    set_halo_ready(100);
+    expect_totals(8 * 6 * 8 + 80 + 160, 0, 0, 0);
   endtask
 
   task automatic test_reset();
@@ -1248,6 +1684,8 @@ module hlu_top_tb;
       "mbist": test_mbist();
       "mbist_traffic": test_mbist_traffic();
       "ordering": test_ordering();
+      "positions": test_positions();
+      "contention": test_contention();
       "reset": test_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
