@@ -8,52 +8,58 @@ wave, eight 64-bit pixels a beat, while the core writes the tile. The top
 (`hlu_top`) decodes the cluster dispatch link, sends waves along a spine to the
 slices and runs March C- MBIST on all 64 SRAMs.
 
-![placed slice](runs/hlu_slice_placed.png)
+![routed slice](runs/hlu_slice_routed.png)
 
-The placed slice (run slice-place-la11): banks in two columns facing the
+The routed slice (run slice-route-1): banks in two columns facing the
 centre, the core link along the north edge, the spine pins in the middle of the
-south edge. The top's floorplan with the eight slices is in
-`runs/hlu_top_floorplan.png`.
+south edge. The placed slice is in `runs/hlu_slice_placed.png` and the top's floorplan
+with the eight slices in `runs/hlu_top_floorplan.png`.
 
 ## Status
 
 The design is **not signed off**. The RTL, benches, protocol models and the
-flow through global placement are in place at full size. Clock tree, routing,
-GDS, hand-off views and the full `signoff` runs are not done yet, and no
-result below comes from a routed or extracted layout.
+flow through global placement are in place at full size and run in CI. The
+slice has been through one first pass of clock tree, routing and GDS (run
+slice-route-1); the top has been floorplanned but not placed with the slice's
+own views. No full `signoff` run has been made at either level, so no
+sign-off figure exists yet, and `signoff/pending` is not yet written.
 
-Figures come from commit 97dc225 unless a row says otherwise; the runs are
+Figures come from commit 28d7d32 unless a row says otherwise; the runs are
 described in `runs/runs.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock period | 909 ps, 27 ps setup uncertainty, 5% OCV | placed slice WNS +15.4 ps, TNS 0 (functional, slow corner, ideal clock) | slice-place-la11 |
+| clock period | 909 ps, 27 ps setup uncertainty, 5% OCV | placed slice WNS +15.4 ps (ideal clock); routed slice +0.5 ps extracted, slow corner, functional mode | slice-place-la11, slice-route-1 |
+| hold | no violation | routed slice -0.2 ps at the fast corner, on input ports | slice-route-1 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,437 | top bench, `+test=mbist` |
-| slice cells | 26,000 planned, 52,000 bar | 25,740 synthesized, 26,530 placed | LOOKAHEAD trial, slice-place-la11 |
+| slice cells | 26,000 planned, 52,000 bar | 25,740 synthesized, 26,530 placed, 31,402 after the clock tree | LOOKAHEAD trial, slice-place-la11, slice-route-1 |
 | top's own cells | 15,000 planned, 30,000 bar | 6,444 synthesized | top-synth at 0246995 |
-| SLVT share | at most 35% | 1.6% of the placed slice | slice-place-la11 |
-| slice utilization (cells, taps, macros over the core) | 56% routed | 51.3% placed, 56% estimated routed | slice-place-la11 |
+| SLVT share | at most 35% | 1.6% placed, 2.2% routed | slice-place-la11, slice-route-1 |
+| slice utilization (cells, taps, macros over the core) | 56% routed | 56.1% routed | slice-route-1 |
 | channels between slices | at most 10 um | 5.0 um | top floorplan at 97dc225 |
 | scan chains | at most 400 flops | 16 chains, 336 to 347 flops | slice-place-la11 |
-| setup and hold in every mode, both corners, extracted | no violation | not run | |
+| setup and hold in every mode, both corners, sign-off | no violation | not run | |
 | static IR drop | 0.8% slice, 2.2% top | not run | |
-| routing layers | slice M1 to M6, top M1 to M7 | set in the flow, not yet routed | |
+| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6; top not routed | slice-route-1 |
 
 `LOOKAHEAD` is 11, the value whose mapped slice comes nearest 26,000 cells
 (runs/runs.rst, Trial synthesis and LOOKAHEAD).
 
-Open items are listed in `signoff/pending`. What is not done yet:
+What is open:
 
-- clock trees (with the SRAM branch clocked ahead of the collars), routing,
-  antennas, fill and GDS at both levels;
-- the slice's abstract and timing views for the top, and the top placed and
-  routed with them;
-- full `signoff` runs in all three modes, flat timing across the levels, the
-  scan shift simulation, the four-state reset simulation and the IR sum;
+- the slice's hold miss of -0.2 ps, whose cause is known (runs/runs.rst,
+  slice-route-1), and its timing views and abstract from the routed database;
+- the top's scan, clock tree, routing and GDS with the slice views;
+- full `signoff` runs in all three modes at both levels, flat timing across
+  the levels, the scan shift simulation, the four-state reset simulation and
+  the IR sum;
 - the slice is 123.3 um wide against the plan's 110 um estimate, so the top is
-  1,032 um long against 925 um; this is settled at RTL freeze.
+  1,032 um long against 925 um; this is settled at RTL freeze;
+- the banks are empty cells in the slice GDS, since the kit ships no layout for
+  fakeram, and every SRAM figure rests on its typical-only model and is an
+  estimate.
 
 ## Layout of the repository
 
@@ -83,7 +89,8 @@ on the placed slice together with a deliberately altered copy that the check
 must reject. It takes about 20 minutes on 15 cores.
 
 Other targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
-`slice-image`, `slice-abstract`, `top-synth`, `top-floorplan`, `top-image`,
+`slice-image`, `slice-abstract`, `slice-cts`, `slice-grt`, `slice-route`,
+`slice-final`, `slice-image-final`, `top-synth`, `top-floorplan`, `top-image`,
 and `make model` (the Murphi models, outside CI, about 3.5 minutes) with
 `make model-bad` (the variants that must fail). Results go to `build/`.
 
