@@ -1021,8 +1021,8 @@ module hlu_slice_tb;
     // one bank written every cycle under back-to-back loads, so that a single request waits for it
     for (int bank = 0; bank < 8; bank++) begin
       start = board.completed.size();
-      for (int count = 0; count < 10; count++) begin
-        push_wave($urandom_range(3), $urandom_range(7));
+      for (int count = 0; count < 16; count++) begin
+        push_wave((count + bank) % 4, (count / 4 + 2 * bank) % 8);
       end
       for (int count = 0; count < 120; count++) begin
         writer.push(7'($urandom), 8'(1 << bank), random_quad_data(), 0);

@@ -276,32 +276,58 @@ package hlu_tb_pkg;
     end
   endfunction
 
-  // Result of a macro after the given operations, with the faults of hlu_fault_pkg on its reads
+  // Result of a macro after the given operations, with the faults of hlu_fault_pkg on its reads.
+  // A word always holds one background bit repeated, so what a read returns depends only on its
+  // address and that bit; both words are worked out once per address, applying the macro's faults
+  // in the order of the fault list as the SRAM model does.
   function automatic bist_result_t march_expected(int macro, ref march_operation_t operations[$]);
     bist_result_t result;
-    logic [63:0] memory [128];
-    bit known [128];
+    logic        background [128];
+    bit          known [128];
+    logic [63:0] faulty [128][2];
+    int          faults_at [128][$];
     result.fail = 0;
     result.address = 0;
     result.count = 0;
+    foreach (hlu_fault_pkg::faults[number]) begin
+      if (hlu_fault_pkg::faults[number].macro == macro) begin
+        for (int address = 0; address < 128; address++) begin
+          if (hlu_fault_pkg::faults[number].address == address || hlu_fault_pkg::faults[number].address == -1) begin
+            faults_at[address].push_back(number);
+          end
+        end
+      end
+    end
     for (int address = 0; address < 128; address++) begin
-      memory[address] = '0;
+      background[address] = 1'b0;
       known[address] = 0;
+      for (int data = 0; data < 2; data++) begin
+        logic [63:0] word;
+        word = {64{1'(data)}};
+        foreach (faults_at[address][position]) begin
+          hlu_fault_pkg::fault_t fault;
+          fault = hlu_fault_pkg::faults[faults_at[address][position]];
+          case (fault.kind)
+            hlu_fault_pkg::STUCK_AT_0: word[fault.bit_index] = 1'b0;
+            hlu_fault_pkg::STUCK_AT_1: word[fault.bit_index] = 1'b1;
+            default:                   word[fault.bit_index] = ~word[fault.bit_index];
+          endcase
+        end
+        faulty[address][data] = word;
+      end
     end
 
     foreach (operations[position]) begin
       int address;
       address = int'(operations[position].address);
       if (operations[position].write) begin
-        memory[address] = {64{operations[position].data}};
+        background[address] = operations[position].data;
         known[address] = 1;
       end else begin
-        logic [63:0] word;
         if (!known[address]) begin
           report_error($sformatf("march reference reads word %0d before writing it", address));
         end
-        word = hlu_fault_pkg::apply(macro, address, memory[address]);
-        if (word !== {64{operations[position].data}}) begin
+        if (faulty[address][int'(background[address])] !== {64{operations[position].data}}) begin
           if (!result.fail) begin
             result.address = address;
           end

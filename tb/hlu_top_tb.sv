@@ -603,6 +603,9 @@ module hlu_top_tb;
     end
     for (int macro = 0; macro < 64; macro++) begin
       result = march_expected(macro, march);
+      if (armed_plan >= 0) begin
+        check_plan(armed_plan, macro, result);
+      end
       expected_results.push_back(mbist_result_response(macro, result.fail, result.address, result.count));
       mbist_next_fail_map[macro] = result.fail;
     end
@@ -1057,9 +1060,6 @@ module hlu_top_tb;
     for (int macro = 0; macro < 64; macro++) begin
       add_plan_faults(plan, macro);
     end
-    for (int macro = 0; macro < 64; macro++) begin
-      check_plan(plan, macro, march_expected(macro, march));
-    end
   endfunction
 
   function automatic logic [63:0] plan_fail_map(int plan);
@@ -1176,6 +1176,10 @@ module hlu_top_tb;
     while (!mbist_running) begin
       tick();
     end
+
+    // the cores take halo beats slowly for a while, so the slices drain long after the hold
+    set_halo_ready(10);
+    tick(400);
     set_halo_ready(100);
     wait_mbist_end(7000);
     $display("MBIST mid-traffic: last result %0d cycles after the launch", mbist_last_result_edge - mbist_launch_edge);
@@ -1542,9 +1546,11 @@ module hlu_top_tb;
       for (int core = 0; core < 8; core++) begin
         start[core] = board[core].completed.size();
       end
-      for (int number = 0; number < 6; number++) begin
+      for (int number = 0; number < 8; number++) begin
         for (int core = 0; core < 8; core++) begin
-          push_wave(core, $urandom_range(3), $urandom_range(7));
+          int position;
+          position = (8 * number + 5 * core + bank) % 32;
+          push_wave(core, position % 4, position / 4);
         end
       end
       for (int core = 0; core < 8; core++) begin
@@ -1576,7 +1582,7 @@ module hlu_top_tb;
     random_traffic(160, 80, 0, 1);
     wait_quiet();
     set_halo_ready(100);
-    expect_totals(8 * 6 * 8 + 80 + 160, 0, 0, 0);
+    expect_totals(8 * 8 * 8 + 80 + 160, 0, 0, 0);
   endtask
 
   task automatic test_reset();
