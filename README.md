@@ -24,7 +24,7 @@ slice-route-1); the top has been floorplanned but not placed with the slice's
 own views. No full `signoff` run has been made at either level, so no
 sign-off figure exists yet, and `signoff/pending` is not yet written.
 
-Figures come from commit 28d7d32 unless a row says otherwise; the runs are
+Figures come from commit 77604df unless a row says otherwise; the runs are
 described in `runs/runs.rst`.
 
 | target | specification | measured | from |
@@ -39,6 +39,8 @@ described in `runs/runs.rst`.
 | SLVT share | at most 35% | 1.6% placed, 2.2% routed | slice-place-la11, slice-route-1 |
 | slice utilization (cells, taps, macros over the core) | 56% routed | 56.1% routed | slice-route-1 |
 | channels between slices | at most 10 um | 5.0 um | top floorplan at 97dc225 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20 | CI at 77604df |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 77604df |
 | scan chains | at most 400 flops | 16 chains, 336 to 347 flops | slice-place-la11 |
 | setup and hold in every mode, both corners, sign-off | no violation | not run | |
 | static IR drop | 0.8% slice, 2.2% top | not run | |
