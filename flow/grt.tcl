@@ -21,19 +21,20 @@ estimate_parasitics -global_routing
 report_stage_timing groute $reports/5_1_grt_timing.rpt
 
 # Repair only what the routed estimate breaks: setup in functional mode, since scan_en
-# switches at 100 MHz, and hold with scan_en free.
+# switches at 100 MHz, and hold below its margin with scan_en free.
 set_case_analysis 0 [get_ports scan_en]
 set setup [scene_slack slow max]
 unset_case_analysis [get_ports scan_en]
 set hold [tcl::mathfunc::min [scene_slack slow min] [scene_slack fast min]]
-if {$setup < 0 || $hold < 0} {
+set hold_margin $::env(SLICE_HOLD_MARGIN)
+if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
   if {$setup < 0} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns 100 -setup_margin $::env(SLICE_SETUP_MARGIN) -verbose
     unset_case_analysis [get_ports scan_en]
   }
-  if {$hold < 0} {
+  if {$hold < $hold_margin} {
     unset_dont_use $::env(SLICE_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN) -max_buffer_percent $::env(SLICE_HOLD_BUFFER_PERCENT) -verbose
     set_dont_use $::env(SLICE_DONT_USE)

@@ -18,6 +18,9 @@ export SLICE_SLVT_SLOW = $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.li
 export SLICE_LVT_FAST = $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
 export SLICE_SLVT_FAST = $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
 
+export SLICE_LVT_TYPICAL = $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+export SLICE_SLVT_TYPICAL = $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib
+
 # DFFHQx4 has no scan twin; the sub-unit cells crowd pin access
 export SLICE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 

@@ -60,7 +60,7 @@ proc port_x {name} {
 # the chains' pins on the south edge. A chain climbs the west half of its stripe and comes back
 # down the east half, so that both ends sit at the south edge. SDFH has only QN, so every stage
 # of a chain inverts.
-proc stitch_scan_chains {chain_count max_length description} {
+proc stitch_scan_chains {chain_count max_length description {first 0}} {
   set block [ord::get_db_block]
   set enable [$block findNet scan_en]
   set flops {}
@@ -76,7 +76,7 @@ proc stitch_scan_chains {chain_count max_length description} {
   }
 
   set chains {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
     if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
       error "scan_in\[$chain\] or scan_out\[$chain\] is missing"
     }
@@ -85,7 +85,7 @@ proc stitch_scan_chains {chain_count max_length description} {
   set chains [lsort -integer -index 0 $chains]
 
   set file [open $description w]
-  puts $file "# Scan chains of hlu_slice, stitched by placement. Each SDFH stage shifts the value at SI and"
+  puts $file "# Scan chains of [$block getName], stitched by placement. Each SDFH stage shifts the value at SI and"
   puts $file "# drives QN, its inverse, into the next stage, so a chain of n flops returns scan_in at scan_out"
   puts $file "# n cycles later, inverted when n is odd."
   set flops [lsort -integer -index 0 $flops]
