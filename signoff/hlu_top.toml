@@ -1,4 +1,4 @@
-include = "signoff/hlu_top.limits.toml"
+include = ["signoff/hlu_top.limits.toml", "signoff/hlu_top_bumps.toml"]
 design = "design.json"
 patience = 4
 

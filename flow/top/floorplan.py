@@ -224,14 +224,36 @@ def placed(terminal):
     return bool(list(terminal.getBPins()))
 
 
-# the top's own scan chains at the west end of the south edge, under its own logic
-own_scan = sorted((bus(terminal)[1], bus(terminal)[0], terminal) for terminal in block.getBTerms()
-                  if not placed(terminal) and bus(terminal)[0] in ("scan_in", "scan_out"))
-low, high = core.xMin(), slices[0].getBBox().xMin() + to_dbu(0.3 * slice_width)
-for index, (_, _, terminal) in enumerate(own_scan):
-    name = ("M3", "M5")[index % 2]
-    target = low + (index + 0.5) * (high - low) // len(own_scan)
-    place_pin(terminal, layers[name], free_track(name, "south", target, low, high), "south", layers[name].getWidth())
+# The top's own chains are stitched by placement into stripes of equal flop count from west to
+# east, and a chain's last flop drives its scan_out, which keeps a functional budget. So each
+# chain's pins stand under the expected middle of its stripe: a spine stage's flops lie along the
+# spine under its slice, and the rest of the top's flops at the west end.
+chain_count = int(environment["TOP_SCAN_CHAINS"])
+first_chain = int(environment["TOP_SCAN_FIRST"])
+west_x = slices[0].getBBox().xMin() + to_dbu(0.3 * slice_width)
+expected = []
+for instance in block.getInsts():
+    if instance.getMaster().isBlock() or not instance.getMaster().getName().startswith("DFF"):
+        continue
+    found = re.match(r"gen_spine\\?\[(\d+)\\?\]", instance.getName())
+    if found:
+        box = slices[int(found.group(1))].getBBox()
+        expected.append((box.xMin() + box.xMax()) // 2)
+    else:
+        expected.append(west_x // 2)
+expected.sort()
+stripe = -(-len(expected) // chain_count)
+for chain in range(first_chain, first_chain + chain_count):
+    members = expected[(chain - first_chain) * stripe:(chain - first_chain + 1) * stripe]
+    target = sum(members) // len(members)
+    for offset, name in enumerate(("scan_in", "scan_out")):
+        terminal = block.findBTerm(f"{name}[{chain}]")
+        if terminal is None or placed(terminal):
+            raise SystemExit(f"{name}[{chain}] is missing or placed twice")
+        layer_name = ("M3", "M5")[offset]
+        position = free_track(layer_name, "south", target, core.xMin(), core.xMax())
+        place_pin(terminal, layers[layer_name], position, "south", layers[layer_name].getWidth())
+own_scan = list(range(2 * chain_count))
 
 # dispatch link on the west edge, beside the spine where the decoder sits
 dispatch = sorted((bus(terminal)[0], bus(terminal)[1], terminal) for terminal in block.getBTerms()

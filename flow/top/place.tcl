@@ -1,4 +1,5 @@
 source flow/top/load.tcl
+source flow/scan.tcl
 read_db $::env(TOP_BUILD)/2_floorplan.odb
 set reports $::env(TOP_BUILD)/logs
 
@@ -11,12 +12,22 @@ source $::env(TOP_ASAP7)/setRC.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $::env(TOP_DONT_USE)
 
-# Sign-off wants a buffer at every port that switches; each core-link buffer lands between
-# its top pin and the slice pin straight below. buffer_ports and repair_design skip a net under
-# case analysis, so scan_en is free until setup repair, which is for the functional mode.
+# The flow leaves scan_en free, so that shift paths are timed and get hold repair later;
+# each sign-off mode holds it by case analysis.
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# scan flops before placement, chains by placement
+swap_scan_flops
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+stitch_scan_chains $::env(TOP_SCAN_CHAINS) $::env(TOP_SCAN_MAX_LENGTH) $::env(TOP_BUILD)/scan_chains.txt \
+  $::env(TOP_SCAN_FIRST)
+if {![check_setup -verbose]} {
+  error "scan left paths unclocked or unconstrained"
+}
+
+# Sign-off wants a buffer at every port that switches; each core-link buffer lands between
+# its top pin and the slice pin straight below.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # electrical repair, legalisation, then setup repair at the slow corner
 estimate_parasitics -placement
@@ -25,10 +36,19 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+
+# Cloning on the scan_en tree can leave slow edges behind.
+repair_design
 detailed_placement
 check_placement -verbose
 
-# reports
+write_db $::env(TOP_BUILD)/3_place.odb
+write_def $::env(TOP_BUILD)/3_place.def
+write_verilog $::env(TOP_BUILD)/3_place.v
+
+# reports in functional mode, as sign-off times it
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
@@ -36,6 +56,3 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/3_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 report_design_area
-
-write_db $::env(TOP_BUILD)/3_place.odb
-write_def $::env(TOP_BUILD)/3_place.def

@@ -1,0 +1,27 @@
+source flow/report.tcl
+read_db $::env(TOP_BUILD)/5_route.odb
+set reports $::env(TOP_BUILD)/logs
+
+report_cell_counts $reports/6_final_cells.rpt
+
+# Fillers only: decap cells added after routing can break spacing to the wires.
+filler_placement $::env(TOP_FILL_CELLS)
+check_placement -verbose
+global_connect
+set unconnected 0
+foreach instance [[ord::get_db_block] getInsts] {
+  foreach terminal [$instance getITerms] {
+    if {[$terminal getSigType] in {POWER GROUND} && [$terminal getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are on no net"
+}
+
+write_db $::env(TOP_BUILD)/6_final.odb
+write_def $::env(TOP_BUILD)/6_final.def
+write_verilog $::env(TOP_BUILD)/6_final.v
+
+report_design_area
