@@ -19,6 +19,9 @@ early: slice-place top-synth
 include flow/Makefile.inc
 include flow/top/Makefile.inc
 include model/murphi/Makefile.inc
+include flow/flat/Makefile.inc
+include flow/targets.mk
+include tb/Makefile.inc
 
 clean:
 	rm -rf build/hlu_slice build/hlu_top build/ci build/signoff build/murphi
