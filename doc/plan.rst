@@ -568,12 +568,28 @@ mode       period  what it times
                    the other modes
 =========  ======  ========================================================
 
-``clk`` enters the top at the middle of its south edge. A balanced trunk runs
-east and west along the spine to each slice's clock pin, at the middle of the
-slice's south edge, and to the top's own leaves. The top's leaves are balanced
-to the insertion delay that the slice's Liberty view states. Port budgets count
-from the mean clock arrival at the port registers, so the port registers of each
-level hang on one balanced level of its tree.
+``clk`` enters the top at the middle of its south edge. Port budgets count
+from the mean clock arrival at the registers of each level, so a slice's
+registers must meet the top's. The slice's view states its internal latency
+(281 ps to the latest register at the slow corner, 172 ps at the fast one),
+and the top's tree builder, left to itself, puts the slices and the top's clock
+gates on one macro tree and clocks the top's own registers up to 500 ps after
+the slices. So the top's clock is built in two parts:
+
+* the top's own tree is built by the tree builder with the slices' clock pins
+  disconnected, and then moved behind eight buffers at its root;
+* a root buffer of the slices' own stands at the clock port, and each slice is
+  fed from it by a trunk of ``BUFx12f`` repeaters, one every 60 um along the
+  spine, and a chain of ``BUFx4`` beside its clock pin. The chain is set at the
+  fast corner, where hold is checked, so that the slice's latest register
+  leads the top's mean arrival by 5 ps.
+
+The far slices need no chain beyond four buffers, and slices 3 and 4, next to
+the port, need 14. The two parts do not scale alike between corners, because
+the trunk is mostly wire and the top's tree mostly buffers. Matched at the fast
+corner, the slices are about 130 ps early at the slow one, which costs setup
+on the one core-link input with a long path inside the slice
+(``core_halo_ready``). This is listed as open.
 
 The SRAMs are clocked ahead of their collar registers, on a branch of their own
 that taps the slice's tree earlier. Their model asks 50 ps of hold on every
@@ -733,6 +749,12 @@ Every flop is on a scan chain of at most 400 flops, stitched by placement. Each
 slice has 16 chains, so it can hold 6,400 flops, and its 5,541 give 346 or 347
 a chain. The top has 16 chains of its own (``scan_in[143:128]``) for its 2,260
 flops, about 141 a chain. Chain ``16*N + i`` of the top runs through slice N.
+The top's own chains are stitched into stripes of equal flop count from west to
+east, and each chain's two pins stand on the south edge under the expected
+middle of its stripe. A chain's last flop drives its ``scan_out``, which keeps
+the 500 ps functional budget of every top port, so it must lie near its pin.
+With all 32 pins at the west end, the eastern chains missed that budget by
+415 ps.
 
 ASAP7's scan flops have only an inverted output (QN), so each chain inverts at
 every flop. The scan chain description gives each chain's length and parity,

@@ -11,7 +11,7 @@ read_liberty -corner $corner $::env(SLICE_SRAM_LIB)
 
 read_db $::env(SLICE_BUILD)/6_final.odb
 read_sdc constraints/hlu_slice_views.sdc
-read_spef -corner $corner $::env(SLICE_BUILD)/5_route.spef
+read_spef -corner $corner $::env(SLICE_BUILD)/5_2_eco.spef
 report_parasitic_annotation
 
 # The view's arcs start at the clock pin, so the source latency stays out of the model.

@@ -55,6 +55,24 @@ for information only.
      - not routed
      - not run
      - 15,960 cells, die 927.7 x 135.3 um
+   * - slice-route-2
+     - 72d8697
+     - detailed route, fill, GDS, views
+     - +8.3 (extracted)
+     - 0
+     - +5.4 (fast corner, extracted)
+     - 0
+     - 0 router markers
+     - 31,624 cells, 56.30% routed
+   * - slice-signoff-1
+     - 72d8697
+     - ``signoff run``, every check
+     - +8.3 (sign-off, all modes)
+     - 0
+     - +5.4
+     - 0
+     - 0 judged (drc pass)
+     - 259 to 333 slew misses on scan enable pins
 
 Trial synthesis and LOOKAHEAD
 -----------------------------
@@ -197,6 +215,64 @@ the worst hold is negative, not when it is below the 10 ps margin, so at
 from global route. The banks are empty cells in the GDS, since the kit ships
 no layout for fakeram. Not run on this database: ``signoff``, the timing views
 and the abstract.
+
+slice-route-2
+-------------
+
+The slice again from a clean build (commit 72d8697), with the hold repair of
+the global-route stage now triggered below its 10 ps margin rather than below
+zero. Everything up to the tree repeated run slice-route-1 exactly: 26,530
+placed cells, WNS +15.4 ps, banks 41.6 to 45.9 ps ahead of their collars at
+the fast corner. Global route found hold at +2.4 ps, repaired it with 106
+more hold cells to +9.7 ps, and left functional setup at -1.6 ps (read in a
+separate session, since the stage's own report keeps ``scan_en`` free and shows
+the 909 ps shift paths of the enable tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, slow (ps)
+     - hold WNS slow / fast (ps)
+   * - tree, after repair
+     - -7.8 / -21.3
+     - +22.7 / +9.0
+   * - global route, after repair
+     - -1.6 / (functional mode)
+     - +23.7 / +9.7
+   * - detailed route, extracted
+     - +8.3 / 0
+     - +19.8 / +5.4
+
+Detailed route went from 12,738 markers to 0 in seven iterations, 63 minutes
+on 8 threads with other runs beside it, 243,604 um of wire and 362,084 vias.
+The timing views were then written one corner a session from the routed
+slice. The slow view states 154.7 ps of clock latency at the banks and
+280.8 ps at the latest register, the fast one 104 and 172 ps.
+
+slice-signoff-1
+---------------
+
+``signoff run signoff/hlu_slice.toml`` on the database of slice-route-2, every
+check, 16 minutes. Everything passed but ``electrical``::
+
+   FAIL  electrical   10 of 19 items passed
+     fail slew/func/SS: 259 pins over; worst u_write_path.port_data[158]$_DFF_P_/SE 0.456 ns (at most 0.32)
+     fail slew/func/FF: 333 pins over; worst u_write_path.port_data[158]$_DFF_P_/SE 0.4883 ns (at most 0.32)
+
+Slack passed in all three modes at all three corners: setup +8.3 ps (slow),
+hold +5.4 ps (fast), shift setup +5.5 ns. IR drop 0.690% on VSS and 0.683% on
+VDD against 0.8%, at bank 3. Power 65.1 mW, 48.9 mW of it in the banks
+*(estimate)*. Clock skew 75.6 ps, port skew 35.8 ps, clock slew 31.7 ps. DRC
+and LVS passed, the banks as black boxes. Mutants and coverage passed, with
+the known survivor in the scheduler.
+
+The slew misses are all on the scan enable tree, whose last buffers drive long
+wires into the north-edge port registers. Placement repaired that tree with
+estimated wires, and nothing repaired it after routing. The fix is a scripted
+ECO stage on the routed database (``flow/eco.tcl``): ``repair_design`` on the
+extracted parasitics with ``scan_en`` free, then every net whose pins were
+added or moved is routed again.
 
 Function runs
 -------------
