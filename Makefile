@@ -16,6 +16,20 @@ early: slice-place top-synth
 	signoff run signoff/hlu_slice.toml --early build/hlu_slice/3_place.odb --out build/signoff/hlu_slice.early
 	signoff run signoff/hlu_top.toml --early build/hlu_top/1_synth.v --out build/signoff/hlu_top.early
 
+# Every level from the checkout to GDS, both sign-off runs and the project's own checks. Each
+# step runs even when an earlier one failed; the target fails if any did.
+SIGNOFF_CHECKS = flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered targets targets-altered
+signoff:
+	$(MAKE) slice-views slice-final slice-image-final
+	$(MAKE) top-final top-image-final
+	status=0; \
+	signoff run signoff/hlu_slice.toml || status=1; \
+	signoff run signoff/hlu_top.toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check SCAN_SLICE_NETLIST=build/hlu_slice/6_final.v || { status=1; echo "$$check failed"; }; \
+	done; \
+	exit $$status
+
 include flow/Makefile.inc
 include flow/top/Makefile.inc
 include model/murphi/Makefile.inc

@@ -25,8 +25,9 @@ foreach instance [$block getInsts] {
   dict set before [$instance getName] [$instance getLocation]
 }
 
+# The margin covers the longer wires of the nets that are routed again after the edits.
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(SLICE_ECO_SLEW_MARGIN) -cap_margin $::env(SLICE_ECO_SLEW_MARGIN) -verbose
 detailed_placement
 set touched {}
 foreach instance [$block getInsts] {

@@ -73,6 +73,24 @@ for information only.
      - 0
      - 0 judged (drc pass)
      - 259 to 333 slew misses on scan enable pins
+   * - slice-eco-1
+     - 78d4281
+     - ECO on the routed slice, sign-off
+     - +8.3 (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - 0 router markers
+     - 31,631 cells; 32 to 65 slew misses left
+   * - slice-eco-2
+     - see record
+     - ECO with 15% slew margin, sign-off
+     - see record
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 10 buffers, no slew miss in the flow's report
 
 Trial synthesis and LOOKAHEAD
 -----------------------------
@@ -273,6 +291,29 @@ estimated wires, and nothing repaired it after routing. The fix is a scripted
 ECO stage on the routed database (``flow/eco.tcl``): ``repair_design`` on the
 extracted parasitics with ``scan_en`` free, then every net whose pins were
 added or moved is routed again.
+
+slice-eco-1 and slice-eco-2
+---------------------------
+
+The first ECO (``flow/eco.tcl``, commit 78d4281) read the routed slice with
+its extracted parasitics and ``scan_en`` free, where the flow's report showed
+337 slew misses, 271 of them on scan enable pins. ``repair_design`` found 7
+nets over and put a buffer on each, and 146 nets whose pins were added or
+moved were routed again (the router's first pass covers the whole slice, so
+the stage took 68 minutes on 4 threads beside other runs). Sign-off on the
+result (run slice-signoff-2) passed every check but ``electrical`` again, now
+with 40 pins over at the slow corner and 65 at the fast one, all loads of one
+placement buffer (``place2329``, ``BUFx10`` with 95 loads) and a few like it,
+at 0.332 to 0.345 ns against 0.32 ns::
+
+   fail slew/func/FF: 65 pins over; worst _30539_/A 0.3453 ns (at most 0.32)
+
+These nets were not over when ``repair_design`` looked; they became so when
+the cells beside the new buffers moved and their nets were routed again. The
+second ECO gives ``repair_design`` a margin of 15% on slew and capacitance:
+it found 10 nets, and after 165 nets were routed again the flow's report on
+the extracted result lists no slew, capacitance or fanout miss. Setup and
+hold stayed where they were (hold +4.7 ps at the fast corner).
 
 Function runs
 -------------
