@@ -315,6 +315,94 @@ it found 10 nets, and after 165 nets were routed again the flow's report on
 the extracted result lists no slew, capacitance or fanout miss. Setup and
 hold stayed where they were (hold +4.7 ps at the fast corner).
 
+top-place-1
+-----------
+
+The top placed with the routed slice's abstract and views (commit 12a686f and
+later): scan flops swapped in before global placement, 16 chains of at most
+142 flops stitched after it, then port buffers and repair. The first attempt
+had all 32 of the top's own scan pins at the west end, and the eastern chains'
+last flops drove their ``scan_out`` across the strip::
+
+   Endpoint: scan_out[143] (output port clocked by clk)
+   -415.20   slack (VIOLATED)
+
+A chain's last flop drives its ``scan_out``, which keeps the 500 ps budget of
+every top port in functional mode, so each chain's pins now stand under the
+expected middle of its stripe. Placed WNS went from -415.2 ps to +0.97 ps, TNS
+to 0, with 16,094 cells of the top's own.
+
+top-cts-1
+---------
+
+The tree builder, given the slices as sinks with the insertion delay of their
+views, put the slices and the top's 128 clock gates on one macro tree and
+clocked the top's registers from 378 to 873 ps at the slow corner, against
+364 to 394 ps at the slice clock pins. Hanging each slice on a net of the
+top's own tree near its pin could not work either: the slice's latest register
+sits 281 ps behind its pin at the slow corner, and no net of the tree near the
+ends of the strip arrives that early.
+
+The stage now builds the top's tree with the slices disconnected, moves it
+behind eight buffers at its root, and feeds each slice from a root buffer at
+the clock port through a trunk of ``BUFx12f`` repeaters every 60 um and a chain
+of ``BUFx4`` beside its pin. The chains are corrected in rounds at the fast
+corner, so that each slice's latest register leads the top's mean by 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - chain buffers
+     - clock pin, fast (ps)
+     - from the target (ps)
+     - clock pin, slow (ps)
+   * - 0
+     - 4
+     - 265.2
+     - -0.1
+     - 365.0
+   * - 3
+     - 14
+     - 269.9
+     - +4.6
+     - 406.5
+   * - 7
+     - 4
+     - 262.3
+     - -3.0
+     - 361.8
+
+Two faults remain, and both show in the top's sign-off:
+
+* The trunk is mostly wire and the top's tree mostly buffers, so they scale
+  differently between corners. Matched at the fast corner, the slices' latest
+  registers are about 130 ps ahead of the top's mean at the slow corner. The
+  one core-link input with a long path inside the slice, ``core_halo_ready``
+  (its view's setup is 220 ps), then misses setup by about 130 ps at every
+  slice.
+* The top's own tree has 230 ps of skew at the fast corner (236 to 467 ps
+  latency), from leaf clusters whose sinks lie far apart, for example a leaf
+  in the west that also clocks ``gen_spine[5].u_queue.read_pointer`` through
+  180 ps of wire buffers. Hold repair after the tree stopped at -71.6 ps
+  (RSZ-0064), and the delay cells that it put on the dispatch inputs (137 ps
+  each at the slow corner) cost setup there.
+
+The fix for the next pass is a tree for the top's own registers built by
+region along the spine, with the slices' trunks and chains matched at both
+corners by mixing delay cells into the chains.
+
+top-route-1
+-----------
+
+Global route of the top had no overflow (M2 11%, M3 7%, M4 11% of capacity)
+and left -145 ps of setup and -72 ps of hold, both from the tree above. The
+stage's limit for starting detailed route was raised to 160 ps for this first
+pass, with that reason in the settings. Detailed route went from 5,883 markers
+to 20 in four iterations and stayed at 20: spacing between M3 signal wires and
+the grid's M2-to-M7 via stacks along the spine. The router now stops after six
+iterations, and those markers are listed as open.
+
 Function runs
 -------------
 

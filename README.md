@@ -10,58 +10,72 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 ![routed slice](runs/hlu_slice_routed.png)
 
-The routed slice (run slice-route-1): banks in two columns facing the
-centre, the core link along the north edge, the spine pins in the middle of the
-south edge. The placed slice is in `runs/hlu_slice_placed.png` and the top's floorplan
-with the eight slices in `runs/hlu_top_floorplan.png`.
+The routed slice (run slice-eco-2): banks in two columns facing the centre,
+the core link along the north edge, the spine pins in the middle of the south
+edge. The placed slice is in `runs/hlu_slice_placed.png` and the top's
+floorplan with the eight slices in `runs/hlu_top_floorplan.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL, benches, protocol models and the
-flow through global placement are in place at full size and run in CI. The
-slice has been through one first pass of clock tree, routing and GDS (run
-slice-route-1); the top has been floorplanned but not placed with the slice's
-own views. No full `signoff` run has been made at either level, so no
-sign-off figure exists yet, and `signoff/pending` is not yet written.
+The slice `hlu_slice` is **signed off**: `signoff run signoff/hlu_slice.toml`
+gives SIGNOFF PASS in all three modes at every corner (run slice-signoff-3,
+commit dc32e99, figures in `runs/signoff.csv`). The top `hlu_top` is **not
+signed off**, so the design as a whole is not. The top has been through its
+first full pass; its misses, with their figures and causes, are listed in
+`signoff/pending` and under What is open below.
 
-Figures come from commit 77604df unless a row says otherwise; the runs are
-described in `runs/runs.rst`.
+RTL freeze: the RTL is frozen at commit dc32e99 (`LOOKAHEAD` 11). The slice
+outline at freeze is 123.282 x 116.1 um (core 121.122 x 111.78 um), and the
+top strip is 1,031.6 x 138.2 um.
+
+Figures come from the runs named in the last column, described in
+`runs/runs.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock period | 909 ps, 27 ps setup uncertainty, 5% OCV | placed slice WNS +15.4 ps (ideal clock); routed slice +0.5 ps extracted, slow corner, functional mode | slice-place-la11, slice-route-1 |
-| hold | no violation | routed slice -0.2 ps at the fast corner, on input ports | slice-route-1 |
+| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +8.3 ps (slow), hold +4.7 ps (fast), all modes, sign-off | slice-signoff-3 |
+| clock period, top | as above | global route: setup -145 ps (slow), hold -72 ps (fast); sign-off not yet run | top-route-1 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,437 | top bench, `+test=mbist` |
-| slice cells | 26,000 planned, 52,000 bar | 25,740 synthesized, 26,530 placed, 31,402 after the clock tree | LOOKAHEAD trial, slice-place-la11, slice-route-1 |
-| top's own cells | 15,000 planned, 30,000 bar | 6,444 synthesized | top-synth at 0246995 |
-| SLVT share | at most 35% | 1.6% placed, 2.2% routed | slice-place-la11, slice-route-1 |
-| slice utilization (cells, taps, macros over the core) | 56% routed | 56.1% routed | slice-route-1 |
-| channels between slices | at most 10 um | 5.0 um | top floorplan at 97dc225 |
+| slice cells | 26,000 planned, 52,000 bar | 25,732 synthesized, 31,634 routed | slice-signoff-3 |
+| top's own cells | 15,000 planned, 30,000 bar | 6,444 synthesized | top-synth |
+| SLVT share | at most 35% | slice 2.2%, top 1.2% | slice-signoff-3, top-cts-1 |
+| slice utilization (cells, taps, macros over the core) | 56% | 56.32% routed (miss, 0.32 points over) | `make targets-slice` on slice-eco-2 |
+| channels between slices | at most 10 um | 5.0 um | top floorplan |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.69% (VSS), top not yet run | slice-signoff-3 |
+| slice power | | 65.1 mW, 48.9 mW of it in the banks *(estimate)* | slice-signoff-3 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20 | CI at 77604df |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 77604df |
-| scan chains | at most 400 flops | 16 chains, 336 to 347 flops | slice-place-la11 |
-| setup and hold in every mode, both corners, sign-off | no violation | not run | |
-| static IR drop | 0.8% slice, 2.2% top | not run | |
-| routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6; top not routed | slice-route-1 |
-
-`LOOKAHEAD` is 11, the value whose mapped slice comes nearest 26,000 cells
-(runs/runs.rst, Trial synthesis and LOOKAHEAD).
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
+| scan chains | at most 400 flops | slice 16 chains of 336 to 347; top 16 of at most 142 | slice-place, top-place |
+| scan shift simulation | every chain | slice: 16 chains, 2,059 bits returned on the routed netlist; top: not yet run on the routed top | `make scan-sim-slice`, `scan-sim-top` |
+| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` |
+| flat timing | no violation in any mode | not yet run on the routed top | `make flat` |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6; top M2 to M6 at global route | slice-signoff-3, top-route-1 |
 
 What is open:
 
-- the slice's hold miss of -0.2 ps, whose cause is known (runs/runs.rst,
-  slice-route-1), and its timing views and abstract from the routed database;
-- the top's scan, clock tree, routing and GDS with the slice views;
-- full `signoff` runs in all three modes at both levels, flat timing across
-  the levels, the scan shift simulation, the four-state reset simulation and
-  the IR sum;
-- the slice is 123.3 um wide against the plan's 110 um estimate, so the top is
-  1,032 um long against 925 um; this is settled at RTL freeze;
-- the banks are empty cells in the slice GDS, since the kit ships no layout for
+- The top's clock: the slices' trunks and the top's tree scale differently
+  between corners, so ``core_halo_ready`` misses setup by about 130 ps at the
+  slow corner at every slice, and the top's own tree has 230 ps of skew at the
+  fast corner, which leaves -72 ps of hold (runs/runs.rst, top-cts-1).
+- The top's detailed route keeps 20 spacing markers between M3 signal wires
+  and the grid's via stacks along the spine (top-route-1).
+- The top's full sign-off run, flat timing and the top's scan shift
+  simulation wait for its routed database.
+- The routed slice reads 56.32% utilization against 56% (`signoff/pending`).
+
+- Two surviving mutants, neither visible at the ports (the scheduler's
+  finished condition and spine stage 0's slice match); the prover did not
+  settle either.
+- The banks are empty cells in the GDS, since the kit ships no layout for
   fakeram, and every SRAM figure rests on its typical-only model and is an
-  estimate.
+  estimate. The SRAM's 10% derate is on its cell delays; its hold and setup
+  checks keep the model's 50 ps (flat timing shows "library hold time 50.0").
+- The top's reset simulation runs in Icarus on a copy of the RTL whose
+  `count_ones` function is rewritten without a local array, because Icarus
+  hangs on the original when two instances call it; the rewrite is checked
+  equal to the RTL's over every input.
 
 ## Layout of the repository
 
@@ -75,7 +89,7 @@ What is open:
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | plan, interface, design review |
 | `runs/` | run table, run records and pictures |
-| `scripts/` | the CI steps and the floorplan and scan check |
+| `scripts/` | the CI steps, the floorplan and scan check, the scan shift simulation and the target checks |
 
 ## Building and testing
 
@@ -90,11 +104,25 @@ slice and on the top's synthesized netlist, and the floorplan and scan check
 on the placed slice together with a deliberately altered copy that the check
 must reject. It takes about 20 minutes on 15 cores.
 
-Other targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
-`slice-image`, `slice-abstract`, `slice-cts`, `slice-grt`, `slice-route`,
-`slice-final`, `slice-image-final`, `top-synth`, `top-floorplan`, `top-image`,
-and `make model` (the Murphi models, outside CI, about 3.5 minutes) with
-`make model-bad` (the variants that must fail). Results go to `build/`.
+`make signoff` builds both levels from the checkout to GDS (the slice's ECO
+stage included), runs `signoff run` on the slice and then the top, and then the
+project's own checks: flat timing (`make flat`, with `flat-bad`), the scan
+shift simulation through every chain (`scan-sim-slice`, `scan-sim-top`, with
+`scan-sim-slice-altered`), the four-state reset simulation (`reset-sim`, with
+`reset-sim-altered`) and the targets that `signoff` does not measure
+(`targets`, with `targets-altered`). Each `-altered` or `-bad` target runs its
+check on a deliberately broken input and must see it fail. It takes several
+hours and runs outside CI.
+
+Stage targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
+`slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`,
+`slice-views` (abstract and the three timing views, one corner a session),
+`top-synth`, `top-floorplan`, `top-place`, `top-bumps` (writes the sign-off
+power sources, `signoff/hlu_top_bumps.toml`, from the grid), `top-cts`,
+`top-grt`, `top-route`, `top-final`, and the pictures `slice-image`,
+`slice-image-final`, `top-image`, `top-image-final`. `make model` runs the
+Murphi models (outside CI, about 3.5 minutes) and `make model-bad` the variants
+that must fail. Results go to `build/`.
 
 Tools needed, all used where they are installed: `signoff` (the project's
 sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
