@@ -2,9 +2,13 @@ include = ["signoff/hlu_top.limits.toml", "signoff/hlu_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the early drop runs on the placed top: -D top_stage=3_place
+[vars]
+top_stage = "6_final"
+
 [files]
 synth = "build/hlu_top/1_synth.v"
-odb = "build/hlu_top/6_final.odb"
+odb = "build/hlu_top/$top_stage.odb"
 gds = "build/hlu_top/6_final.gds"
 
 [[mode]]
@@ -35,3 +39,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Request bits 43:1 carry no field of any packet kind: the only writable register takes bit 0,
+# and the interface ignores fields it does not list (Giewont-HLU interface, Request packets).
+[[allow]]
+what = "unread_input"
+names = ["disp_req_data[1]", "disp_req_data[2]", "disp_req_data[3]", "disp_req_data[4]", "disp_req_data[5]", "disp_req_data[6]", "disp_req_data[7]", "disp_req_data[8]", "disp_req_data[9]", "disp_req_data[10]", "disp_req_data[11]", "disp_req_data[12]", "disp_req_data[13]", "disp_req_data[14]", "disp_req_data[15]", "disp_req_data[16]", "disp_req_data[17]", "disp_req_data[18]", "disp_req_data[19]", "disp_req_data[20]", "disp_req_data[21]", "disp_req_data[22]", "disp_req_data[23]", "disp_req_data[24]", "disp_req_data[25]", "disp_req_data[26]", "disp_req_data[27]", "disp_req_data[28]", "disp_req_data[29]", "disp_req_data[30]", "disp_req_data[31]", "disp_req_data[32]", "disp_req_data[33]", "disp_req_data[34]", "disp_req_data[35]", "disp_req_data[36]", "disp_req_data[37]", "disp_req_data[38]", "disp_req_data[39]", "disp_req_data[40]", "disp_req_data[41]", "disp_req_data[42]", "disp_req_data[43]"]
+reason = "bits 43:1 of a request packet are no field of any kind; the only writable register bit is bit 0"
+
+# Response bits 37:32 are no field of any response kind and are zero (Giewont-HLU interface,
+# Response packets).
+[[allow]]
+what = "constant_output"
+names = ["disp_rsp_data[32]", "disp_rsp_data[33]", "disp_rsp_data[34]", "disp_rsp_data[35]", "disp_rsp_data[36]", "disp_rsp_data[37]"]
+reason = "bits 37:32 of a response packet are no field of any kind and are always zero"
+
