@@ -337,3 +337,18 @@ pipeline, so it was reviewed again with the same method.
        that only a racing write exposes.
      - ``hlu_slice_tb +test=contention``, clamped copies compared wherever no
        write raced the load
+   * - 26
+     - The plan balances the top's leaves to the slice view's insertion delay,
+       but says nothing of how that holds across corners. The slices' clock
+       trunks are mostly wire and the top's tree mostly buffers, so a balance
+       set at the fast corner leaves the slices' registers about 74 ps ahead
+       of the top's at the slow one (flat timing). ``core_halo_ready`` has a
+       220 ps path inside the slice and then misses setup at the top by up
+       to 130 ps at every slice.
+     - high
+     - None yet. The next pass matches each slice's branch at both corners by
+       mixing delay cells into its chain, and builds the top's own tree by
+       region, which also removes its 230 ps of skew. Registering
+       ``core_halo_ready`` at the slice port is the fallback; it changes the
+       skid buffer's depth and needs its own review.
+     - *open*: ``signoff run signoff/hlu_top.toml`` slack, ``make flat``

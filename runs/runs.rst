@@ -82,15 +82,33 @@ for information only.
      - 0
      - 0 router markers
      - 31,631 cells; 32 to 65 slew misses left
-   * - slice-eco-2
-     - see record
-     - ECO with 15% slew margin, sign-off
-     - see record
-     - 
-     - 
+   * - slice-eco-2, slice-signoff-3
+     - dc32e99
+     - ECO with 15% slew margin, ``signoff run``: SIGNOFF PASS
+     - +8.3 (sign-off, all modes)
      - 0
-     - 0 router markers
-     - 10 buffers, no slew miss in the flow's report
+     - +4.7 (fast)
+     - 0
+     - 0 judged
+     - 31,634 cells, 56.32% routed
+   * - top-place-1
+     - 12a686f
+     - global placement, scan, repair
+     - +0.97
+     - 0
+     - +1.3
+     - not routed
+     - not run
+     - 16,094 cells of the top's own
+   * - top-route-1, top-signoff-1
+     - dc32e99
+     - detailed route, fill, GDS, ``signoff run``
+     - -149.2 (sign-off)
+     - -3,818 (59 endpoints)
+     - -40.2 (slow), -21.2 (fast)
+     - 0
+     - 20 router markers
+     - 20,971 cells of the top's own
 
 Trial synthesis and LOOKAHEAD
 -----------------------------
@@ -402,6 +420,79 @@ pass, with that reason in the settings. Detailed route went from 5,883 markers
 to 20 in four iterations and stayed at 20: spacing between M3 signal wires and
 the grid's M2-to-M7 via stacks along the spine. The router now stops after six
 iterations, and those markers are listed as open.
+
+slice-signoff-3
+---------------
+
+``signoff run signoff/hlu_slice.toml --record`` on the database of
+slice-eco-2, every check, 16 minutes::
+
+   SIGNOFF PASS hlu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +8.3 ps at the slow corner, hold +4.7 ps at the fast one, in all three
+modes; IR drop 0.690% (VSS) and 0.683% (VDD) at bank 3 against 0.8%; power
+65.1 mW; clock latency 243 ps, skew 76.3 ps, port skew 35.9 ps, clock slew
+31.2 ps; 31,634 cells, 243,669 um of wire. The figures are in
+``runs/signoff.csv``. Every SRAM figure is an estimate, since the SRAM's views
+are typical only and it has no layout. The project's own target check reads
+56.32% utilization against 56% on the same database, which is listed in
+``signoff/pending``.
+
+top-signoff-1
+-------------
+
+``signoff run signoff/hlu_top.toml`` on the routed top of top-route-1, with
+the slices of slice-signoff-3 merged into its GDS. Passed: lock, size, equiv,
+design, bench, rtl, placement, grid, gatesim, parasitics, corners, power,
+macros, coverage, crossings, mutants, exceptions, constrained and sdc. Failed,
+each now a row of ``signoff/pending``::
+
+   fail setup/func/SS: -0.1492 ns (at least 0), disp_rsp_ready to u_mbist.state[2]$_SDFFE_PN0P_/D; 59 of 9248 endpoints miss
+   fail hold/func/SS: -0.040207 ns (at least 0), rst_n to rst_n_west$_DFF_P_/D; 4 of 9248 endpoints miss
+   fail slew/func/SS: 42 pins over; worst place810/A 0.4581 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.11106 ns (at most 0.04545), rst_n_west$_DFF_P_/CLK at 0.799, mean 0.6879
+   fail slew/func/TT: 130.81 ps (at most 60), gen_spine[5].u_queue.read_pointer[1]$_SDFFE_PN0P_/CLK
+   fail drop/VDD: 3.2007 % (at most 2.2), 22.4 mV at gen_slice[3].u_slice (451.737, 75.147)
+   fail drop/VSS: 210.05 % (at most 2.2), 1.47e+03 mV at input3475 (524.583, 137.97)
+   fail shorts: 2 shorts: VDD to _0105_ to _2958_ to net10551, VSS to _0408_ to _4088_ to _4121_
+
+``structure`` also failed in this run, on request bits 43:1 that no packet
+reads and response bits 37:32 that are always zero. Neither is a field of any
+packet kind, so both are now listed under ``[[allow]]`` with that reason, and
+``signoff run --only structure`` passes (7 of 7 items); the full run was not
+repeated. The slack and clock misses come from the top's clock tree
+(top-cts-1). The VSS reading points at a cell on the north edge that the bump
+feeds, which stop at the die's edge, do not reach through the grid; the VDD
+drop is over the top's 2.2% share with the slices' own currents drawn through
+the M7 straps. Both need the grid looked at again before it is frozen.
+
+Flat timing (``make flat``) on the same databases, one sta session per mode
+and corner, about 20 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WS / viol
+     - hold WS / viol
+     - slice flops against top flops, mean (ps)
+   * - func slow
+     - -79.9 / 38
+     - -103.8 / 660
+     - -73.8
+   * - func fast
+     - +131.4 / 0
+     - -57.6 / 1,689
+     - -42.4
+   * - shift slow
+     - +4,596.3 / 0
+     - -103.8 / 662
+     - -73.8
+
+The mbist sessions read as func. The scan shift simulation of the routed top
+with the routed slice netlist passed: 144 chains of 130 to 347 flops, 46,588
+flops, 21,812 bits returned exactly. The four-state reset simulation passed at
+both levels.
 
 Function runs
 -------------

@@ -34,7 +34,7 @@ Figures come from the runs named in the last column, described in
 | target | specification | measured | from |
 |---|---|---|---|
 | clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +8.3 ps (slow), hold +4.7 ps (fast), all modes, sign-off | slice-signoff-3 |
-| clock period, top | as above | global route: setup -145 ps (slow), hold -72 ps (fast); sign-off not yet run | top-route-1 |
+| clock period, top | as above | sign-off: setup -149.2 ps (slow), hold -40.2 ps (slow) and -21.2 ps (fast) | top-signoff-1 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,437 | top bench, `+test=mbist` |
@@ -43,26 +43,31 @@ Figures come from the runs named in the last column, described in
 | SLVT share | at most 35% | slice 2.2%, top 1.2% | slice-signoff-3, top-cts-1 |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.32% routed (miss, 0.32 points over) | `make targets-slice` on slice-eco-2 |
 | channels between slices | at most 10 um | 5.0 um | top floorplan |
-| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.69% (VSS), top not yet run | slice-signoff-3 |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.69% (VSS); top 3.20% on VDD (miss), VSS not fed at one north-edge cell | slice-signoff-3, top-signoff-1 |
 | slice power | | 65.1 mW, 48.9 mW of it in the banks *(estimate)* | slice-signoff-3 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20 | CI at 77604df |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | scan chains | at most 400 flops | slice 16 chains of 336 to 347; top 16 of at most 142 | slice-place, top-place |
-| scan shift simulation | every chain | slice: 16 chains, 2,059 bits returned on the routed netlist; top: not yet run on the routed top | `make scan-sim-slice`, `scan-sim-top` |
+| scan shift simulation | every chain | slice: 16 chains, 2,059 bits returned on the routed netlist; top: 144 chains through the routed top and slices, 21,812 bits returned | `make scan-sim-slice`, `scan-sim-top` |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` |
-| flat timing | no violation in any mode | not yet run on the routed top | `make flat` |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6; top M2 to M6 at global route | slice-signoff-3, top-route-1 |
+| flat timing | no violation in any mode | setup -79.9 ps (slow), hold -103.8 ps (slow), -57.6 ps (fast) | `make flat` on top-route-1 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6; top M2 to M6 | slice-signoff-3, top-signoff-1 |
 
 What is open:
 
-- The top's clock: the slices' trunks and the top's tree scale differently
-  between corners, so ``core_halo_ready`` misses setup by about 130 ps at the
-  slow corner at every slice, and the top's own tree has 230 ps of skew at the
-  fast corner, which leaves -72 ps of hold (runs/runs.rst, top-cts-1).
-- The top's detailed route keeps 20 spacing markers between M3 signal wires
-  and the grid's via stacks along the spine (top-route-1).
-- The top's full sign-off run, flat timing and the top's scan shift
-  simulation wait for its routed database.
+- The top's full sign-off (run top-signoff-1) fails slack, clocks,
+  electrical, routing, lvs and ir, each listed with its figure in
+  `signoff/pending`. Most of it comes from the top's clock: its own tree has
+  230 ps of skew at the fast corner, and the slices' trunks scale differently
+  from it between corners, so `core_halo_ready` and the dispatch response
+  ready input miss setup by up to 149 ps at the slow corner (runs/runs.rst,
+  top-cts-1). The next pass builds the top's tree by region along the spine
+  and matches the slice trunks at both corners.
+- The top's detailed route keeps 20 markers on M3 beside the grid's via
+  stacks along the spine, which are also the two LVS shorts (top-route-1).
+- The top's VDD drop is 3.20% against 2.2%, and one north-edge cell's VSS is
+  not reached from the bumps.
+- Flat timing fails in every mode (`make flat`, listed in `signoff/pending`).
 - The routed slice reads 56.32% utilization against 56% (`signoff/pending`).
 
 - Two surviving mutants, neither visible at the ports (the scheduler's
