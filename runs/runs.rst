@@ -456,6 +456,9 @@ each now a row of ``signoff/pending``::
    fail drop/VSS: 210.05 % (at most 2.2), 1.47e+03 mV at input3475 (524.583, 137.97)
    fail shorts: 2 shorts: VDD to _0105_ to _2958_ to net10551, VSS to _0408_ to _4088_ to _4121_
 
+DRC passed (292 of the die's 1,456 windows), and ``levels`` passed against the
+slice's run. ``record`` stopped with an error, since this first run was made
+without ``--record`` and ``runs/signoff.csv`` has no row for the top yet.
 ``structure`` also failed in this run, on request bits 43:1 that no packet
 reads and response bits 37:32 that are always zero. Neither is a field of any
 packet kind, so both are now listed under ``[[allow]]`` with that reason, and

@@ -44,7 +44,9 @@ Figures come from the runs named in the last column, described in
 | slice utilization (cells, taps, macros over the core) | 56% | 56.32% routed (miss, 0.32 points over) | `make targets-slice` on slice-eco-2 |
 | channels between slices | at most 10 um | 5.0 um | top floorplan |
 | static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.69% (VSS); top 3.20% on VDD (miss), VSS not fed at one north-edge cell | slice-signoff-3, top-signoff-1 |
-| slice power | | 65.1 mW, 48.9 mW of it in the banks *(estimate)* | slice-signoff-3 |
+| IR sum of the levels | 3% per rail | VDD 3.88% (miss); VSS not fed at one top cell | `make targets` on slice-signoff-3 and top-signoff-1 |
+| power | | slice 65.1 mW, 48.9 mW of it in the banks; top with its slices 529.3 mW *(estimates)* | slice-signoff-3, top-signoff-1 |
+| skew and insertion delay across the levels | | slices' flops 73.8 ps ahead of the top's at the slow corner, 42.4 ps at the fast one, on average | `make flat` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20 | CI at 77604df |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | scan chains | at most 400 flops | slice 16 chains of 336 to 347; top 16 of at most 142 | slice-place, top-place |
@@ -56,7 +58,7 @@ Figures come from the runs named in the last column, described in
 What is open:
 
 - The top's full sign-off (run top-signoff-1) fails slack, clocks,
-  electrical, routing, lvs and ir, each listed with its figure in
+  electrical, routing, lvs, ir and record, each listed with its figure in
   `signoff/pending`. Most of it comes from the top's clock: its own tree has
   230 ps of skew at the fast corner, and the slices' trunks scale differently
   from it between corners, so `core_halo_ready` and the dispatch response
