@@ -469,6 +469,12 @@ feeds, which stop at the die's edge, do not reach through the grid; the VDD
 drop is over the top's 2.2% share with the slices' own currents drawn through
 the M7 straps. Both need the grid looked at again before it is frozen.
 
+The drop was also to be read early on the placed top, with the bump map of
+``signoff/hlu_top_bumps.toml``: ``signoff run signoff/hlu_top.toml --only
+power,ir -D top_stage=3_place`` stops there with "extraction found no routed
+net", since the power check extracts routed wires. The grid was not changed
+between placement and routing, so the routed top's reading stands for it.
+
 Flat timing (``make flat``) on the same databases, one sta session per mode
 and corner, about 20 minutes each:
 

@@ -68,7 +68,10 @@ What is open:
 - The top's detailed route keeps 20 markers on M3 beside the grid's via
   stacks along the spine, which are also the two LVS shorts (top-route-1).
 - The top's VDD drop is 3.20% against 2.2%, and one north-edge cell's VSS is
-  not reached from the bumps.
+  not reached from the bumps. The early drop on the placed top could not be
+  read: `signoff run --only power,ir -D top_stage=3_place` stops with
+  "extraction found no routed net", since power needs routed nets. The drop
+  was read on the routed top, whose grid is the placed top's.
 - Flat timing fails in every mode (`make flat`, listed in `signoff/pending`).
 - The routed slice reads 56.32% utilization against 56% (`signoff/pending`).
 
