@@ -284,6 +284,13 @@ write lands and every accepted window is delivered in full. The slice then
 raises ``bist_result_idle``, and the banks belong to MBIST until
 ``bist_cmd_hold`` falls.
 
+The hold closes the write port together with the wave port. A core may hold
+``core_halo_ready`` low until one of its writes is accepted, and a window still
+open at the hold would then never drain. The top therefore raises
+``bist_cmd_hold`` only once every window that the slice has accepted has been
+delivered (see MBIST at the top). The slice still drains correctly when the
+hold rises earlier, provided that its core takes the beats.
+
 While ``bist_result_idle`` is high, each cycle with ``bist_cmd_valid`` applies
 one operation to all eight banks: a write of ``{64{bist_cmd_data}}`` to word
 ``bist_cmd_addr``, or a read of that word compared against
@@ -472,9 +479,21 @@ first wave packet after the launch waits on ``disp_req_*`` (``disp_req_ready``
 low) until the test ends, and the packets behind it wait with it. During a test
 the port decides from an offer that has stood for one cycle, so a sender must
 keep its offer unchanged until it is accepted, and the port takes at most one
-packet every other cycle. Every slice finishes the work it has accepted and
-stops taking writes (``coreN_wr_ready`` low), then the macros are tested in
-lockstep.
+packet every other cycle.
+
+The test then starts in three steps:
+
+#. The wave queues empty into the slices, and each slice returns every window
+   accepted before the launch packet. Writes are still taken meanwhile, so a
+   core may hold ``coreN_halo_ready`` low until its write is accepted.
+#. Every slice stops taking writes (``coreN_wr_ready`` low) and lets the writes
+   that it has accepted land.
+#. Once every slice has reported this, after it has seen the hold, the macros
+   are tested in lockstep.
+
+A wave accepted before the launch packet therefore returns the tile as the
+ordering rule gives it, never MBIST data, and a write accepted before the hold
+lands before the first MBIST operation.
 
 The test ends with 64 MBIST result packets, one for each macro in ascending
 macro order. A macro that passed reports fail, address and count as zero. At
@@ -497,11 +516,12 @@ until a short time after ``rst_n`` rises:
 
 * at the slice, every port is closed from the first edge after the one at
   which ``rst_n`` is first sampled low;
-* at the top, the dispatch ports close within 2 edges, and the core link of
-  slice N within N + 3 edges, after the edge at which ``rst_n`` is first
-  sampled low, because the reset reaches slice N through N + 2 spine
-  registers. A transfer taken on a core link in that time is cleared with
-  everything else.
+* at the top, the dispatch ports are closed from the first edge after the one
+  at which ``rst_n`` is first sampled low, as at a slice, and the core link of
+  slice N within N + 3 edges after it, because the reset reaches slice N
+  through N + 2 spine registers. A transfer taken on a core link in that time
+  is cleared with everything else. The reset reaches the dispatch decoder
+  before any slice, so no wave is taken for a slice that is already in reset.
 
 .. list-table::
    :header-rows: 1
