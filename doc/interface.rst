@@ -516,12 +516,16 @@ until a short time after ``rst_n`` rises:
 
 * at the slice, every port is closed from the first edge after the one at
   which ``rst_n`` is first sampled low;
-* at the top, the dispatch ports are closed from the first edge after the one
-  at which ``rst_n`` is first sampled low, as at a slice, and the core link of
-  slice N within N + 3 edges after it, because the reset reaches slice N
-  through N + 2 spine registers. A transfer taken on a core link in that time
-  is cleared with everything else. The reset reaches the dispatch decoder
-  before any slice, so no wave is taken for a slice that is already in reset.
+* at the top, the dispatch ports close within 2 edges, and the core link of
+  slice N within N + 3 edges, after the edge at which ``rst_n`` is first
+  sampled low, because the reset reaches slice N through N + 2 spine
+  registers. A transfer taken in that time is cleared with everything else.
+
+Behind every port the logic enters reset only at or after the edge from which
+the port is closed, so no port takes a transfer at an edge where the logic
+behind it is in reset. The dispatch logic at the west end enters reset 2 edges
+after the edge at which ``rst_n`` is first sampled low, before any slice does,
+so no wave is taken for a slice that is already in reset.
 
 .. list-table::
    :header-rows: 1

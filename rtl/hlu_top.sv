@@ -146,6 +146,7 @@ module hlu_top (
 
   // resets
   logic              rst_n_west;
+  logic              rst_n_logic;
   logic [SLICES-1:0] rst_n_spine;
   logic              ports_open;
 
@@ -196,6 +197,7 @@ module hlu_top (
   // return spine, index n leaves stage n
   logic [SLICES-1:0] spine_credit [SLICES+1];
   logic              spine_idle [SLICES+1];
+  logic              spine_delivered [SLICES+1];
   logic              spine_result_valid [SLICES+1];
   logic [15:0]       spine_result_word [SLICES+1];
 
@@ -232,6 +234,7 @@ module hlu_top (
     .clk         (clk),
     .rst_n       (rst_n),
     .rst_n_west  (rst_n_west),
+    .rst_n_logic (rst_n_logic),
     .rst_n_spine (rst_n_spine),
     .ports_open  (ports_open)
   );
@@ -239,7 +242,8 @@ module hlu_top (
   // dispatch decoder
   hlu_top_dispatch u_dispatch (
     .clk                (clk),
-    .rst_n              (rst_n_west),
+    .rst_n              (rst_n_logic),
+    .port_rst_n         (rst_n_west),
     .scan_en            (scan_en),
     .ports_open         (ports_open),
     .disp_req_valid     (disp_req_valid),
@@ -267,7 +271,7 @@ module hlu_top (
   // configuration registers
   hlu_top_registers u_registers (
     .clk                (clk),
-    .rst_n              (rst_n_west),
+    .rst_n              (rst_n_logic),
     .scan_en            (scan_en),
     .register_number    (register_number),
     .register_write     (register_write),
@@ -289,7 +293,8 @@ module hlu_top (
     .RESULT_DEPTH (RESULT_DEPTH)
   ) u_response (
     .clk               (clk),
-    .rst_n             (rst_n_west),
+    .rst_n             (rst_n_logic),
+    .port_rst_n        (rst_n_west),
     .scan_en           (scan_en),
     .response_push     (response_push),
     .response_is_error (response_is_error),
@@ -314,7 +319,7 @@ module hlu_top (
     .QUEUE_DEPTHS (QUEUE_DEPTHS)
   ) u_distributor (
     .clk           (clk),
-    .rst_n         (rst_n_west),
+    .rst_n         (rst_n_logic),
     .wave_send     (wave_send),
     .wave_slice    (wave_slice),
     .credit_return (spine_credit[0]),
@@ -328,13 +333,14 @@ module hlu_top (
     .RESULT_DEPTH (RESULT_DEPTH)
   ) u_mbist (
     .clk            (clk),
-    .rst_n          (rst_n_west),
+    .rst_n          (rst_n_logic),
     .scan_en        (scan_en),
     .launch         (mbist_launch),
     .running        (mbist_running),
     .finished       (mbist_finished),
     .credits_home   (credits_home),
     .all_idle       (spine_idle[0]),
+    .all_delivered  (spine_delivered[0]),
     .result_loaded  (result_loaded),
     .result_sent    (result_sent),
     .hold           (spine_hold[0]),
@@ -356,6 +362,7 @@ module hlu_top (
   // far end of the return spine
   assign spine_credit[SLICES] = '0;
   assign spine_idle[SLICES] = 1'b1;
+  assign spine_delivered[SLICES] = 1'b1;
   assign spine_result_valid[SLICES] = 1'b0;
   assign spine_result_word[SLICES] = 16'd0;
 
@@ -396,13 +403,16 @@ module hlu_top (
       .readback_bank     (spine_readback_bank[n+1]),
       .credit_in         (spine_credit[n+1]),
       .idle_in           (spine_idle[n+1]),
+      .delivered_in      (spine_delivered[n+1]),
       .result_in_valid   (spine_result_valid[n+1]),
       .result_in_word    (spine_result_word[n+1]),
       .queue_credit      (queue_credit[n]),
+      .halo_last_taken   (core_halo_valid[n] & core_halo_ready[n] & core_halo_last[n]),
       .slice_idle        (slice_idle[n]),
       .slice_result      ({slice_fail[n], slice_fail_address[n], slice_fail_count[n]}),
       .credit_out        (spine_credit[n]),
       .idle_out          (spine_idle[n]),
+      .delivered_out     (spine_delivered[n]),
       .result_out_valid  (spine_result_valid[n]),
       .result_out_word   (spine_result_word[n])
     );

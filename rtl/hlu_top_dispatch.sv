@@ -4,10 +4,13 @@
 // credit, and a register read or an error waits for space in the response
 // queue, so every packet behind it waits as well. From a launch packet to the
 // end of the test no wave may cross the port, so ready is then raised only for
-// an offer that has stood for a cycle and is not a wave.
+// an offer that has stood for a cycle and is not a wave. Ready takes the
+// reset one cycle before the rest, so that the port is closed by the time the
+// buffer clears.
 module hlu_top_dispatch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        ports_open,
 
@@ -113,11 +116,17 @@ module hlu_top_dispatch (
       entry_valid <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      disp_req_ready <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      disp_req_ready <= 1'b0;
+    end else begin
       disp_req_ready <= ports_open & ~&entry_valid_next & (~waves_blocked | (disp_req_valid & ~accept & ~offered_wave));
     end
   end

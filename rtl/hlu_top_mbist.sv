@@ -1,5 +1,7 @@
 // MBIST controller. A launch stops the waves, waits until every credit is
-// back so that every accepted wave has reached its slice, then raises hold
+// back so that every accepted wave has reached its slice, and then until each
+// slice has delivered every window it took, since a core may take its beats
+// only after a write and the hold closes the write ports. It then raises hold
 // and waits for all slices to report idle. It clears the results, broadcasts
 // March C- at one operation a cycle, lets the compares settle, and reads the
 // 64 bank results back in macro order over the return spine, never asking for
@@ -21,6 +23,7 @@ module hlu_top_mbist #(
   // handshakes
   input  logic       credits_home,
   input  logic       all_idle,
+  input  logic       all_delivered,
   input  logic       result_loaded,
   input  logic       result_sent,
 
@@ -46,9 +49,15 @@ module hlu_top_mbist #(
   // readback leaves no earlier than this many cycles after the last operation.
   localparam int DRAIN_WAIT = 8;
 
+  // The delivered flags come back through the same stages as the credits, a
+  // cycle behind them at most, so this wait keeps a flag from before the last
+  // take out of the decision.
+  localparam int DELIVER_WAIT = 2;
+
   typedef enum logic [2:0] {
     IDLE,
     FLUSH,
+    DELIVER,
     HOLD,
     MARCH,
     DRAIN,
@@ -57,6 +66,7 @@ module hlu_top_mbist #(
 
   state_t     state;
   logic [4:0] wait_count;
+  logic       deliver_done;
   logic       hold_done;
   logic       drain_done;
 
@@ -79,6 +89,7 @@ module hlu_top_mbist #(
   assign running = state != IDLE;
   assign hold = state == HOLD | state == MARCH | state == DRAIN | state == READBACK;
 
+  assign deliver_done = wait_count >= 5'(DELIVER_WAIT) & all_delivered;
   assign hold_done = wait_count >= 5'(HOLD_WAIT) & all_idle;
   assign drain_done = wait_count >= 5'(DRAIN_WAIT);
 
@@ -113,7 +124,7 @@ module hlu_top_mbist #(
       op_valid <= state == MARCH;
       readback_valid <= issue;
       outstanding <= outstanding + 4'(issue) - 4'(result_loaded);
-      if (state == HOLD || state == DRAIN) begin
+      if (state == DELIVER || state == HOLD || state == DRAIN) begin
         if (~&wait_count) begin
           wait_count <= wait_count + 5'd1;
         end
@@ -131,7 +142,13 @@ module hlu_top_mbist #(
         end
         FLUSH: begin
           if (credits_home) begin
+            state <= DELIVER;
+          end
+        end
+        DELIVER: begin
+          if (deliver_done) begin
             state <= HOLD;
+            wait_count <= 5'd0;
           end
         end
         HOLD: begin

@@ -1,14 +1,16 @@
-// Reset pipeline. The port register samples rst_n for the logic at the west
-// end, and one register at each slice position carries it east along the
-// spine to that position's stage, wave queue and slice. A counter at the west
-// end follows the reset down the spine and opens the dispatch ports once the
-// last position is out of reset.
+// Reset pipeline. The port register samples rst_n, closes the dispatch ports
+// and, through one more register, resets the logic at the west end, so that
+// the ports are closed before that logic clears. One register at each slice
+// position carries the reset east along the spine to that position's stage,
+// wave queue and slice. A counter at the west end follows the reset down the
+// spine and opens the dispatch ports once the last position is out of reset.
 module hlu_top_reset #(
   parameter int STAGES = 8
 ) (
   input  logic              clk,
   input  logic              rst_n,
   output logic              rst_n_west,
+  output logic              rst_n_logic,
   output logic [STAGES-1:0] rst_n_spine,
   output logic              ports_open
 );
@@ -22,6 +24,11 @@ module hlu_top_reset #(
   // port register
   always_ff @(posedge clk) begin
     rst_n_west <= rst_n;
+  end
+
+  // west-end logic, a cycle behind its ports
+  always_ff @(posedge clk) begin
+    rst_n_logic <= rst_n_west;
   end
 
   // one register per slice position

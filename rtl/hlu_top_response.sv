@@ -8,6 +8,7 @@ module hlu_top_response #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // register data and errors from the decoder
@@ -186,15 +187,20 @@ module hlu_top_response #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      disp_rsp_valid <= 1'b0;
       output_is_result <= 1'b0;
       prefer_result <= 1'b0;
+    end else if (load) begin
+      output_is_result <= take_result;
+      prefer_result <= ~take_result;
+    end
+  end
+
+  // the port closes a cycle before the queues clear, as the request port does
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      disp_rsp_valid <= 1'b0;
     end else begin
       disp_rsp_valid <= load | ~output_free;
-      if (load) begin
-        output_is_result <= take_result;
-        prefer_result <= ~take_result;
-      end
     end
   end
 

@@ -2,8 +2,10 @@
 // bus and the BIST command bus once, hands a wave addressed to its own slice
 // to the local queue and drives its slice's BIST inputs. On the way back it
 // registers the credits of its own and every slice further east, the AND of
-// the idle flags, and the MBIST result bus, where it puts its own slice's
-// result in the slot of a readback request addressed to it.
+// the idle flags and of the delivered flags, and the MBIST result bus, where
+// it puts its own slice's result in the slot of a readback request addressed
+// to it. It also counts the windows that its slice has taken from the queue
+// and not yet finished at the core port.
 module hlu_top_spine_stage #(
   parameter int POSITION = 0,
   parameter int STAGES = 8
@@ -53,17 +55,20 @@ module hlu_top_spine_stage #(
   input  logic [STAGES-1:0] credit_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              idle_in,
+  input  logic              delivered_in,
   input  logic              result_in_valid,
   input  logic [15:0]       result_in_word,
 
   // returns from this position
   input  logic              queue_credit,
+  input  logic              halo_last_taken,
   input  logic              slice_idle,
   input  logic [15:0]       slice_result,
 
   // returns to the west
   output logic [STAGES-1:0] credit_out,
   output logic              idle_out,
+  output logic              delivered_out,
   output logic              result_out_valid,
   output logic [15:0]       result_out_word
 );
@@ -76,6 +81,8 @@ module hlu_top_spine_stage #(
   logic [1:0] capture_delay;
   logic       capture;
   logic       result_clk;
+  logic       last_beat;
+  logic [3:0] window_count;
 
   // wave bus
   hlu_clock_gate u_wave_gate (
@@ -160,6 +167,28 @@ module hlu_top_spine_stage #(
       idle_out <= 1'b0;
     end else begin
       idle_out <= idle_in & slice_idle;
+    end
+  end
+
+  // windows open in this slice
+  // The slice takes a wave only with room in its pipeline, which holds far
+  // fewer than 16 windows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_beat <= 1'b0;
+      window_count <= 4'd0;
+    end else begin
+      last_beat <= halo_last_taken;
+      window_count <= window_count + 4'(queue_credit) - 4'(last_beat);
+    end
+  end
+
+  // every window delivered in this slice and every slice east of it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivered_out <= 1'b0;
+    end else begin
+      delivered_out <= delivered_in & window_count == 4'd0;
     end
   end
 
