@@ -26,15 +26,19 @@ proc slices {} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock arrival at a slice's clock pin in ps, as a check into the slice sees it
+# clock arrival at a slice's clock pin in ps, midway between the early and the late arrival as the
+# signoff mean takes its registers': a setup check sees the early one and a hold check the late
 proc slice_clock_delay {slice scene} {
-  set delay [expr {$scene eq "slow" ? "max" : "min"}]
-  set ends [find_timing_paths -to [get_pins "[$slice getName]/wave_valid"] -path_delay $delay -scenes $scene \
-    -group_path_count 1]
-  if {![llength $ends]} {
-    error "no check at [$slice getName]/wave_valid"
+  set sum 0.0
+  foreach delay {max min} {
+    set ends [find_timing_paths -to [get_pins "[$slice getName]/wave_valid"] -path_delay $delay -scenes $scene \
+      -group_path_count 1]
+    if {![llength $ends]} {
+      error "no check at [$slice getName]/wave_valid"
+    }
+    set sum [expr {$sum + [[lindex $ends 0] target_clk_delay] * 1e12}]
   }
-  return [expr {[[lindex $ends 0] target_clk_delay] * 1e12}]
+  return [expr {$sum / 2}]
 }
 
 # the slice view's latest internal clock latency in ps
@@ -64,52 +68,126 @@ proc buffer_chain {net count master name x y} {
   return $net
 }
 
-# A slice's registers run the view's internal latency behind its clock pin, more than the top's
-# own tree can give a slice at the ends of the strip. So a root buffer of the slices' own is put at
-# the clock port, the top's tree is moved behind a few buffers after it, and every slice is fed
-# from that root by a trunk of repeaters of its own. A chain of buffers beside each slice's pin
-# then takes up what is left.
-set port_net [[$block findBTerm clk] getNet]
-set loads {}
-foreach terminal [$port_net getITerms] {
-  if {[$terminal isInputSignal]} {
-    lappend loads $terminal
+# mean clock arrival in ps of the registers behind a net, at the fast corner (early) and the slow
+# corner (late), as lists
+proc register_arrivals {net} {
+  set fast {}
+  set slow {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach terminal [$net getITerms] {
+      if {![$terminal isInputSignal]} {
+        continue
+      }
+      set instance [$terminal getInst]
+      set output [$instance findITerm Y]
+      if {$output eq "NULL"} {
+        set output [$instance findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+        continue
+      }
+      set pin [get_pins [$instance getName]/[[$terminal getMTerm] getName]]
+      lappend fast [get_property $pin arrival_min_rise]
+      lappend slow [get_property $pin arrival_max_rise]
+    }
   }
-}
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_x [$port_box xMin]
-set root_y [expr {[[$block getCoreArea] yMin] + 1080}]
-set trunk_buffer [[ord::get_db] findMaster $::env(TOP_CTS_TRUNK_BUFFER)]
-set branch_buffer [[ord::get_db] findMaster $::env(TOP_CTS_SLICE_BUFFER)]
-set root_net [buffer_chain $port_net 1 $trunk_buffer slice_clock_root $root_x $root_y]
-set tree_net [buffer_chain $root_net $::env(TOP_CTS_ROOT_DELAY) $branch_buffer root_delay $root_x $root_y]
-foreach terminal $loads {
-  $terminal disconnect
-  $terminal connect $tree_net
+  return [list [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]]
 }
 
-# Repeaters run along the spine from the root to below the slice's pin, then up to it.
-set spacing [expr {int($::env(TOP_CTS_TRUNK_SPACING) * 1000)}]
+# The slices' registers run the view's internal latency behind their clock pins, so a slice takes
+# its clock from the tree ahead of the top's registers. Each region's tap is held back by a chain
+# of buffers, and the slice beside it is fed from the same tree net, in front of that chain: the
+# clock paths of a slice and of the top's registers near it then part only there, which keeps the
+# on-chip variation between them small, and both branches are chains of like buffers, which scale
+# alike between the corners.
+set taps {}
+foreach instance [$block getInsts] {
+  if {[regexp {^clock_region_[0-9]+$} [$instance getName]]} {
+    dict set taps $instance [[$instance findITerm A] getNet]
+  }
+}
+
+# The taps are balanced as clock gates are, by levels, which leaves the regions' registers apart by
+# the difference in their local trees. Each tap's chain is made long enough that its registers'
+# mean, averaged over both corners, comes within half a buffer of the latest region's as built plus
+# the delay that the slices need.
+set branch_buffer [[ord::get_db] findMaster $::env(TOP_CTS_SLICE_BUFFER)]
+set step $::env(TOP_CTS_REGION_BUFFER_DELAY)
+set summary [open $reports/4_cts_regions.rpt w]
+for {set round 0} {$round < $::env(TOP_CTS_SLICE_ROUNDS)} {incr round} {
+  set means {}
+  dict for {tap source} $taps {
+    lassign [register_arrivals [[$tap findITerm Y] getNet]] fast slow
+    dict set means $tap [expr {($fast + $slow) / 2}]
+  }
+  if {$round == 0} {
+    set target [expr {[tcl::mathfunc::max {*}[dict values $means]] + $::env(TOP_CTS_REGION_DELAY) * $step}]
+  }
+  set changed 0
+  dict for {tap mean} $means {
+    set count [expr {int(round(($target - $mean) / $step))}]
+    puts $summary [format "round %d: %s %.1f ps, %.1f ps from the target, %d buffers added" $round \
+      [$tap getName] $mean [expr {$mean - $target}] $count]
+    if {$count <= 0} {
+      continue
+    }
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$tap getLocation] x y
+    set chain [buffer_chain $net $count $branch_buffer "[$tap getName]_delay_$round" $x $y]
+    $input connect $chain
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+close $summary
+
+# each slice on the tree net of the nearest tap
 foreach slice [slices] {
   set clock_pin [$slice findITerm clk]
   set pin_box [$clock_pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set net $root_net
-  set count [expr {abs($pin_x - $root_x) / $spacing}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set x [expr {$root_x + ($pin_x - $root_x) * $index / ($count + 1)}]
-    set net [buffer_chain $net 1 $trunk_buffer "slice_clock_trunk_[$slice getId]_$index" $x $root_y]
+  set nearest ""
+  dict for {tap source} $taps {
+    set distance [expr {abs([lindex [$tap getLocation] 0] - $pin_x)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
+    }
   }
-  $clock_pin connect $net
+  $clock_pin connect [dict get $taps $nearest]
+  utl::info FLW 5 [format "[$slice getName] clocked from the tree net of [$nearest getName], %.1f um away" \
+    [expr {$nearest_distance / 1000.0}]]
 }
 estimate_parasitics -placement
 
-# Each slice's chain is set at the fast corner, where hold is checked, with its latest register a
-# little ahead of the top's mean: the core link's hold into the slice then keeps its margin from
-# the slice's own run, and setup has hundreds of ps to spare there. Every chain is corrected at
-# once in each round, with the delay that each of its buffers was seen to add.
-set internal [internal_latency $::env(TOP_SLICE_LIB_FAST)]
-set target [expr {[mean_clock_arrival clk fast] - $internal - $::env(TOP_CTS_SLICE_LEAD)}]
+# Each slice gets a chain of its own beside its pin, set so that its latest register comes a little
+# ahead of the top's mean on average over the slow and the fast corner, since the slice's own tree
+# and the top's chains scale a little apart between them. Every chain is corrected at once in each
+# round, with the delay that each of its buffers was seen to add.
+set targets {}
+foreach scene {fast slow} {
+  set view [expr {$scene eq "fast" ? $::env(TOP_SLICE_LIB_FAST) : $::env(TOP_SLICE_LIB_SLOW)}]
+  dict set internal $scene [internal_latency $view]
+  dict set targets $scene [expr {[mean_clock_arrival clk $scene] - [dict get $internal $scene] - $::env(TOP_CTS_SLICE_LEAD)}]
+}
+
+proc slice_offset {slice} {
+  global targets
+  set sum 0.0
+  dict for {scene target} $targets {
+    set sum [expr {$sum + [slice_clock_delay $slice $scene] - $target}]
+  }
+  return [expr {$sum / [dict size $targets]}]
+}
+
 set step $::env(TOP_CTS_SLICE_BUFFER_DELAY)
 set chains {}
 foreach slice [slices] {
@@ -120,7 +198,7 @@ for {set round 0} {$round < $::env(TOP_CTS_SLICE_ROUNDS)} {incr round} {
   set changed 0
   dict for {slice chain} $chains {
     lassign $chain source buffers each
-    set offset [expr {[slice_clock_delay $slice fast] - $target}]
+    set offset [slice_offset $slice]
     dict set chains $slice [list $source $buffers $each $offset]
     set change [expr {int(round(-$offset / $each))}]
     if {$change == 0 || [llength $buffers] + $change < 0} {
@@ -169,7 +247,7 @@ for {set round 0} {$round < $::env(TOP_CTS_SLICE_ROUNDS)} {incr round} {
   dict for {slice chain} $chains {
     lassign $chain source buffers each offset change
     if {$change ne "" && $change != 0} {
-      set seen [expr {([slice_clock_delay $slice fast] - $target - $offset) / $change}]
+      set seen [expr {([slice_offset $slice] - $offset) / $change}]
       set each [expr {min(40.0, max(5.0, $seen))}]
     }
     dict set chains $slice [list $source $buffers $each]
@@ -177,13 +255,16 @@ for {set round 0} {$round < $::env(TOP_CTS_SLICE_ROUNDS)} {incr round} {
 }
 
 set summary [open $reports/4_cts_slices.rpt w]
-puts $summary [format "top's mean arrival %.1f ps at the fast corner, slice internal latency %.1f ps, lead %.1f ps" \
-  [mean_clock_arrival clk fast] $internal $::env(TOP_CTS_SLICE_LEAD)]
+foreach scene {fast slow} {
+  puts $summary [format "%s corner: top's mean arrival %.1f ps, slice internal latency %.1f ps, lead %.1f ps" $scene \
+    [mean_clock_arrival clk $scene] [dict get $internal $scene] $::env(TOP_CTS_SLICE_LEAD)]
+}
 dict for {slice chain} $chains {
   lassign $chain source buffers
-  set line [format "%s: %d buffers from %s, clock pin %.1f ps fast (%+.1f ps from the target), %.1f ps slow" \
-    [$slice getName] [llength $buffers] [$source getName] [slice_clock_delay $slice fast] \
-    [expr {[slice_clock_delay $slice fast] - $target}] [slice_clock_delay $slice slow]]
+  set line [format "%s: %d buffers from %s, clock pin %.1f ps fast (%+.1f ps from the target), %.1f ps slow (%+.1f ps)" \
+    [$slice getName] [llength $buffers] [$source getName] \
+    [slice_clock_delay $slice fast] [expr {[slice_clock_delay $slice fast] - [dict get $targets fast]}] \
+    [slice_clock_delay $slice slow] [expr {[slice_clock_delay $slice slow] - [dict get $targets slow]}]]
   puts $summary $line
   puts $line
 }
@@ -193,17 +274,13 @@ detailed_placement
 # Port budgets now follow the built tree.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage_timing tree $reports/4_cts_tree_timing.rpt
 
-# setup repair in functional mode, hold with scan_en free
-set_case_analysis 0 [get_ports scan_en]
+# setup repair in functional mode, hold with scan_en at 0 and at 1
 repair_timing -setup -repair_tns 100 -setup_margin $::env(TOP_SETUP_MARGIN) -verbose
 unset_case_analysis [get_ports scan_en]
-unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
-set_dont_use $::env(TOP_DONT_USE)
+repair_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

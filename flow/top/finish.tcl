@@ -1,5 +1,5 @@
 source flow/report.tcl
-read_db $::env(TOP_BUILD)/5_route.odb
+read_db $::env(TOP_BUILD)/5_2_eco.odb
 set reports $::env(TOP_BUILD)/logs
 
 report_cell_counts $reports/6_final_cells.rpt

@@ -18,14 +18,14 @@ foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 report_stage_timing groute $reports/5_1_grt_timing.rpt
 
 # Repair only what the routed estimate breaks: setup in functional mode, since scan_en
-# switches at 100 MHz, and hold below its margin with scan_en free.
-set_case_analysis 0 [get_ports scan_en]
+# switches at 100 MHz, and hold below its margin in both values of scan_en.
 set setup [scene_slack slow max]
 unset_case_analysis [get_ports scan_en]
-set hold [tcl::mathfunc::min [scene_slack slow min] [scene_slack fast min]]
+set hold [worst_hold]
 set hold_margin $::env(TOP_HOLD_MARGIN)
 if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
@@ -35,21 +35,21 @@ if {$setup < 0 || $hold < $hold_margin} {
     unset_case_analysis [get_ports scan_en]
   }
   if {$hold < $hold_margin} {
-    unset_dont_use $::env(TOP_HOLD_CELLS)
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
-    set_dont_use $::env(TOP_DONT_USE)
+    repair_hold $hold_margin
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
   report_stage_timing groute-repair $reports/5_1_grt_repair_timing.rpt
+  unset_case_analysis [get_ports scan_en]
 }
 
 # A detailed route from a design this far off would not converge.
 set limit $::env(TOP_ROUTE_SLACK_LIMIT)
 set_case_analysis 0 [get_ports scan_en]
 set setup [scene_slack slow max]
-set hold [tcl::mathfunc::min [scene_slack slow min] [scene_slack fast min]]
+set hold [worst_hold]
 if {$setup < -$limit || $hold < -$limit} {
   error "global route leaves setup at $setup ps and hold at $hold ps, beyond $limit ps"
 }

@@ -24,6 +24,7 @@ write_spef $::env(TOP_BUILD)/5_route.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(TOP_BUILD)/5_route.spef
 }
+set_case_analysis 0 [get_ports scan_en]
 report_stage_timing route $reports/5_route_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_route_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_route_hold_fast.rpt
