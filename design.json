@@ -59,7 +59,9 @@
    "+test=ordering +seed=8",
    "+test=positions",
    "+test=contention +seed=10",
-   "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+   "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=mbist_review +seed=11",
+   "+test=reset_order +seed=14"
   ]
  },
  "spec": "doc/interface.rst",

@@ -352,3 +352,70 @@ pipeline, so it was reviewed again with the same method.
        ``core_halo_ready`` at the slice port is the fallback; it changes the
        skid buffer's depth and needs its own review.
      - *open*: ``signoff run signoff/hlu_top.toml`` slack, ``make flat``
+
+Findings of the second review of the plan
+-----------------------------------------
+
+A second review read the plan and the requirements again, for MBIST launch and
+reset. Each case was turned into a directed run of the top bench and run on the
+design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - The plan lets the slices drop ``wave_ready`` at launch and counts only
+       the windows a slice has accepted as outstanding. Waves still in the
+       queue at the slice end of the spine would then wait through the test
+       and come back with March data, although they were accepted before the
+       launch packet.
+     - high
+     - Already handled: the controller raises hold only once every credit is
+       home, so every queue is empty and every wave is in its slice. The run
+       passed on the design as it stood.
+     - ``hlu_top_tb +test=mbist_review``, queued case: seven windows of core 0
+       queued behind a halo ready held low return the tile as written
+   * - 28
+     - The plan promises that ``core_wr_ready`` never depends on
+       ``core_halo_ready``, so a core may take halo beats only after its write
+       is accepted. The hold closed the write port with windows still open,
+       so such a core, its slice and the MBIST controller waited on each other
+       for ever.
+     - high
+     - Fixed. Each spine stage counts the windows its slice has taken and not
+       finished at the core port, and the controller raises hold only once
+       every slice has delivered them all, with the write ports still open.
+       The interface states the three steps, and the slice's hold rule.
+     - ``hlu_top_tb +test=mbist_review``, dependent-core case; it hung on the
+       design before the fix
+   * - 29
+     - A quiet slice far down the spine could report idle before it has seen
+       the launch, while a wave accepted just before the launch is still on
+       the spine; the March would then meet that wave's bank reads.
+     - high
+     - Already handled: a slice's idle needs the hold sampled at its own port,
+       the controller waits for all credits before it raises hold, and it
+       ignores idle for 24 cycles after, longer than the flags' round trip.
+       The run passed on the design as it stood.
+     - ``hlu_top_tb +test=mbist_review``, quiet-launch case: a wave for core 7
+       and the launch on consecutive edges, with a write just before
+   * - 30
+     - With ``rst_n`` at the middle of the south edge, slices 3 and 4 could
+       enter reset cycles before the decoder at the west end and a wave for
+       them be taken and lost.
+     - medium
+     - The case does not hold here: the reset chain starts at the west end, so
+       the decoder enters reset before any slice. Working the case through
+       the decoder showed one edge at which the dispatch port could take a
+       packet into a buffer that was clearing. The decoder's logic now takes
+       its reset a cycle after its ports close. The assertion
+       ``packet_outside_reset`` in the decoder fails at that edge on the
+       design before the fix.
+     - ``hlu_top_tb +test=reset_order`` and ``+test=reset``, with the
+       assertion

@@ -404,8 +404,8 @@ the wave bus, the MBIST command bus (hold, clear, operation and readback
 request) and, on a chain of its own, the reset. Each stage hands a wave
 addressed to its own slice to that position's wave queue and drives its slice's
 ``bist_cmd_*`` inputs. On the way back it carries the credits, as one bit per
-slice, the idle flags, ANDed along the chain, and the MBIST results on one
-16-bit bus, where the stage addressed by a readback request puts its slice's
+slice, the idle flags and the delivered flags, each ANDed along the chain, and
+the MBIST results on one 16-bit bus, where the stage addressed by a readback request puts its slice's
 result in the slot. The stages are one slice pitch apart, about 128 um, which
 keeps the rule of a register at least every 200 um.
 
@@ -432,28 +432,34 @@ A write of 1 to bit 0 of ``MBIST_CONTROL`` launches the test. The controller
 proceeds in these steps:
 
 1. It stops the waves and waits until every credit is home, so every wave
-   accepted before the launch has reached its slice and will be delivered
-   before the banks are taken.
-2. It raises ``bist_cmd_hold`` and waits at least 24 cycles and until every
+   accepted before the launch has reached its slice.
+2. It waits, at least 2 cycles and until every delivered flag is set, for each
+   slice to finish every window that it has taken. Each spine stage counts the
+   windows that its slice took from the queue and has not yet finished at the
+   core port (the last beat's transfer, registered once). The flags come back
+   through the same stages as the credits, at most a cycle behind them. The
+   write ports stay open meanwhile, because a core may take its halo beats only
+   after one of its writes has been accepted, and the hold closes both ports.
+3. It raises ``bist_cmd_hold`` and waits at least 24 cycles and until every
    slice reports idle. A change of hold takes 9 cycles to reach slice 7, 2 in
    the slice and 9 for the idle flag to come back, 20 in all, and the 24 keep
    a stale idle from the previous test from being taken for a new one.
-3. It sends one clear, then March C- at one operation a cycle: ascending w0,
+4. It sends one clear, then March C- at one operation a cycle: ascending w0,
    ascending r0 w1, ascending r1 w0, descending r0 w1, descending r1 w0,
    ascending r0. That is 1,280 operations on all 64 macros in lockstep, each
    slice a fixed number of cycles behind the controller.
-4. It waits in a drain state for 9 cycles. The last operation's compare
+5. It waits in a drain state for 9 cycles. The last operation's compare
    reaches the result registers 5 edges after the slice samples it, and a
    readback request travels to its slice as fast as an operation does and
    reads the bank's result one edge after it arrives. The first request must
    therefore leave at least 5 cycles after the last operation, which takes 4
    cycles in the drain state, the exact minimum. With 3, the first macro read
    back loses the compare of the last operation.
-5. It reads the 64 results back, slice by slice and bank by bank, with at most
+6. It reads the 64 results back, slice by slice and bank by bank, with at most
    8 requests outstanding so that the result queue never overflows. Requests
    go in macro order and a later request never addresses a nearer slice, so
    results come back in macro order and never meet on the bus.
-6. ``bist_cmd_hold`` falls when the last result packet leaves the port, and the
+7. ``bist_cmd_hold`` falls when the last result packet leaves the port, and the
    slices clear their trackers and reopen.
 
 The budget is 6,000 cycles from the launch packet's transfer to the last result,
@@ -482,12 +488,18 @@ and the measured mid-traffic runs, with halo back-pressure added, stay below
 Reset pipeline
 ~~~~~~~~~~~~~~
 
-``rst_n`` is registered at a port register at the west end, which resets the
-decoder, registers, response channel, distributor and MBIST controller. From
-there one register at each slice position carries it east. The register at
-position n resets that position's spine stage, its wave queue and slice n, so
-slice n's ``rst_n`` lags the top pin by n + 2 cycles. A counter at the west end
-opens the dispatch port once the last position is out of reset.
+``rst_n`` is registered at a port register, which closes the dispatch ports
+(``disp_req_ready`` and ``disp_rsp_valid``) and, through one more register,
+resets the decoder, registers, response channel, distributor and MBIST
+controller. The ports are therefore closed from the second edge after ``rst_n``
+is first sampled low, the edge at which that logic clears. A packet is
+therefore never taken into a buffer that is clearing, which an assertion in the
+decoder (``packet_outside_reset``) checks in every bench run. From the port
+register one register at each slice position carries the reset east. The
+register at position n resets that position's spine stage, its wave queue and
+slice n, so slice n's ``rst_n`` lags the top pin by n + 2 cycles, and the
+decoder always enters reset before any slice. A counter at the west end opens
+the dispatch port once the last position is out of reset.
 
 Reset
 -----
@@ -574,22 +586,27 @@ registers must meet the top's. The slice's view states its internal latency
 (281 ps to the latest register at the slow corner, 172 ps at the fast one),
 and the top's tree builder, left to itself, puts the slices and the top's clock
 gates on one macro tree and clocks the top's own registers up to 500 ps after
-the slices. So the top's clock is built in two parts:
+the slices. Left to itself on the 1,000 um strip, it also gathered sinks
+hundreds of um apart under one leaf, with 230 ps of skew. So the top's clock is
+built in three steps:
 
-* the top's own tree is built by the tree builder with the slices' clock pins
-  disconnected, and then moved behind eight buffers at its root;
-* a root buffer of the slices' own stands at the clock port, and each slice is
-  fed from it by a trunk of ``BUFx12f`` repeaters, one every 60 um along the
-  spine, and a chain of ``BUFx4`` beside its clock pin. The chain is set at the
-  fast corner, where hold is checked, so that the slice's latest register
-  leads the top's mean arrival by 5 ps.
+* the top's registers and clock gates are split by position into 16 regions of
+  equal width along the spine, each behind a tap buffer at its sinks' centre,
+  and the tree builder balances the taps as it balances clock gates, with the
+  slices' clock pins disconnected;
+* every tap then gets a chain of ``BUFx4`` in front of it, long enough that the
+  regions' mean arrivals agree within half a buffer and lag the tree by about
+  six buffers more;
+* each slice takes its clock from the tree net of the nearest tap, ahead of
+  that tap's chain, through a short ``BUFx4`` chain beside its clock pin. The
+  chain is set so that the slice's latest register leads the top's mean
+  arrival by 5 ps, on average over the slow and the fast corner.
 
-The far slices need no chain beyond four buffers, and slices 3 and 4, next to
-the port, need 14. The two parts do not scale alike between corners, because
-the trunk is mostly wire and the top's tree mostly buffers. Matched at the fast
-corner, the slices are about 130 ps early at the slow one, which costs setup
-on the one core-link input with a long path inside the slice
-(``core_halo_ready``). This is listed as open.
+A slice's clock path and that of the top's registers near it therefore part
+only at the tap, and both branches are chains of like buffers, so they scale
+alike between corners: on the placed top every slice comes within 18 ps of
+its target at both corners (*measured*, top-cts-2). The slices' own tree is
+part of their view, which scales a little apart from the buffers.
 
 The SRAMs are clocked ahead of their collar registers, on a branch of their own
 that taps the slice's tree earlier. Their model asks 50 ps of hold on every

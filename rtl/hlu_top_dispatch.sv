@@ -123,6 +123,11 @@ module hlu_top_dispatch (
     end
   end
 
+  // no packet is taken at an edge where the buffer clears
+  always_ff @(posedge clk) begin
+    packet_outside_reset: assert (!accept || rst_n);
+  end
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       disp_req_ready <= 1'b0;

@@ -220,6 +220,14 @@ module hlu_top_tb;
   bit                    turn_recording;
   slice_replay           replay [8];
 
+  int                    dependent_core;
+  bit                    stale_tag_watch;
+
+  longint                windows_before;
+  longint                register_responses_before;
+  longint                error_responses_before;
+  longint                results_before;
+
   int                    reset_cycles_left;
   bit                    random_inputs;
   bit                    reset_seen;
@@ -268,6 +276,12 @@ module hlu_top_tb;
     armed_plan = -1;
     plan_faults_due = 0;
     turn_recording = 0;
+    dependent_core = -1;
+    stale_tag_watch = 0;
+    windows_before = 0;
+    register_responses_before = 0;
+    error_responses_before = 0;
+    results_before = 0;
     reset_cycles_left = 0;
     random_inputs = 0;
     reset_seen = 0;
@@ -391,9 +405,13 @@ module hlu_top_tb;
     disp_req_data = packet_offering ? packet_offer.data : {$urandom, $urandom};
     disp_rsp_ready = (response_ready_percent >= 100) ? 1'b1 : 1'($urandom_range(99) < response_ready_percent);
 
+    // A dependent core takes no halo beat while one of its writes waits
     for (int core = 0; core < 8; core++) begin
       writer[core].drive(next_edge, core_wr_valid[core], core_wr_quad[core], core_wr_mask[core], core_wr_data[core]);
       core_halo_ready[core] = receiver[core].drive_ready();
+      if (core == dependent_core && writer[core].offering) begin
+        core_halo_ready[core] = 1'b0;
+      end
     end
   endtask
 
@@ -521,6 +539,14 @@ module hlu_top_tb;
       packet_last_accept_edge = current;
       packets_accepted++;
       packet_accepted(current, disp_req_data);
+    end
+
+    // Waves accepted before a reset carry tags 128 to 255 in the reset tests
+    for (int core = 0; core < 8; core++) begin
+      if (stale_tag_watch && core_halo_valid[core] === 1'b1 && core_halo_tag[core][7] === 1'b1) begin
+        report_error($sformatf("edge %0d: core%0d halo beat with tag %h of a wave accepted before the reset at edge %0d", current, core,
+                               core_halo_tag[core], reset_first_low_edge), "wave returned after reset");
+      end
     end
 
     for (int core = 0; core < 8; core++) begin
@@ -716,9 +742,9 @@ module hlu_top_tb;
   endtask
 
   // Unlisted fields carry random bits, which the design must ignore
-  task automatic push_wave(int core, int x, int y, int gap = 0);
+  task automatic push_wave(int core, int x, int y, int gap = 0, int tag = -1);
     logic [63:0] packet;
-    packet = wave_packet(core, x, y, 8'($urandom));
+    packet = wave_packet(core, x, y, (tag < 0) ? 8'($urandom) : 8'(tag));
     packet[43:0] = {12'($urandom), 32'($urandom)};
     push_packet(packet, gap);
   endtask
@@ -887,11 +913,19 @@ module hlu_top_tb;
     push_packet(packet);
   endtask
 
+  // Totals count from the last mark, so that tests run in sequence are each held to their own
+  task automatic mark_totals();
+    windows_before = total_windows();
+    register_responses_before = register_responses_received;
+    error_responses_before = error_responses_received;
+    results_before = results_received;
+  endtask
+
   task automatic expect_totals(longint windows, longint registers, longint errors, longint results);
-    expect_at_least("windows", total_windows(), windows);
-    expect_at_least("register responses", register_responses_received, registers);
-    expect_at_least("error responses", error_responses_received, errors);
-    expect_at_least("MBIST results", results_received, results);
+    expect_at_least("windows", total_windows() - windows_before, windows);
+    expect_at_least("register responses", register_responses_received - register_responses_before, registers);
+    expect_at_least("error responses", error_responses_received - error_responses_before, errors);
+    expect_at_least("MBIST results", results_received - results_before, results);
   endtask
 
   task automatic wait_mbist_end(longint limit);
@@ -901,6 +935,18 @@ module hlu_top_tb;
       if (sampled_edge - start > limit) begin
         report_error($sformatf("edge %0d: MBIST not finished %0d cycles after launch, %0d results left", sampled_edge,
                                sampled_edge - mbist_launch_edge, expected_results.size()));
+        finish_test();
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_launch(longint limit);
+    longint start;
+    start = sampled_edge;
+    while (!mbist_running) begin
+      if (sampled_edge - start > limit) begin
+        report_error($sformatf("edge %0d: MBIST launch packet not accepted %0d cycles after it was queued", sampled_edge, limit));
         finish_test();
       end
       tick();
@@ -1644,6 +1690,424 @@ module hlu_top_tb;
     expect_at_least("cycles checked closed in reset", closed_cycles_checked, 5 * 30);
   endtask
 
+  task automatic test_mbist_queued();
+    int capacity;
+    int stalled;
+    int first;
+    longint checked;
+    apply_reset(40, 0);
+    mark_totals();
+    tick(30);
+    fill_all_tiles();
+
+    // waves that core 0's spine queue and slice take with its halo ready low
+    receiver[0].ready_percent = 0;
+    for (int number = 0; number < 40; number++) begin
+      push_wave(0, $urandom_range(3), $urandom_range(7));
+    end
+    stalled = 0;
+    while (stalled < 50 && (packet_offering || packet_queue.size() > 0)) begin
+      tick();
+      stalled = (packet_offering && disp_req_ready !== 1'b1) ? stalled + 1 : 0;
+    end
+    capacity = board[0].outstanding();
+    discard_traffic();
+    receiver[0].ready_percent = 100;
+    wait_quiet();
+    $display("core0: %0d waves taken with core0_halo_ready low before the dispatch link stalled", capacity);
+    if (capacity < 5 || capacity >= 40) begin
+      report_error($sformatf("core0 took %0d waves with its halo ready low, and the test needs 5 to 39", capacity));
+      finish_test();
+    end
+
+    // One wave fewer than that, so that the launch packet is not held behind a wave that waits
+    // for room. Core 0 then takes no beat for 300 cycles after the launch
+    first = board[0].completed.size();
+    checked = board[0].pixels_checked;
+    receiver[0].ready_percent = 0;
+    for (int number = 0; number < capacity - 1; number++) begin
+      push_wave(0, $urandom_range(3), $urandom_range(7));
+    end
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    wait_launch(200);
+    if (board[0].outstanding() != capacity - 1) begin
+      report_error($sformatf("edge %0d: launch accepted with %0d of %0d core0 windows outstanding, planned all", mbist_launch_edge,
+                             board[0].outstanding(), capacity - 1));
+    end
+    tick(300);
+
+    // With all but two windows delivered, core 0 stops taking beats again for 300 cycles, so that
+    // the hold meets a slice that still owes windows once the spine queue is empty
+    receiver[0].ready_percent = 100;
+    while (board[0].outstanding() > 2) begin
+      if (sampled_edge - mbist_launch_edge > 1000) begin
+        report_error($sformatf("edge %0d: %0d core0 windows outstanding 1000 cycles after the launch", sampled_edge,
+                               board[0].outstanding()));
+        finish_test();
+      end
+      tick();
+    end
+    receiver[0].ready_percent = 0;
+    tick(300);
+    if (board[0].outstanding() == 0) begin
+      report_error("core0 had no window left for the second stop");
+    end
+    receiver[0].ready_percent = 100;
+    wait_mbist_end(7000);
+    $display("MBIST with %0d waves queued for core0: last result %0d cycles after the launch, core0_halo_ready low for 600 of them",
+             capacity - 1, mbist_last_result_edge - mbist_launch_edge);
+    wait_quiet();
+
+    if (board[0].completed.size() - first != capacity - 1) begin
+      report_error($sformatf("%0d of %0d core0 windows accepted before the launch were delivered", board[0].completed.size() - first,
+                             capacity - 1));
+    end
+    expect_at_least("core0 pixels checked against the tile written before the launch", board[0].pixels_checked - checked,
+                    60 * (capacity - 1));
+    expect_totals(2 * capacity - 1, 0, 0, 64);
+  endtask
+
+  task automatic test_mbist_dependent_core();
+    int first;
+    longint writes_before;
+    window_record window;
+    apply_reset(40, 0);
+    mark_totals();
+    tick(30);
+    fill_all_tiles();
+
+    // Two windows for core 2, the launch right behind them, and 48 writes offered back to back on
+    // core 2 from the first wave packet on. Core 2 takes no beat while a write waits, so its windows
+    // can drain only after its last write.
+    dependent_core = 2;
+    first = board[2].completed.size();
+    writes_before = writer[2].accepted;
+    push_wave(2, interior_x(), interior_y());
+    push_wave(2, $urandom_range(3), $urandom_range(7));
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    for (int number = 0; number < 48; number++) begin
+      writer[2].push(7'($urandom), 8'($urandom), random_quad_data(), 0);
+    end
+    wait_launch(100);
+    if (core_wr_valid[2] !== 1'b1 || board[2].outstanding() != 2) begin
+      report_error($sformatf("edge %0d: at the launch core2 has %0d windows outstanding and write valid %b, planned 2 and 1",
+                             mbist_launch_edge, board[2].outstanding(), core_wr_valid[2]));
+    end
+
+    // 7,000 cycles from the launch to the last result, with the core 2 state printed at a hang
+    while (mbist_running) begin
+      if (sampled_edge - mbist_launch_edge > 7000) begin
+        report_error($sformatf("edge %0d: MBIST not finished %0d cycles after the launch, %0d results left", sampled_edge,
+                               sampled_edge - mbist_launch_edge, expected_results.size()));
+        report_error($sformatf("core2: %0d of 48 writes accepted, the last %0d cycles after the launch; write offered since edge %0d; %0d windows outstanding, the oldest with %0d of 60 indices",
+                               writer[2].accepted - writes_before, write_last_accept_edge[2] - mbist_launch_edge,
+                               writer[2].offering ? writer[2].offer_edge : -1, board[2].outstanding(),
+                               (board[2].outstanding() > 0) ? board[2].pending[0].indices_seen : 0));
+        finish_test();
+      end
+      tick();
+    end
+
+    window = board[2].completed[board[2].completed.size() - 1];
+    $display("core2: last write accepted %0d cycles after the launch, last beat %0d cycles after, last MBIST result %0d cycles after",
+             write_last_accept_edge[2] - mbist_launch_edge, window.last_beat_edge - mbist_launch_edge,
+             mbist_last_result_edge - mbist_launch_edge);
+    if (board[2].completed.size() - first != 2 || window.last_beat_edge >= mbist_first_result_edge) begin
+      report_error($sformatf("%0d of 2 core2 windows delivered before the first MBIST result at edge %0d", board[2].completed.size() - first,
+                             mbist_first_result_edge));
+    end
+    if (writer[2].accepted - writes_before != 48 || write_last_accept_edge[2] >= mbist_first_result_edge) begin
+      report_error($sformatf("%0d of 48 core2 writes accepted, the last at edge %0d, first MBIST result at edge %0d",
+                             writer[2].accepted - writes_before, write_last_accept_edge[2], mbist_first_result_edge));
+    end
+    dependent_core = -1;
+    reopen_writes();
+    wait_quiet();
+    expect_totals(2, 0, 0, 64);
+  endtask
+
+  task automatic test_mbist_quiet_launch();
+    apply_reset(40, 0);
+    mark_totals();
+    tick(30);
+
+    // On quiet slices a wave packet for core 7 and the launch at the next edge, with a write into
+    // the window accepted one edge before the wave packet, at its edge, or at the launch's edge
+    for (int trial = 0; trial < 3; trial++) begin
+      int x;
+      int y;
+      int offset;
+      int first;
+      longint checked;
+      longint wave_edge;
+      if (trial > 0) begin
+        reopen_writes();
+      end
+      fill_all_tiles();
+      x = $urandom_range(3);
+      y = $urandom_range(7);
+      offset = trial - 1;
+      first = board[7].completed.size();
+      checked = board[7].pixels_checked;
+      writer[7].push(7'(window_quad(x, y, $urandom_range(59))), 8'hFF, random_quad_data(), (offset > 0) ? offset : 0);
+      push_wave(7, x, y, (offset < 0) ? 1 : 0);
+      push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+      wait_launch(100);
+      wait_mbist_end(7000);
+      read_register_now(REGISTER_MBIST_STATUS);
+      read_register_now(REGISTER_MBIST_FAIL_LOW);
+      read_register_now(REGISTER_MBIST_FAIL_HIGH);
+      wait_quiet();
+
+      if (board[7].completed.size() - first != 1) begin
+        report_error($sformatf("%0d of 1 core7 windows delivered", board[7].completed.size() - first));
+        continue;
+      end
+      wave_edge = board[7].completed[first].accept_edge;
+      $display("trial %0d: write at edge %0d, wave packet at %0d, launch at %0d, last beat at %0d, last MBIST result %0d cycles after the launch",
+               trial, write_last_accept_edge[7], wave_edge, mbist_launch_edge, board[7].completed[first].last_beat_edge,
+               mbist_last_result_edge - mbist_launch_edge);
+      if (mbist_launch_edge != wave_edge + 1 || write_last_accept_edge[7] != wave_edge + offset) begin
+        report_error($sformatf("trial %0d: write at edge %0d, wave packet at %0d, launch at %0d, planned %0d and 1 edges after the wave packet",
+                               trial, write_last_accept_edge[7], wave_edge, mbist_launch_edge, offset));
+      end
+      if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
+        report_error($sformatf("last MBIST result %0d cycles after the launch, limit 6000", mbist_last_result_edge - mbist_launch_edge));
+      end
+      expect_at_least($sformatf("trial %0d core7 pixels checked against the tile before the launch", trial),
+                      board[7].pixels_checked - checked, 60);
+    end
+    expect_totals(3, 9, 0, 3 * 64);
+  endtask
+
+  // The launch cases in sequence, each from its own reset and with write waits checked again
+  task automatic test_mbist_review();
+    $display("case mbist_queued");
+    test_mbist_queued();
+    for (int core = 0; core < 8; core++) begin
+      writer[core].check_wait = 1;
+    end
+    $display("case mbist_dependent_core");
+    test_mbist_dependent_core();
+    $display("case mbist_quiet_launch");
+    test_mbist_quiet_launch();
+  endtask
+
+  // Edge after the last one that saw a port open, counted from the reset's first low edge
+  function automatic longint closed_from(longint open_edge);
+    return (open_edge < reset_first_low_edge) ? 0 : open_edge + 1 - reset_first_low_edge;
+  endfunction
+
+  task automatic test_reset_order();
+    int entry_waves;
+    int second_edge_waves;
+    longint late_windows;
+    longint closed_offers;
+    longint closed_write_offers;
+    apply_reset(40, 0);
+    tick(30);
+    entry_waves = 0;
+    second_edge_waves = 0;
+    late_windows = 0;
+    closed_offers = 0;
+    closed_write_offers = 0;
+
+    for (int trial = 0; trial < 3; trial++) begin
+      longint target;
+      longint start;
+      longint open_request;
+      longint request_ready;
+      longint open_response;
+      longint open_core [8];
+      longint taken_edge [$];
+      int taken_core [$];
+      bit response_held;
+      int x [8];
+      int y [8];
+      int first [8];
+      longint checked;
+      string taken;
+      string links;
+
+      stale_tag_watch = 0;
+      fill_all_tiles();
+
+      // Mid-traffic, with tags 128 to 255: a register read whose response is held, two waves for
+      // every core, waves for cores 3 and 4 back to back, and writes back to back on every core.
+      // rst_n falls one packet later in each trial, so the core 3 and 4 waves meet its entry at
+      // different edges.
+      response_ready_percent = 0;
+      read_register_now(REGISTER_ID);
+      for (int number = 0; number < 16; number++) begin
+        push_wave(number % 8, $urandom_range(3), $urandom_range(7), 0, 128 + $urandom_range(127));
+      end
+      for (int number = 0; number < 6; number++) begin
+        push_wave(3 + number % 2, $urandom_range(3), $urandom_range(7), 0, 128 + $urandom_range(127));
+      end
+      for (int core = 0; core < 8; core++) begin
+        random_writes(core, 150, 0);
+        writer[core].wait_limit = 24;
+      end
+      target = packets_accepted + 17 + trial;
+      start = sampled_edge;
+      while (packets_accepted < target) begin
+        tick();
+        if (packet_last_accept_edge == sampled_edge && packet_offer.data[63:60] == 4'd1) begin
+          taken_edge.push_back(sampled_edge);
+          taken_core.push_back(int'(packet_offer.data[59:57]));
+        end
+        if (sampled_edge - start > 400) begin
+          report_error($sformatf("edge %0d: %0d of %0d packets accepted before the planned reset", sampled_edge, packets_accepted,
+                                 target));
+          finish_test();
+        end
+      end
+
+      // rst_n low for the top's minimum of 32 cycles; the offers stop after 24 of them. A transfer
+      // at the edge after rst_n is first sampled low is allowed, since the dispatch ports close within
+      // 2 edges, and its wave must not come back
+      reset_cycles_left = 32;
+      open_request = -1;
+      request_ready = -1;
+      open_response = -1;
+      for (int core = 0; core < 8; core++) begin
+        open_core[core] = -1;
+      end
+      response_held = 0;
+      for (int cycle = 0; cycle < 32; cycle++) begin
+        longint after;
+        tick();
+        after = sampled_edge - reset_first_low_edge;
+        if (cycle == 0) begin
+          if (after != 0) begin
+            report_error($sformatf("edge %0d: rst_n first sampled low at edge %0d, planned here", sampled_edge, reset_first_low_edge));
+          end
+          response_held = (disp_rsp_valid === 1'b1);
+        end
+        if (after <= 1 && disp_req_valid === 1'b1 && disp_req_ready === 1'b1 && disp_req_data[63:60] == 4'd1) begin
+          taken_edge.push_back(sampled_edge);
+          taken_core.push_back(int'(disp_req_data[59:57]));
+          if (after == 1) begin
+            second_edge_waves++;
+          end
+        end
+        if (disp_req_ready !== 1'b0) begin
+          request_ready = sampled_edge;
+        end
+        if (disp_req_valid === 1'b1 && disp_req_ready !== 1'b0) begin
+          open_request = sampled_edge;
+        end
+        if (disp_rsp_valid !== 1'b0) begin
+          open_response = sampled_edge;
+        end
+
+        // dispatch ports closed from the second edge
+        if (after >= 2 && cycle < 24) begin
+          if (disp_req_valid === 1'b1) begin
+            closed_offers++;
+          end else begin
+            report_error($sformatf("edge %0d: no dispatch packet offered %0d edges into the reset", sampled_edge, after));
+          end
+        end
+        if (after >= 2 && disp_req_valid === 1'b1 && disp_req_ready !== 1'b0) begin
+          report_error($sformatf("edge %0d: dispatch packet taken with disp_req_ready %b, %0d edges after rst_n was first sampled low at edge %0d",
+                                 sampled_edge, disp_req_ready, after, reset_first_low_edge), "reset order");
+        end
+        if (after >= 2 && disp_rsp_valid !== 1'b0) begin
+          report_error($sformatf("edge %0d: disp_rsp_valid %b, %0d edges after rst_n was first sampled low at edge %0d", sampled_edge,
+                                 disp_rsp_valid, after, reset_first_low_edge), "reset order");
+        end
+
+        // core link N closed from edge N + 3
+        for (int core = 0; core < 8; core++) begin
+          if ((core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) || core_halo_valid[core] !== 1'b0) begin
+            open_core[core] = sampled_edge;
+          end
+          if (after < core + 3) begin
+            continue;
+          end
+          if (cycle < 24) begin
+            if (core_wr_valid[core] === 1'b1) begin
+              closed_write_offers++;
+            end else begin
+              report_error($sformatf("edge %0d: no core%0d write offered %0d edges into the reset", sampled_edge, core, after));
+            end
+          end
+          if ((core_wr_valid[core] === 1'b1 && core_wr_ready[core] !== 1'b0) || core_halo_valid[core] !== 1'b0) begin
+            report_error($sformatf("edge %0d: core%0d write taken with ready %b or halo_valid %b, %0d edges after rst_n was first sampled low at edge %0d",
+                                   sampled_edge, core, core_wr_ready[core], core_halo_valid[core], after, reset_first_low_edge),
+                         "reset order");
+          end
+        end
+        if (cycle == 24) begin
+          discard_traffic();
+        end
+      end
+
+      taken = "";
+      foreach (taken_edge[number]) begin
+        if (taken_edge[number] >= reset_first_low_edge - 3) begin
+          taken = {taken, $sformatf(" core%0d at %0d", taken_core[number], taken_edge[number] - reset_first_low_edge)};
+          if ((taken_core[number] == 3 || taken_core[number] == 4) && taken_edge[number] >= reset_first_low_edge - 2) begin
+            entry_waves++;
+          end
+        end
+      end
+      links = "";
+      for (int core = 0; core < 8; core++) begin
+        links = {links, $sformatf(" %0d", closed_from(open_core[core]))};
+      end
+      $display("trial %0d: rst_n low from edge %0d; wave packets taken, edges after it:%s", trial, reset_first_low_edge, taken);
+      $display("trial %0d: closed from edge r+n: disp_req_* %0d (ready low from %0d), disp_rsp_valid %0d (held at entry %0d), core links 0 to 7%s",
+               trial, closed_from(open_request), closed_from(request_ready), closed_from(open_response), response_held, links);
+      if (!response_held) begin
+        report_error($sformatf("trial %0d: no response held at the reset's entry", trial));
+      end
+
+      // First cycle after rst_n rises: a wave packet for core 4 and a full write on every core, all
+      // taken within 24 cycles; then a window over each write
+      response_ready_percent = 100;
+      stale_tag_watch = 1;
+      push_wave(4, $urandom_range(3), $urandom_range(7), 0, $urandom_range(127));
+      for (int core = 0; core < 8; core++) begin
+        x[core] = $urandom_range(3);
+        y[core] = $urandom_range(7);
+        writer[core].push(7'(window_quad(x[core], y[core], $urandom_range(59))), 8'hFF, random_quad_data(), 0);
+        writer[core].check_wait = 1;
+      end
+      tick(26);
+      for (int core = 0; core < 8; core++) begin
+        writer[core].wait_limit = 4;
+        if (write_last_accept_edge[core] <= reset_rise_edge || write_last_accept_edge[core] > reset_rise_edge + 24) begin
+          report_error($sformatf("core%0d write offered at edge %0d accepted at edge %0d, expected within 24 cycles after it", core,
+                                 reset_rise_edge, write_last_accept_edge[core]));
+        end
+      end
+      if (packet_last_accept_edge <= reset_rise_edge || packet_last_accept_edge > reset_rise_edge + 24) begin
+        report_error($sformatf("wave packet offered at edge %0d accepted at edge %0d, expected within 24 cycles after it", reset_rise_edge,
+                               packet_last_accept_edge));
+      end
+      checked = 0;
+      for (int core = 0; core < 8; core++) begin
+        first[core] = board[core].completed.size();
+        checked -= board[core].pixels_checked;
+        push_wave(core, x[core], y[core], 0, $urandom_range(127));
+      end
+      wait_quiet();
+      for (int core = 0; core < 8; core++) begin
+        checked += board[core].pixels_checked;
+        late_windows += board[core].completed.size() - first[core];
+      end
+      expect_at_least($sformatf("trial %0d pixels written after the reset and checked", trial), checked, 8);
+    end
+    expect_at_least("resets", resets_checked, 4);
+    expect_at_least("wave packets for core 3 or 4 taken in the two edges before the reset or at its first", entry_waves, 3);
+    expect_at_least("wave packets taken at the edge after rst_n was first sampled low", second_edge_waves, 1);
+    expect_at_least("dispatch offers checked closed from the second edge of a reset", closed_offers, 3 * 22);
+    expect_at_least("write offers checked closed from edge N + 3 of a reset", closed_write_offers, 3 * (8 * 21 - 28));
+    expect_at_least("windows after the resets over a write", late_windows, 3 * 8);
+  endtask
+
   task automatic discard_traffic();
     packet_queue.delete();
     packet_offering = 0;
@@ -1693,6 +2157,8 @@ module hlu_top_tb;
       "positions": test_positions();
       "contention": test_contention();
       "reset": test_reset();
+      "mbist_review": test_mbist_review();
+      "reset_order": test_reset_order();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
