@@ -32,6 +32,7 @@ signoff:
 
 include flow/Makefile.inc
 include flow/top/Makefile.inc
+include flow/top/grid.mk
 include model/murphi/Makefile.inc
 include flow/flat/Makefile.inc
 include flow/targets.mk

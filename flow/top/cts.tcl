@@ -284,6 +284,8 @@ repair_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+# buffers added here get their supply pins too
+global_connect
 write_db $::env(TOP_BUILD)/4_cts.odb
 
 # reports in functional mode

@@ -58,6 +58,8 @@ utl::info FLW 4 "[dict size $touched] nets routed again after the edits"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 check_placement -verbose
+# buffers added here get their supply pins too
+global_connect
 write_db $::env(TOP_BUILD)/5_2_eco.odb
 
 # timing on extracted parasitics; the database is written first, since extraction drops the

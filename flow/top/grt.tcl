@@ -54,4 +54,6 @@ if {$setup < -$limit || $hold < -$limit} {
   error "global route leaves setup at $setup ps and hold at $hold ps, beyond $limit ps"
 }
 
+# buffers added here get their supply pins too
+global_connect
 write_db $::env(TOP_BUILD)/5_1_grt.odb

@@ -43,6 +43,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# buffers added here get their supply pins too
+global_connect
 write_db $::env(TOP_BUILD)/3_place.odb
 write_def $::env(TOP_BUILD)/3_place.def
 write_verilog $::env(TOP_BUILD)/3_place.v

@@ -1,0 +1,145 @@
+# typical corner, as sign-off reads power and drop
+foreach lib [concat $::env(TOP_LVT_SLOW) $::env(TOP_SLVT_SLOW)] {
+  read_liberty [string map {_SS_ _TT_} $lib]
+}
+read_liberty [string map {_slow.lib _typical.lib} $::env(TOP_SLICE_LIB_SLOW)]
+read_db $::env(TOP_IR_ODB)
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/logs
+set name $::env(TOP_IR_NAME)
+
+# Placement adds buffers after the grid is built, with their supply pins on no net. The grid's
+# own connection rules, kept in the database, join them here, and no supply pin may stay open.
+global_connect
+set open 0
+foreach instance [$block getInsts] {
+  foreach terminal [$instance getITerms] {
+    if {[$terminal getSigType] in {POWER GROUND} && [$terminal getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+if {$open} {
+  error "$open supply pins are on no net after global_connect"
+}
+
+# Resistances as sign-off takes them: the kit's, with M8 and M9, which the kit leaves out, at
+# sign-off's value.
+source $::env(TOP_ASAP7)/setRC.tcl
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance $::env(TOP_IR_M8_M9_RESISTANCE)
+}
+
+# The placed top has no workload activity, so its own cells switch at a set input activity.
+foreach file $::env(TOP_SDC) {
+  read_sdc $file
+}
+set_power_activity -input -activity $::env(TOP_IR_ACTIVITY)
+
+# The slice's Liberty has no power, so each slice draws its own signed-off figure, which
+# contains its SRAMs at 3 mW each.
+set figures [open $::env(TOP_IR_SLICE_FIGURES)]
+set slice_mw {}
+foreach line [split [read $figures] "\n"] {
+  if {[regexp "^$::env(TOP_SLICE),power_mw,(\[0-9.\]+)\$" $line -> value]} {
+    lappend slice_mw $value
+  }
+}
+close $figures
+if {[llength $slice_mw] != 1} {
+  error "$::env(TOP_IR_SLICE_FIGURES) holds [llength $slice_mw] power_mw rows for $::env(TOP_SLICE), not one"
+}
+set slices 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq $::env(TOP_SLICE)} {
+    set_pdnsim_inst_power -inst [$instance getName] -power [expr {$slice_mw / 1000.0}]
+    incr slices
+  }
+}
+if {$slices == 0} {
+  error "no instance of $::env(TOP_SLICE) in $::env(TOP_IR_ODB)"
+}
+puts "$slices slices at $slice_mw mW each"
+report_power
+
+# the drop limit of the top, from its sign-off limits
+set limits [open $::env(TOP_IR_LIMITS)]
+if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} [read $limits] -> limit]} {
+  error "$::env(TOP_IR_LIMITS) gives no ir_drop_pct"
+}
+close $limits
+
+# Bump feeds: every line of the bump file is a comment, the [power] table or one net's list of
+# M9 points, and anything else stops the check.
+set bumps [open $::env(TOP_BUMP_FILE)]
+foreach line [split [read $bumps] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || $line eq {[power]}} {
+    continue
+  }
+  if {![regexp {^sources\.(\w+) = \[(.*)\]$} $line -> net points]} {
+    error "$::env(TOP_BUMP_FILE): cannot read \"[string range $line 0 60]\""
+  }
+  set sources($net) {}
+  foreach point [regexp -all -inline {\[[^][]*\]} $points] {
+    if {![regexp {^\["M9", ([0-9.]+), ([0-9.]+)\]$} $point -> x y]} {
+      error "$::env(TOP_BUMP_FILE): cannot read the $net point $point"
+    }
+    lappend sources($net) [list $x $y]
+  }
+}
+close $bumps
+
+# drop of each net from its bump feeds, read at every instance's supply pin
+set supply $::env(TOP_IR_SUPPLY)
+set failed {}
+set summary [open $reports/$name.rpt w]
+foreach {net voltage} [list VDD $supply VSS 0.0] {
+  if {![info exists sources($net)] || ![llength $sources($net)]} {
+    error "$::env(TOP_BUMP_FILE) gives no feed points for $net"
+  }
+  set vsrc $::env(TOP_BUILD)/${name}_$net.vsrc
+  set file [open $vsrc w]
+  foreach point $sources($net) {
+    puts $file "[lindex $point 0],[lindex $point 1],$::env(TOP_IR_FEED_SIZE),$voltage"
+  }
+  close $file
+  set_pdnsim_net_voltage -net $net -voltage $voltage
+  analyze_power_grid -net $net -vsrc $vsrc -voltage_file $reports/${name}_$net.csv
+
+  set worst -1.0
+  set pins 0
+  set file [open $reports/${name}_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] instance terminal layer x y level
+    set drop [expr {abs($level - $voltage)}]
+    incr pins
+    if {$drop > $worst} {
+      set worst $drop
+      set place "$instance ($x, $y)"
+    }
+  }
+  close $file
+  if {$pins == 0} {
+    error "analyze_power_grid wrote no pin voltages for $net"
+  }
+  set percent [expr {100.0 * $worst / $supply}]
+  set line [format "%s: %d feed points, worst drop %.2f mV, %.3f%% of %.2f V (limit %s%%), at %s" \
+    $net [llength $sources($net)] [expr {1000 * $worst}] $percent $supply $limit $place]
+  puts $line
+  puts $summary $line
+  if {$percent > $limit} {
+    lappend failed $net
+  }
+}
+if {[llength $failed]} {
+  set verdict "early drop above the top's $limit% on [join $failed { and }]"
+} else {
+  set verdict "early drop within the top's $limit% on VDD and VSS"
+}
+puts $summary $verdict
+close $summary
+if {[llength $failed]} {
+  error $verdict
+}
+puts $verdict
