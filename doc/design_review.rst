@@ -346,11 +346,15 @@ pipeline, so it was reviewed again with the same method.
        220 ps path inside the slice and then misses setup at the top by up
        to 130 ps at every slice.
      - high
-     - None yet. The next pass matches each slice's branch at both corners by
-       mixing delay cells into its chain, and builds the top's own tree by
-       region, which also removes its 230 ps of skew. Registering
-       ``core_halo_ready`` at the slice port is the fallback; it changes the
-       skid buffer's depth and needs its own review.
+     - The top's tree is now built by region, and each slice is clocked from
+       the tree net beside it through a short chain of the same buffers as the
+       regions' chains, so both scale alike: every slice is within 18 ps of its
+       target at both corners (top-cts-2), and the top's registers span 42 ps
+       at the fast corner instead of 230. ``core_halo_ready`` still misses,
+       because its 480 ps path inside the slice leaves nothing for the top's
+       port buffer and the clock variation between the levels. Registering it
+       at the slice port is the remaining fix; it changes the skid buffer's
+       depth and needs its own review.
      - *open*: ``signoff run signoff/hlu_top.toml`` slack, ``make flat``
 
 Findings of the second review of the plan

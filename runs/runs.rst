@@ -421,6 +421,73 @@ to 20 in four iterations and stayed at 20: spacing between M3 signal wires and
 the grid's M2-to-M7 via stacks along the spine. The router now stops after six
 iterations, and those markers are listed as open.
 
+top-cts-2
+---------
+
+A development run of the new clock structure on the RTL of a3e5456 and the
+flow of f2f3d76, placed and taken to global route in a build folder of its
+own. The top's registers and clock gates were split into 16 regions of equal
+width, each behind a ``BUFx8`` tap at its sinks' centre, and the tree builder
+balanced the taps. Each tap then got a ``BUFx4`` chain: one round evened the
+region means out, and six buffers more held them behind the slices. Each
+slice took its clock from the tree net of the nearest tap through a chain of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the tree stage's repair
+     - top-cts-1
+     - top-cts-2
+   * - top's register arrivals, fast corner
+     - 236 to 467 ps
+     - 390 to 432 ps
+   * - top's register arrivals, slow corner
+     - 378 to 873 ps (before the trunks)
+     - 735 to 789 ps
+   * - region means after the chains
+     - (no regions)
+     - within 13 ps of the target
+   * - slices against their target, fast / slow
+     - -3 to +5 ps / about -130 ps
+     - -1 to +15 ps / -11 to +18 ps
+   * - slice chains
+     - 4 to 14 ``BUFx4`` after a ``BUFx12f`` trunk
+     - 1 to 7 ``BUFx4``
+
+Two faults were found and fixed on the way. The pin arrival of a slice had
+been read from a setup check at the slow corner and a hold check at the fast
+one, so early at one corner and late at the other, while the sign-off mean
+takes the midpoint; read that way, the chains looked 25 ps off in opposite
+directions at the two corners. And hold repair with ``scan_en`` free stalled at
+-58 ps on a credit flop's SE pin, a path from the ``scan_en`` port that no mode
+times (RSZ-0064); hold is now repaired with ``scan_en`` at 0 and then at 1.
+
+What the run left, at global route after repair::
+
+   groute-repair setup slow: WNS -106.2 ps, TNS -1009.4 ps
+   groute-repair hold slow: WNS -19.0 ps, TNS -19.0 ps
+   groute-repair hold fast: WNS -50.2 ps, TNS -253.9 ps
+
+The 21 setup misses are ``core_halo_ready`` into each slice (-69 to -106 ps)
+and the dispatch inputs into deep logic (``disp_rsp_ready`` into the MBIST
+controller and response queue, ``disp_req_data`` into ``disp_req_ready``). The
+hold misses are the same dispatch inputs. Neither is a matter of the tree any
+more:
+
+* ``core_halo_ready`` has a 480 ps path inside the slice (its view's setup is
+  220 ps beyond the slice's own latency). In the slice's own run the port
+  delay of 364 ps left it 8 ps. At the top the port buffer takes 18 ps, and the
+  clock paths of the reference register and of the slice part in the tree, so
+  5% OCV on about 700 ps of latency takes another 50 to 60 ps. The path needs a
+  register at the slice port (review row 26's fallback), which changes the
+  slice.
+* ``disp_rsp_ready`` and ``disp_req_valid`` feed both 5 to 7 gates of logic and
+  flops one or two gates away. With the same OCV the short paths need about
+  50 ps of hold delay at the fast corner and the long ones have none to give,
+  so repair can only trade one for the other. The dispatch ports need their
+  decisions registered at the port, which changes the top's RTL.
+
 slice-signoff-3
 ---------------
 

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/logs
 set name $::env(TOP_IR_NAME)
 
-# Placement adds buffers after the grid is built, with their supply pins on no net. The grid's
-# own connection rules, kept in the database, join them here, and no supply pin may stay open.
+# Cells added after the grid need their supply pins joined by the grid's own rules, kept in the
+# database, and no supply pin may stay open.
 global_connect
 set open 0
 foreach instance [$block getInsts] {

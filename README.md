@@ -37,7 +37,7 @@ Figures come from the runs named in the last column, described in
 | clock period, top | as above | sign-off: setup -149.2 ps (slow), hold -40.2 ps (slow) and -21.2 ps (fast) | top-signoff-1 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches, `+test=workload` |
-| MBIST, launch to last result | at most 6,000 cycles | 1,437 | top bench, `+test=mbist` |
+| MBIST, launch to last result | at most 6,000 cycles | 1,440; 1,511 with a core that takes beats only after its write | top bench, `+test=mbist`, `+test=mbist_review` |
 | slice cells | 26,000 planned, 52,000 bar | 25,732 synthesized, 31,634 routed | slice-signoff-3 |
 | top's own cells | 15,000 planned, 30,000 bar | 6,444 synthesized | top-synth |
 | SLVT share | at most 35% | slice 2.2%, top 1.2% | slice-signoff-3, top-cts-1 |
@@ -46,7 +46,7 @@ Figures come from the runs named in the last column, described in
 | static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.69% (VSS); top 3.20% on VDD (miss), VSS not fed at one north-edge cell | slice-signoff-3, top-signoff-1 |
 | IR sum of the levels | 3% per rail | VDD 3.88% (miss); VSS not fed at one top cell | `make targets` on slice-signoff-3 and top-signoff-1 |
 | power | | slice 65.1 mW, 48.9 mW of it in the banks; top with its slices 529.3 mW *(estimates)* | slice-signoff-3, top-signoff-1 |
-| skew and insertion delay across the levels | | slices' flops 73.8 ps ahead of the top's at the slow corner, 42.4 ps at the fast one, on average | `make flat` |
+| skew and insertion delay across the levels | | placed top (clock by region): top's registers 390 to 432 ps at the fast corner, 735 to 789 ps at the slow one; every slice within 18 ps of its target at both corners. Routed top: see flat timing | top-cts-2, top-place-2 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20 | CI at 77604df |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | scan chains | at most 400 flops | slice 16 chains of 336 to 347; top 16 of at most 142 | slice-place, top-place |
@@ -65,13 +65,26 @@ What is open:
   ready input miss setup by up to 149 ps at the slow corner (runs/runs.rst,
   top-cts-1). The next pass builds the top's tree by region along the spine
   and matches the slice trunks at both corners.
-- The top's detailed route keeps 20 markers on M3 beside the grid's via
-  stacks along the spine, which are also the two LVS shorts (top-route-1).
-- The top's VDD drop is 3.20% against 2.2%, and one north-edge cell's VSS is
-  not reached from the bumps. The early drop on the placed top could not be
-  read: `signoff run --only power,ir -D top_stage=3_place` stops with
-  "extraction found no routed net", since power needs routed nets. The drop
-  was read on the routed top, whose grid is the placed top's.
+- The top's grid was reworked after top-signoff-1 (commit bd9c5d0): M7 at
+  2.7 um over the slices, wider M8 and M9, short M3 ties for the rails that
+  lose their via stacks under the core-link pins, and M3/M5 obstructions over
+  the via stacks in the standard-cell rows, where the router had left 20
+  markers and the two LVS shorts. `signoff`'s own ir check needs routed nets
+  (`--only power,ir -D top_stage=3_place` stops with "extraction found no
+  routed net"), so the early drop on the placed top is read by the project's
+  `make top-ir-early` (OpenROAD's analyze_power_grid at the sign-off bump
+  feeds, each slice at its signed-off 65.1 mW): VDD 1.370% and VSS 1.341% on
+  the placed top of commit bd9c5d0, against 3.172% on the old grid, which
+  sign-off read as 3.20%. `make top-ir-early-bad` (bumps over slice 3
+  removed, 4.35%) and `make top-grid-bad` (rails without ties) show both
+  checks failing.
+- The top's remaining setup misses are budget problems, not the tree
+  (runs/runs.rst, top-cts-2): `core_halo_ready` has a 480 ps path inside the
+  slice that leaves nothing for the top's port buffer and the clock variation
+  between the levels, and the dispatch inputs feed deep logic and near flops
+  at once, so hold and setup repair trade against each other. The fixes are a
+  register at the slice's `core_halo_ready` port and registered decisions at
+  the dispatch ports, both RTL changes for the next pass.
 - Flat timing fails in every mode (`make flat`, listed in `signoff/pending`).
 - The routed slice reads 56.32% utilization against 56% (`signoff/pending`).
 
