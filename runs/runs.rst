@@ -109,6 +109,24 @@ for information only.
      - 0
      - 20 router markers
      - 20,971 cells of the top's own
+   * - top-cts-2
+     - a3e5456, f2f3d76
+     - clock tree by region, global route, repair
+     - -106.2 (global route)
+     - -1,009
+     - -19.0 (slow), -50.2 (fast)
+     - 0
+     - not routed
+     - 19,191 cells of the top's own
+   * - top-place-2, top-route-2
+     - bd9c5d0
+     - new grid, placement to detailed route; stopped in extraction
+     - -104.6 (global route)
+     - -1,131
+     - -14.6 (slow), -46.9 (fast)
+     - 0
+     - 7 router markers, none at the grid
+     - early IR: VDD 1.370%, VSS 1.341%
 
 Trial synthesis and LOOKAHEAD
 -----------------------------
@@ -487,6 +505,33 @@ more:
   50 ps of hold delay at the fast corner and the long ones have none to give,
   so repair can only trade one for the other. The dispatch ports need their
   decisions registered at the port, which changes the top's RTL.
+
+top-route-2
+-----------
+
+The full rebuild of the top at commit bd9c5d0, with the region clock of
+top-cts-2 and the reworked grid, 10 threads. Placement and the tree gave the
+same figures as top-cts-2. The early drop on its placed top (``make
+top-ir-early``) is 1.370% on VDD and 1.341% on VSS, both at slice 3, within
+the top's 2.2%; ``make top-ir-early-bad`` and ``make top-grid-bad`` both saw
+their checks fail. Global route had no overflow and left setup at -104.6 ps
+and hold at -46.9 ps (fast), the misses described under top-cts-2.
+
+Detailed route went from 7,554 markers to 7 in 13 iterations and 2 hours
+32 minutes::
+
+   Number of violations = 7554, 1450, 1321, 398, 160, 57, 38, 38, 8, 8, 8, 7, 7
+   [INFO DRT-0198] Complete detail routing.
+
+None of the markers of iteration 5 (57) touched the grid's via stacks, against
+20 there in top-route-1: the others were between signal nets and cells, mostly in the dense
+logic at the west end, and two were M2 spacing between VDD and a clock net. The
+run was stopped during the extraction that follows the route, to keep the
+session's time, and make removed the unfinished ``5_route.odb``. The ECO
+stage, finishing, GDS and the sign-off run of this database were therefore
+not made, and ``signoff/pending`` still carries the figures of
+top-signoff-1. The route alone takes about two and a half hours at 10 threads,
+so the next run starts it first.
 
 slice-signoff-3
 ---------------

@@ -78,6 +78,10 @@ What is open:
   sign-off read as 3.20%. `make top-ir-early-bad` (bumps over slice 3
   removed, 4.35%) and `make top-grid-bad` (rails without ties) show both
   checks failing.
+- The rebuilt top (run top-route-2, commit bd9c5d0) routed to 7 markers, none
+  at the grid, but was stopped during extraction, so it has no ECO, GDS or
+  sign-off run yet; the top's figures in the table and in `signoff/pending`
+  are still those of top-signoff-1.
 - The top's remaining setup misses are budget problems, not the tree
   (runs/runs.rst, top-cts-2): `core_halo_ready` has a 480 ps path inside the
   slice that leaves nothing for the top's port buffer and the clock variation
