@@ -14,8 +14,10 @@ placed_utilization = float(environment["SLICE_FLOOR_PLACED_UTILIZATION"]) / 100
 
 # Growth over the scan netlist: port buffers and repair by placement (2%, as measured), then
 # the clock tree, hold buffers on the SRAM inputs and scan chains, and repair after routing.
+# The routed slice grew 19.5% with two ECO rounds and read 56.32%, so 22% leaves it a
+# little room.
 growth_placed = 1.02
-growth_routed = 1.18
+growth_routed = 1.22
 
 north_strip = 10.0
 margin_x = 1.08

@@ -1,8 +1,8 @@
 // Output register of the halo port and its skid buffer. The scheduler issues only while
 // the skid buffer is empty, and the read-data and SRAM stages stop two cycles after it,
 // when no further read can reach the SRAMs; the three beats still in flight at that
-// point fit in the three skid entries. core_halo_ready acts only on the clock-gate
-// enables and on the few control flops here.
+// point fit in the three skid entries. core_halo_ready acts only on the output
+// register's clock-gate enables and on the few control flops here.
 module hlu_slice_halo_out
   import hlu_slice_pkg::*;
 (
@@ -48,7 +48,7 @@ module hlu_slice_halo_out
   logic                  push;
   logic                  pop;
   logic                  gate_delay;
-  logic                  output_clock;
+  logic                  tag_clock;
   logic [SKID_DEPTH-1:0] skid_clock;
 
   assign beat = {beat_last, beat_tag, beat_lane_index, beat_lane_valid, beat_data};
@@ -84,10 +84,13 @@ module hlu_slice_halo_out
   end
 
   // skid entries
+  // The entry at the tail takes every beat, pushed or not, so that core_halo_ready stays off
+  // these enables. A beat that goes straight to the output leaves the tail where it is, and
+  // the entry is written again.
   for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : gen_skid
     hlu_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (push & tail[entry]),
+      .enable      (beat_valid & tail[entry]),
       .test_enable (scan_en),
       .gated_clk   (skid_clock[entry])
     );
@@ -110,16 +113,33 @@ module hlu_slice_halo_out
   end
 
   // output register
-  hlu_clock_gate u_output_gate (
+  // One clock gate for each lane and one for the tag. Behind a single gate for all 568 flops
+  // the tree put the gate some 200 ps ahead of the port registers, and core_halo_ready,
+  // which arrives late from the core, could not reach its enable in time.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic lane_clock;
+
+    hlu_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      core_halo_data[lane*64 +: 64] <= output_next[lane*64 +: 64];
+      core_halo_lane_index[lane*6 +: 6] <= output_next[LANES*65 + lane*6 +: 6];
+    end
+  end
+
+  hlu_clock_gate u_tag_gate (
     .clk         (clk),
     .enable      (output_load),
     .test_enable (scan_en),
-    .gated_clk   (output_clock)
+    .gated_clk   (tag_clock)
   );
 
-  always_ff @(posedge output_clock) begin
-    core_halo_data <= output_next[LANES*64-1:0];
-    core_halo_lane_index <= output_next[LANES*65 +: LANES*6];
+  always_ff @(posedge tag_clock) begin
     core_halo_tag <= output_next[BEAT_WIDTH-2 -: 8];
   end
 
