@@ -352,10 +352,14 @@ pipeline, so it was reviewed again with the same method.
        target at both corners (top-cts-2), and the top's registers span 42 ps
        at the fast corner instead of 230. ``core_halo_ready`` still misses,
        because its 480 ps path inside the slice leaves nothing for the top's
-       port buffer and the clock variation between the levels. Registering it
-       at the slice port is the remaining fix; it changes the skid buffer's
-       depth and needs its own review.
-     - *open*: ``signoff run signoff/hlu_top.toml`` slack, ``make flat``
+       port buffer and the clock variation between the levels. The slice's own
+       run shows why: the path ends at the output register's single clock
+       gate, which the tree clocked some 200 ps ahead of the port registers to
+       balance the 568 flops behind it. The output register now has a gate for
+       each lane and one for the tag, and the skid entries' gates no longer
+       depend on ``core_halo_ready`` (row 33).
+     - *open*: ``signoff run signoff/hlu_top.toml`` slack and ``make flat``
+       on a top built with the rebuilt slice
 
 Findings of the second review of the plan
 -----------------------------------------
@@ -423,3 +427,82 @@ design as it stood.
        design before the fix.
      - ``hlu_top_tb +test=reset_order`` and ``+test=reset``, with the
        assertion
+
+Findings of the review of the closure changes
+---------------------------------------------
+
+The changes made after the first full pass, for the port timing that the top's
+global route and sign-off showed, were reviewed against the requirements, the
+plan and the RTL. The reviewed cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - ``disp_req_valid`` and ``disp_req_data`` reached the ready register
+       through the buffer's next valid bits and the head's retire, and flops
+       one gate from the port needed about 50 ps of hold delay at the fast
+       corner. Global route after repair left hold at -46.9 ps on
+       ``disp_req_ready`` with setup out of room (top-cts-2).
+     - high
+     - The request buffer has three entries. Ready is decided from the count
+       at the start of the cycle and this cycle's accept, without the retire,
+       and the port's inputs enter only its last gates. With the same tree,
+       global route after repair met hold at every input (+2.8 ps, fast
+       corner).
+     - ``hlu_top_tb``, every run; top-eval-1 at global route
+   * - 32
+     - ``disp_rsp_ready`` fed the response queues' pointers, the MBIST
+       controller's finish and the output register's gate enable, all deep
+       behind a 500 ps port.
+     - high
+     - The output register loads only while ``disp_rsp_valid`` is low, so the
+       input reaches two flops. A packet leaves at most every other cycle,
+       which the interface now states, and a test takes 1,462 cycles instead
+       of 1,440.
+     - ``hlu_top_tb``, response gap check in every run
+   * - 33
+     - ``core_halo_ready`` ended at the slice's output clock gate, clocked
+       200 ps early (row 26).
+     - high
+     - One clock gate per lane and one for the tag. The skid entry at the
+       tail takes every beat, so its gate's enable is ``beat_valid`` and the
+       tail only. A beat that goes straight out leaves the tail where it is,
+       and at a count of 3 a beat comes only with a pop, which writes the
+       entry it wrote before. 400,000 random cycles of the old and new
+       modules side by side gave the same outputs.
+     - ``hlu_slice_tb``, every run; the slice rebuilt from this RTL
+   * - 34
+     - With ``result_sent`` registered, the controller still ran in the cycle
+       after the last result's transfer. A read of ``MBIST_STATUS`` taken at
+       that edge answered "running", and a launch taken there was dropped,
+       with no error and no results.
+     - medium
+     - The test counts as over in that cycle (``running`` is low once the
+       last result has been seen), a launch there starts the next test, and
+       bit 1 of ``MBIST_STATUS`` reads the finish as it happens.
+     - ``hlu_top_tb +test=mbist``, a status read and a launch aligned to the
+       last result's edge; both fail on the design before the fix
+   * - 35
+     - The slice was signed off at the RTL freeze, and its RTL has since
+       changed, so the recorded sign-off no longer describes the design that
+       ``make`` builds.
+     - medium
+     - The freeze is reopened for rows 31 to 34, with the reports that call
+       for them. The slice is rebuilt and signed off again, and the top is
+       rebuilt with its new views.
+     - *open*: ``signoff run signoff/hlu_slice.toml`` on the rebuilt slice
+
+Cases that held: the request buffer's count never passes 3 (worked by
+induction and in 300,000 random cycles with 2,964 launches), three packets
+taken while the head is stuck, accept and retire at each count, one packet a
+cycle with waves always retiring, a launch followed at once by a wave, each
+port's reset one cycle ahead of its logic, registered ``result_sent`` against
+the readback's end, response order and fail bits, and every new clock gate's
+test enable on ``scan_en``.

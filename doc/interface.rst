@@ -423,7 +423,9 @@ Response packets
      - kind of the offending packet 59:56, its bits 59:52 in 55:48
 
 Bits not listed are zero. Register data and error responses leave in the order
-of the packets that caused them. MBIST results may come between them.
+of the packets that caused them. MBIST results may come between them. After a
+response packet is transferred, ``disp_rsp_valid`` is low for at least one
+cycle, so packets leave at most every other cycle.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,7 +502,10 @@ macro order. A macro that passed reports fail, address and count as zero. At
 the launch, bit 2 of ``MBIST_STATUS`` and both fail registers are cleared. Each
 fail bit is set as its result packet is offered, and bit 2 is the OR of the
 fail bits, so a read during the test shows the results sent so far. Bit 1 is
-set when the last result packet has left, and stays set until a reset. The last
+set when the last result packet has left, and stays set until a reset. A
+packet taken at the edge at which the last result packet is transferred already
+finds the test over: a read of ``MBIST_STATUS`` shows bit 1 set and bit 0
+clear, and a launch starts the next test. The last
 is sent within 6,000 cycles of the launch packet's transfer, provided that the
 cores accept their halo beats and ``disp_rsp_ready`` stays high, with no
 register reads or errors competing for the response channel. After the last

@@ -262,7 +262,15 @@ Halo output and skid buffer
 The output register drives ``core_halo_*`` directly. Behind it is a skid buffer
 of 3 entries of 577 bits (data, lane valid bits, lane indices, tag and last
 flag). ``core_halo_ready`` acts only on the clock-gate enables of the output
-register and the skid entries and on the few flops that control them.
+register and on the few flops that control the skid buffer. The output
+register has one clock gate for each lane and one for the tag, so that each
+gate drives about 70 flops and the tree clocks it close to the port
+registers. With one gate for all of them the tree placed it some 200 ps
+earlier, and ``core_halo_ready`` missed its enable at the top. The skid entry
+at the tail takes every beat, whether it is pushed or not, so its enable
+does not depend on ``core_halo_ready`` either. A beat that goes straight to
+the output register leaves the tail where it was, and the entry is written
+again by the next beat.
 
 The scheduler issues only while the skid buffer is empty, and the SRAM and
 read-data stages hold two cycles after the skid buffer first takes a beat.
@@ -363,7 +371,7 @@ its south edge.
 Dispatch decoder and configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Request packets enter on ``disp_req_*`` at the west end into a two-entry
+Request packets enter on ``disp_req_*`` at the west end into a three-entry
 buffer, whose ready is a register at the port. The buffer keeps only the
 fields that the decoder uses (kind, bits 59:52, the tag and bit 0). The packet
 at the head is decoded and retired in order, at most one a cycle. The kind
@@ -372,6 +380,13 @@ field selects a wave request, a register write or a register read, as listed in
 A wave waits at the head while its slice has no credit and while MBIST runs,
 and a register read or an error waits for room in the response queue. The
 packets behind it wait with it.
+
+``disp_req_valid`` and ``disp_req_data`` arrive 500 ps into the cycle, and
+flops one gate from the port need hold delay there, so the inputs reach the
+ready register only through its last few gates. Ready is decided from the
+count at the start of the cycle and this cycle's accept, without the head's
+retire. The third entry covers that, so the port still takes a packet every
+cycle while the head retires every cycle.
 
 An error is counted in ``ERROR_COUNT`` when its packet retires at the head.
 Packets retire in order, so any later read of the register includes it.
@@ -389,6 +404,10 @@ and MBIST results in an 8-entry queue that the controller never overfills. The
 output register at the port takes from the two in turn when both have a
 packet. ``disp_rsp_valid`` and ``disp_rsp_data`` come from that register.
 Results arrive in ascending macro order, so the macro number is a counter.
+The output register loads only while ``disp_rsp_valid`` is low, so
+``disp_rsp_ready``, which arrives late, reaches only the valid flop and the
+flop that tells the MBIST controller a result has left. A packet therefore
+leaves at most every other cycle, which adds 64 cycles to a test at most.
 
 ``MBIST_FAIL_LOW`` and ``MBIST_FAIL_HIGH`` are cleared at the launch, and each
 fail bit is set when its result packet is loaded into the output register. A
@@ -468,12 +487,14 @@ with the cores accepting beats and ``disp_rsp_ready`` high:
 ==============================  =====================  ==================================
 case                            cycles (*measured*)    where the cycles go
 ==============================  =====================  ==================================
-no traffic, response ready      1,437                  about 2 to start, 1 for the
+no traffic, response ready      1,462                  about 2 to start, 1 for the
                                                        credits, 25 of hold, 1,280 of
-                                                       March C-, 9 of drain, 121 for
-                                                       readback and sending
-no traffic, response ready 50%  1,463 to 1,467         the results wait at the port
-launched mid-traffic            1,865 to 2,353         waves queued before the launch are
+                                                       March C-, 9 of drain, 146 for
+                                                       readback and sending, at one
+                                                       packet every other cycle
+no traffic, response ready 50%  not measured since     the results wait at the port
+                                the response change
+launched mid-traffic            1,882 to 2,136         waves queued before the launch are
                                                        delivered first, with the cores at
                                                        80% halo ready and writes offered
 ==============================  =====================  ==================================
@@ -481,7 +502,7 @@ launched mid-traffic            1,865 to 2,353         waves queued before the l
 The worst case with ready cores is a full queue at slice 7 with writes
 competing: 20 windows (18 queued, one waiting in the request register and one
 being scheduled), each at most 18 cycles with alternating writes plus about 8
-of tracker wait. That adds about 520 cycles to the 1,437, about 2,000 in all,
+of tracker wait. That adds about 520 cycles to the 1,462, about 2,000 in all,
 and the measured mid-traffic runs, with halo back-pressure added, stay below
 2,400, well inside 6,000.
 
@@ -626,8 +647,8 @@ Every clock gate is the kit's ICG behind ``hlu_clock_gate``, with ``scan_en``
 as its test enable. The registers that load only on a transfer (output register,
 skid entries, write port register and write stage, bank input data, read-data
 registers, pixel queue, schedule and lane registers, wave queues and the
-response queues) are gated. The slice has 35 clock gates and the top's own
-logic 128.
+response queues) are gated. The slice has 43 clock gates and the top's own
+logic 129.
 
 Floorplan
 ---------
@@ -764,8 +785,8 @@ Test
 
 Every flop is on a scan chain of at most 400 flops, stitched by placement. Each
 slice has 16 chains, so it can hold 6,400 flops, and its 5,541 give 346 or 347
-a chain. The top has 16 chains of its own (``scan_in[143:128]``) for its 2,260
-flops, about 141 a chain. Chain ``16*N + i`` of the top runs through slice N.
+a chain. The top has 16 chains of its own (``scan_in[143:128]``) for its 2,334
+flops, about 146 a chain. Chain ``16*N + i`` of the top runs through slice N.
 The top's own chains are stitched into stripes of equal flop count from west to
 east, and each chain's two pins stand on the south edge under the expected
 middle of its stripe. A chain's last flop drives its ``scan_out``, which keeps
@@ -814,8 +835,8 @@ SRAM inputs             50 ps setup and hold, 55    straight from the collar reg
 halo latency            8 cycles allowed            7 *measured*, one register to spare
 window rate             9 cycles per interior       9.00 *measured*, 9 pixels in the busiest
                         window                      bank
-MBIST                   6,000 cycles allowed        1,437 *measured* without traffic, up to
-                                                    2,353 launched mid-traffic
+MBIST                   6,000 cycles allowed        1,462 *measured* without traffic, up to
+                                                    2,136 launched mid-traffic
 IR drop                 0.8% slice, 2.2% top        5.0 mV and 13.9 mV at 0.63 V
 utilization             56% of the slice core,      the trial floorplan estimates 51.3% after
                         macros included             placement and 56.0% routed
@@ -823,9 +844,9 @@ SLVT                    at most 35% of cells        LVT is the default library, 
                                                     after placement of the trial slice
 cells                   26,000 for each slice,      25,740 mapped at ``LOOKAHEAD`` 11, 26,530
                         15,000 for the top          after placement. The top's own logic maps
-                                                    to 6,444 cells (2,260 flops, 128 clock
+                                                    to 6,794 cells (2,334 flops, 129 clock
                                                     gates), and with the 8,864 port buffers of
-                                                    placement it comes to 15,308, 2% over the
+                                                    placement it comes to 15,658, 4% over the
                                                     estimate
 scan                    400 flops a chain, 16       5,541 flops per slice, at most 347 a chain
                         chains a level

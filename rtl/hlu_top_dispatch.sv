@@ -1,4 +1,4 @@
-// Dispatch decoder. Request packets enter a two-entry buffer whose ready is a
+// Dispatch decoder. Request packets enter a three-entry buffer whose ready is a
 // register at the port, and the packet at the head is decoded and retired in
 // order, at most one a cycle. A wave waits at the head while its slice has no
 // credit, and a register read or an error waits for space in the response
@@ -53,16 +53,19 @@ module hlu_top_dispatch (
   // kind, bits 59:52, tag and data bit 0; every other bit is ignored
   localparam int PACKET_WIDTH = 21;
 
-  logic [1:0]              entry_valid;
-  logic [1:0]              entry_valid_next;
-  logic                    write_pointer;
-  logic                    read_pointer;
-  logic [PACKET_WIDTH-1:0] entry_packet [2];
+  logic [1:0]              count;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
+  logic [2:0]              entry_valid;
+  logic [PACKET_WIDTH-1:0] entry_packet [3];
+  logic [2:0]              entry_launch;
   logic                    accept;
   logic                    offered_wave;
   logic                    offered_launch;
-  logic [1:0]              entry_launch;
-  logic                    waves_blocked;
+  logic                    launch_waiting;
+  logic                    blocked;
+  logic                    room;
+  logic                    ready_next;
 
   logic [PACKET_WIDTH-1:0] head;
   logic                    head_valid;
@@ -80,15 +83,15 @@ module hlu_top_dispatch (
   assign accept = disp_req_valid & disp_req_ready;
 
   // request buffer
-  // A free entry loads the port every cycle and only its valid bit looks at
+  // A free entry loads the port every cycle and only the count looks at
   // disp_req_valid, which keeps the late input off the data enables.
-  for (genvar index = 0; index < 2; index++) begin : gen_entry
+  for (genvar index = 0; index < 3; index++) begin : gen_entry
     logic                    entry_clk;
     logic [PACKET_WIDTH-1:0] packet;
 
     hlu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (disp_req_ready & (write_pointer == index[0])),
+      .enable      (disp_req_ready & write_pointer[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -101,25 +104,29 @@ module hlu_top_dispatch (
     assign entry_launch[index] = packet[20:9] == {KIND_WRITE, LAUNCH_REGISTER} & packet[0];
   end
 
+  // Entries hold packets from the read pointer on, count of them.
   always_comb begin
-    entry_valid_next = entry_valid;
-    if (retire) begin
-      entry_valid_next[read_pointer] = 1'b0;
-    end
-    if (accept) begin
-      entry_valid_next[write_pointer] = 1'b1;
-    end
+    case (count)
+      2'd0: entry_valid = 3'b000;
+      2'd1: entry_valid = read_pointer;
+      2'd2: entry_valid = read_pointer | {read_pointer[1:0], read_pointer[2]};
+      default: entry_valid = 3'b111;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      count <= 2'd0;
+      write_pointer <= 3'b001;
+      read_pointer <= 3'b001;
     end else begin
-      entry_valid <= entry_valid_next;
-      write_pointer <= write_pointer ^ accept;
-      read_pointer <= read_pointer ^ retire;
+      count <= count + 2'(accept) - 2'(retire);
+      if (accept) begin
+        write_pointer <= {write_pointer[1:0], write_pointer[2]};
+      end
+      if (retire) begin
+        read_pointer <= {read_pointer[1:0], read_pointer[2]};
+      end
     end
   end
 
@@ -128,24 +135,43 @@ module hlu_top_dispatch (
     packet_outside_reset: assert (!accept || rst_n);
   end
 
+  // port ready
+  // disp_req_valid and disp_req_data arrive late, so the decision takes
+  // them in the last gates only. Room ignores this cycle's retire, which
+  // costs nothing at one packet a cycle with three entries.
+  assign offered_wave = disp_req_data[63:60] == KIND_WAVE;
+  assign offered_launch = disp_req_data[63:52] == {KIND_WRITE, LAUNCH_REGISTER} & disp_req_data[0];
+  assign launch_waiting = |(entry_valid & entry_launch);
+  assign blocked = mbist_running | launch_waiting;
+  assign room = (count <= 2'd1) | ((count == 2'd2) & ~accept);
+
+  // A launch write taken now, one still in the buffer, or a test running
+  // holds back waves; the sender is expected to keep an offer that is not taken.
+  always_comb begin
+    if (disp_req_ready) begin
+      ready_next = room & ~blocked & ~(disp_req_valid & offered_launch);
+    end else begin
+      ready_next = room & (~blocked | (disp_req_valid & ~offered_wave));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       disp_req_ready <= 1'b0;
     end else begin
-      disp_req_ready <= ports_open & ~&entry_valid_next & (~waves_blocked | (disp_req_valid & ~accept & ~offered_wave));
+      disp_req_ready <= ports_open & ready_next;
     end
   end
 
-  // wave block at the port
-  // A launch write taken now, one still in the buffer, or a test running
-  // holds back waves; the sender is expected to keep an offer that is not taken.
-  assign offered_wave = disp_req_data[63:60] == KIND_WAVE;
-  assign offered_launch = disp_req_data[63:52] == {KIND_WRITE, LAUNCH_REGISTER} & disp_req_data[0];
-  assign waves_blocked = mbist_running | |(entry_valid & entry_launch) | (accept & offered_launch);
-
   // head decode
-  assign head = entry_packet[read_pointer];
-  assign head_valid = entry_valid[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < 3; index++) begin
+      head = head | ({PACKET_WIDTH{read_pointer[index]}} & entry_packet[index]);
+    end
+  end
+
+  assign head_valid = count != 2'd0;
   assign head_kind = head[20:17];
   assign head_field = head[16:9];
   assign head_tag = head[8:1];

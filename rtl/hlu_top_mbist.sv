@@ -86,7 +86,9 @@ module hlu_top_mbist #(
   logic       issue;
   logic       readback_done;
 
-  assign running = state != IDLE;
+  // The last result is seen a cycle after its transfer, so the test counts as
+  // over in that cycle already, as it did when the transfer itself ended it.
+  assign running = state != IDLE & ~finished;
   assign hold = state == HOLD | state == MARCH | state == DRAIN | state == READBACK;
 
   assign deliver_done = wait_count >= 5'(DELIVER_WAIT) & all_delivered;
@@ -181,7 +183,7 @@ module hlu_top_mbist #(
         end
         READBACK: begin
           if (finished) begin
-            state <= IDLE;
+            state <= launch ? FLUSH : IDLE;
           end
         end
         default: begin

@@ -101,7 +101,7 @@ module hlu_top_registers (
     case (register_number)
       HLU_ID: register_read_data = IDENTITY;
       MBIST_CONTROL: register_read_data = {31'd0, mbist_running};
-      MBIST_STATUS: register_read_data = {29'd0, |macro_fail, finished, mbist_running};
+      MBIST_STATUS: register_read_data = {29'd0, |macro_fail, finished | mbist_finished, mbist_running};
       MBIST_FAIL_LOW: register_read_data = macro_fail[31:0];
       MBIST_FAIL_HIGH: register_read_data = macro_fail[63:32];
       ERROR_COUNT: register_read_data = {16'd0, error_count};

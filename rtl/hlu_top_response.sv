@@ -2,7 +2,10 @@
 // a two-entry queue, MBIST results in a queue that the controller never
 // overfills, and the output register at the port takes from both in turn
 // when both have a packet. Results leave in the order they arrive, which
-// is ascending macro order, so the macro number is a counter.
+// is ascending macro order, so the macro number is a counter. The output
+// register loads only while its valid is low, so disp_rsp_ready, which
+// arrives late, reaches two flops only and a packet leaves at most every
+// other cycle.
 module hlu_top_response #(
   parameter int RESULT_DEPTH = 8
 ) (
@@ -152,7 +155,7 @@ module hlu_top_response #(
   assign result_fail = result_head[15];
 
   // arbitration between the queues
-  assign output_free = ~disp_rsp_valid | disp_rsp_ready;
+  assign output_free = ~disp_rsp_valid;
   assign take_result = result_available & (prefer_result | ~response_valid[response_read_pointer]);
   assign load = output_free & (result_available | response_valid[response_read_pointer]);
   assign result_loaded = load & take_result;
@@ -200,11 +203,19 @@ module hlu_top_response #(
     if (!port_rst_n) begin
       disp_rsp_valid <= 1'b0;
     end else begin
-      disp_rsp_valid <= load | ~output_free;
+      disp_rsp_valid <= load | (disp_rsp_valid & ~disp_rsp_ready);
+    end
+  end
+
+  // result taken at the last edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_sent <= 1'b0;
+    end else begin
+      result_sent <= disp_rsp_valid & disp_rsp_ready & output_is_result;
     end
   end
 
   assign disp_rsp_data = {output_high, 6'd0, output_low};
-  assign result_sent = disp_rsp_valid & disp_rsp_ready & output_is_result;
 
 endmodule

@@ -203,6 +203,8 @@ module hlu_top_tb;
   longint                error_responses_received;
   longint                register_responses_received;
   longint                results_received;
+  longint                response_transfer_edge;
+  longint                response_gaps_checked;
 
   bit                    mbist_running;
   bit                    mbist_finished;
@@ -213,6 +215,7 @@ module hlu_top_tb;
   longint                mbist_first_result_edge;
   longint                mbist_last_result_edge;
   longint                mbist_tests_finished;
+  longint                packets_in_test_checked;
   int                    error_count_model;
   march_operation_t      march [$];
   int                    armed_plan;
@@ -263,6 +266,8 @@ module hlu_top_tb;
     error_responses_received = 0;
     register_responses_received = 0;
     results_received = 0;
+    response_transfer_edge = -1;
+    response_gaps_checked = 0;
     mbist_running = 0;
     mbist_finished = 0;
     mbist_failed = 0;
@@ -272,6 +277,7 @@ module hlu_top_tb;
     mbist_first_result_edge = -1;
     mbist_last_result_edge = -1;
     mbist_tests_finished = 0;
+    packets_in_test_checked = 0;
     error_count_model = 0;
     armed_plan = -1;
     plan_faults_due = 0;
@@ -474,6 +480,8 @@ module hlu_top_tb;
       return;
     end
 
+    watch_response_gap(current);
+
     if (closed) begin
       closed_cycles_checked++;
       if ((disp_req_valid === 1'b1 && disp_req_ready !== 1'b0) || disp_rsp_valid !== 1'b0) begin
@@ -535,6 +543,7 @@ module hlu_top_tb;
     end
 
     if (packet_offering && disp_req_ready === 1'b1) begin
+      watch_request_in_test(current, disp_req_data);
       packet_offering = 0;
       packet_last_accept_edge = current;
       packets_accepted++;
@@ -585,9 +594,6 @@ module hlu_top_tb;
     results_started = mbist_running && mbist_first_result_edge >= 0;
     case (packet[63:60])
       4'd1: begin
-        if (mbist_running) begin
-          report_error($sformatf("edge %0d: wave packet accepted while MBIST runs (launched at edge %0d)", current, mbist_launch_edge));
-        end
         board[packet[59:57]].load_accepted(current, int'(packet[56:55]), int'(packet[54:52]), packet[51:44]);
       end
       4'd2: begin
@@ -706,6 +712,37 @@ module hlu_top_tb;
     end
   endfunction
 
+  // A transfer leaves disp_rsp_valid low for the next cycle, in reset as well
+  function automatic void watch_response_gap(longint current);
+    if (response_transfer_edge == current - 1) begin
+      response_gaps_checked++;
+      if (disp_rsp_valid !== 1'b0) begin
+        report_error($sformatf("edge %0d: disp_rsp_valid %b in the cycle after the response transfer at edge %0d", current,
+                               disp_rsp_valid, response_transfer_edge), "response gap");
+      end
+    end
+    if (disp_rsp_valid === 1'b1 && disp_rsp_ready === 1'b1) begin
+      response_transfer_edge = current;
+    end
+  endfunction
+
+  // From the edge after the launch's transfer up to the last result's transfer, no wave packet
+  // crosses disp_req_*, and a packet is taken only after its offer has stood for a cycle
+  function automatic void watch_request_in_test(longint current, logic [63:0] packet);
+    if (!mbist_running && mbist_last_result_edge != current) begin
+      return;
+    end
+    packets_in_test_checked++;
+    if (packet[63:60] == 4'd1) begin
+      report_error($sformatf("edge %0d: wave packet %h taken on disp_req_* during MBIST (launch taken at edge %0d, %0d results left)",
+                             current, packet, mbist_launch_edge, expected_results.size()), "wave in test");
+    end
+    if (packet_offer_edge >= current) begin
+      report_error($sformatf("edge %0d: packet %h taken during MBIST at the edge it was first offered (launch taken at edge %0d)",
+                             current, packet, mbist_launch_edge), "offer not stood");
+    end
+  endfunction
+
   function automatic void mbist_finished_at(longint current);
     hlu_fault_pkg::clear_faults();
     armed_plan = -1;
@@ -809,6 +846,8 @@ module hlu_top_tb;
     if (expected_responses.size() != 0 || expected_results.size() != 0) begin
       report_error($sformatf("%0d responses and %0d MBIST results never arrived", expected_responses.size(), expected_results.size()));
     end
+    expect_at_least("cycles after a response transfer checked for disp_rsp_valid low", response_gaps_checked,
+                    register_responses_received + error_responses_received + results_received);
     print_error_summary();
     if (bench_errors == 0) begin
       $display("BENCH PASS");
@@ -1116,9 +1155,62 @@ module hlu_top_tb;
     return map;
   endfunction
 
+  task automatic tick_within(longint start, longint limit, string what);
+    if (sampled_edge - start > limit) begin
+      report_error($sformatf("edge %0d: %s not seen %0d cycles after edge %0d", sampled_edge, what, sampled_edge - start, start));
+      finish_test();
+    end
+    tick();
+  endtask
+
+  // The packet must be taken at the edge at which the running test's last result is transferred. During a
+  // test the port decides from an offer that has stood for a cycle, so the offer goes up a cycle before that
+  // edge, which is predicted from the spacing of the two results before it.
+  task automatic offer_at_last_result(logic [63:0] packet, output bit aligned);
+    longint start;
+    longint previous_edge;
+    longint spacing;
+    longint tests_before;
+    start = sampled_edge;
+    tests_before = mbist_tests_finished;
+    if (!mbist_running || expected_results.size() < 3 || packet_offering || packet_queue.size() > 0 || response_ready_percent < 100) begin
+      report_error($sformatf("edge %0d: no room to align packet %h with the last MBIST result", sampled_edge, packet));
+    end
+
+    while (expected_results.size() > 2) begin
+      tick_within(start, 7000, "62nd MBIST result");
+    end
+    previous_edge = sampled_edge;
+    while (expected_results.size() > 1) begin
+      tick_within(start, 7000, "63rd MBIST result");
+    end
+    spacing = sampled_edge - previous_edge;
+    push_packet(packet, (spacing > 2) ? int'(spacing) - 2 : 0);
+
+    while (packet_offering || packet_queue.size() > 0 || mbist_tests_finished == tests_before) begin
+      tick_within(start, 7000, "last MBIST result and the aligned packet");
+    end
+    aligned = (packet_last_accept_edge == mbist_last_result_edge);
+    if (aligned) begin
+      $display("edge %0d: packet %h taken with the last MBIST result", packet_last_accept_edge, packet);
+    end else begin
+      report_error($sformatf("packet %h taken at edge %0d, last MBIST result transferred at edge %0d (results %0d cycles apart before it)",
+                             packet, packet_last_accept_edge, mbist_last_result_edge, spacing), "alignment missed");
+    end
+  endtask
+
   task automatic test_mbist();
+    int waves_behind_launch;
+    int aligned_status_reads;
+    int aligned_launches;
+    bit aligned;
+    logic [63:0] packet;
+    longint results_at_launch;
     apply_reset(40, 0);
     tick(30);
+    waves_behind_launch = 0;
+    aligned_status_reads = 0;
+    aligned_launches = 0;
 
     // plan 0: every macro fails
     armed_plan = 0;
@@ -1150,13 +1242,19 @@ module hlu_top_tb;
       report_error($sformatf("bench fail map %h differs from fault plan 0", mbist_fail_map));
     end
 
-    // plans 1 and 2 right after, each a cycle later in phase: a macro that failed must start from zero
+    // plans 1 and 2 right after, each a cycle later in phase: a macro that failed must start from zero.
+    // A wave packet follows the launch back to back on the quiet link and must wait for the last result
     for (int plan = 1; plan < 3; plan++) begin
       armed_plan = plan;
       tick(plan);
       push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+      push_wave(plan + 2, $urandom_range(3), $urandom_range(7));
       while (!mbist_running) begin
         tick();
+      end
+      tick();
+      if (packet_offer.data[63:60] == 4'd1 && packet_offer_edge == mbist_launch_edge + 1) begin
+        waves_behind_launch++;
       end
       wait_mbist_end(7000);
       if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
@@ -1171,14 +1269,65 @@ module hlu_top_tb;
         report_error($sformatf("bench fail map %h differs from fault plan %0d", mbist_fail_map, plan));
       end
     end
+
+    // status read taken at the edge of the last result's transfer: finished, not running
+    armed_plan = 1;
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    wait_launch(200);
+    packet = register_read_packet(REGISTER_MBIST_STATUS);
+    packet[51:0] = {20'($urandom), 32'($urandom)};
+    offer_at_last_result(packet, aligned);
+    if (aligned) begin
+      aligned_status_reads++;
+      if (expected_responses.size() == 0 || expected_responses[$].mask[2:0] != 3'b111 || expected_responses[$].value[2:0] != 3'b110) begin
+        report_error($sformatf("edge %0d: the bench's expectation for the status read taken with the last result is not finished, idle and failed",
+                               packet_last_accept_edge));
+      end
+    end
+    wait_quiet();
+
+    // launch taken at the edge of the last result's transfer: a new test with 64 results
+    armed_plan = 2;
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    wait_launch(200);
+    packet = register_write_packet(REGISTER_MBIST_CONTROL, 32'h1);
+    packet[51:32] = 20'($urandom);
+    offer_at_last_result(packet, aligned);
+    results_at_launch = results_received;
+    if (aligned) begin
+      aligned_launches++;
+      if (!mbist_running || mbist_launch_edge != packet_last_accept_edge) begin
+        report_error($sformatf("edge %0d: bench did not launch a test for the write taken with the last result", packet_last_accept_edge));
+      end
+    end
+    wait_mbist_end(7000);
+    if (results_received - results_at_launch != 64) begin
+      report_error($sformatf("test launched at edge %0d gave %0d results, expected 64", packet_last_accept_edge,
+                             results_received - results_at_launch));
+    end
+    if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
+      report_error($sformatf("test launched with the last result: last MBIST result %0d cycles after the launch, limit 6000",
+                             mbist_last_result_edge - mbist_launch_edge));
+    end
+    read_register_now(REGISTER_MBIST_STATUS);
+    read_register_now(REGISTER_MBIST_FAIL_LOW);
+    read_register_now(REGISTER_MBIST_FAIL_HIGH);
+    wait_quiet();
+    if (mbist_fail_map != 0) begin
+      report_error($sformatf("bench fail map %h after a test without faults", mbist_fail_map));
+    end
     reopen_writes();
 
     // traffic again
     fill_all_tiles();
     random_traffic(40, 20, 1, 2);
     wait_quiet();
-    expect_at_least("MBIST tests finished", mbist_tests_finished, 3);
-    expect_totals(40, 13, 1, 192);
+    expect_at_least("MBIST tests finished", mbist_tests_finished, 6);
+    expect_at_least("wave packets offered at the edge after the launch's transfer", waves_behind_launch, 2);
+    expect_at_least("packets taken during a test, checked for waves and standing offers", packets_in_test_checked, 6);
+    expect_at_least("status reads taken at the edge of the last result's transfer", aligned_status_reads, 1);
+    expect_at_least("launch writes taken at the edge of the last result's transfer", aligned_launches, 1);
+    expect_totals(40, 17, 1, 384);
   endtask
 
   task automatic test_mbist_traffic();
