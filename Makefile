@@ -18,7 +18,7 @@ early: slice-place top-synth
 
 # Every level from the checkout to GDS, both sign-off runs and the project's own checks. Each
 # step runs even when an earlier one failed; the target fails if any did.
-SIGNOFF_CHECKS = flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered targets targets-altered
+SIGNOFF_CHECKS = flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered bench-altered targets targets-altered
 signoff:
 	$(MAKE) slice-views slice-final slice-image-final
 	$(MAKE) top-final top-image-final

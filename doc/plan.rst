@@ -656,10 +656,10 @@ Floorplan
 Slice
 ~~~~~
 
-The figures here are from the trial floorplan at ``LOOKAHEAD`` 11 and are
-revisited at RTL freeze. The die is 123.3 x 116.1 um, and its core, inside
-margins of 1.08 um at the sides and 2.16 um at top and bottom, is
-121.1 x 111.8 um. Its utilization counts standard cells, taps and macros over
+The figures here are from the floorplan of the slice at ``LOOKAHEAD`` 11 with
+the halo output of the closure changes. The die is 125.7 x 116.1 um, and its
+core, inside margins of 1.08 um at the sides and 2.16 um at top and bottom, is
+123.5 x 111.8 um. Its utilization counts standard cells, taps and macros over
 the core, as placement and sign-off do, and is 56% on the routed design.
 
 The height follows from the bank columns. Each bank (16.72 x 21.6 um
@@ -672,18 +672,20 @@ utilization:
 ==============================================  ===========
 item                                            area
 ==============================================  ===========
-mapped cells                                    3,525 um²
+mapped cells                                    3,519 um²
 scan flops in place of plain ones               404 um²
-growth to the routed design, 18%                707 um²
+growth to the routed design, 22%                863 um²
 eight banks *(estimate)*                        2,889 um²
-taps, 25 um spacing                             53 um²
-total                                           7,579 um²
-core at 56%                                     13,539 um²
+taps, 25 um spacing                             54 um²
+total                                           7,730 um²
+core at 56%                                     13,805 um²
 ==============================================  ===========
 
-The 18% growth covers port buffers and repair at placement (2%), then the clock
+The 22% growth covers port buffers and repair at placement (2%), then the clock
 tree, the hold buffers on the SRAM inputs, scan stitching and repair after
-routing. The same numbers give 51.3% after placement.
+routing and in the ECO stage. The first routed slice grew 19.5% and read
+56.32% on an outline sized for 18%. The same numbers give 50.3% after
+placement.
 
 .. code-block:: text
 
@@ -706,33 +708,34 @@ The west column holds banks 0 to 3 (even rows of the tile), bank 0 to the
 north, and is mirrored (MY), so its pins face east. The east column holds banks
 4 to 7 (odd rows) in R0, pins facing west. The banks sit at y = 2.16, 28.08,
 54.0 and 79.92 um, the west column at x = 1.08 um and the east one at
-x = 105.5 um. Besides its 2.16 um keep-out, each bank has a soft blockage to
+x = 107.9 um. Besides its 2.16 um keep-out, each bank has a soft blockage to
 5 um on its pin side, which keeps ordinary logic out of the band where hold
 buffers and pin access go. The central column between the blockages is
-77.7 um wide, and each collar sits against its bank's pin edge.
+80.1 um wide, and each collar sits against its bank's pin edge.
 
 The north edge carries all 1,108 core-link signals (579 halo, 529 write). Every
 core-link bus of 8 bits or a multiple of 8 is split by pixel, so that pixels 0
 to 3 sit over the west column that stores them and pixels 4 to 7 over the east
 one. The other signals (handshakes, last flag and quad) sit in the middle. Both
 M3 (pitch 36 nm) and M5 (pitch 48 nm) are vertical, so they can leave a
-horizontal edge. With one free track between pins, the 121.1 um edge has about
-1,680 places on M3 and 1,260 on M5, less the M5 tracks under the power straps.
+horizontal edge. With one free track between pins, the 123.5 um edge has about
+1,715 places on M3 and 1,286 on M5, less the M5 tracks under the power straps.
 The 1,108 pins use under 40% of them.
 
 The south edge carries 82 pins (clock, reset, wave request, MBIST bus and scan)
-in its central 77.7 um, the scan pins spread out and the clock in the middle.
+in its central 80.1 um, the scan pins spread out and the clock in the middle.
 The slice routes on M1 to M6.
 
 Top
 ~~~
 
-The top follows from the slice. Its trial floorplan, built with the trial
-slice, is 1,031.6 x 138.2 um, and it is revisited with the slice at RTL
-freeze. The eight
-slices sit in one row, each under its core, at a pitch of 128.3 um (the slice
+The top follows from the slice. Built with the slice of the RTL freeze
+(123.3 um wide), it is 1,031.6 x 138.2 um at a slice pitch of 128.3 um; the
+wider slice of the closure changes (125.7 um) makes it about 19 um longer when
+it is rebuilt. The eight
+slices sit in one row, each under its core, at a pitch of the slice's width
 and a 5 um channel, rounded up to a 0.432 um grid that keeps the slice's pins
-on the top's tracks), with about 5 um at each end. Channels stay at most 10 um.
+on the top's tracks, with about 5 um at each end. Channels stay at most 10 um.
 
 From north to south the strip holds:
 

@@ -128,6 +128,34 @@ for information only.
      - 7 router markers, none at the grid
      - early IR: VDD 1.370%, VSS 1.341%
 
+   * - top-route-3
+     - 73b0468 (design of bd9c5d0)
+     - placement to detailed route, extracted
+     - -80.2 (extracted)
+     - -655
+     - -23.4 (slow), -46.9 (fast)
+     - 0
+     - 7 router markers
+     - 116,852 um² of cells and slices, 82%
+   * - top-eval-1, top-eval-2
+     - 3938df4
+     - new dispatch ports, to global route, old slice views
+     - -98.9 and -124.6 (global route)
+     - -930 and -1,697
+     - +19.2 / +2.8 and +16.2 / -2.1
+     - 0
+     - not routed
+     - 6,794 cells synthesized
+   * - slice-route-3
+     - f191ed6
+     - new halo output gates, wider outline, to detailed route
+     - -0.2 (extracted)
+     - -0.2
+     - +14.2 (slow), +3.3 (fast)
+     - 0
+     - 0 router markers
+     - 7,626 um², 55.2% of a 123.5 x 111.8 um core
+
 Trial synthesis and LOOKAHEAD
 -----------------------------
 
@@ -638,3 +666,132 @@ mutants, one short of the bar, with survivors in the collars, tracker, spine
 and BIST interface of single slices. The benches' MBIST runs then put faults
 into a few macros only, while a mutant sits in one instance. The later
 mutant figures are in the README.
+
+top-eval-1 and top-eval-2
+-------------------------
+
+The dispatch changes of review rows 31 and 32 were judged at global route on
+their own: the top of commit 6f48e6f through synthesis, placement, tree and
+global route at 4 threads in a build folder of its own, with the slice views of
+slice-signoff-3 (so ``core_halo_ready`` still carries the old slice's 220 ps).
+After repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS / TNS (ps)
+     - hold, slow / fast (ps)
+     - dispatch endpoints after repair (ps)
+   * - top-cts-2 (old RTL)
+     - -104.6 / -1,130.8
+     - -14.6 / -46.9
+     - hold -46.9 on ``disp_req_ready``, setup on ``disp_rsp_ready`` and
+       ``disp_req_*``
+   * - top-eval-1
+     - -98.9 / -930.3
+     - +19.2 / +2.8
+     - setup ``disp_req_data`` to ``disp_req_ready`` -66.5,
+       ``disp_req_valid`` -54.2 (5 endpoints), ``disp_rsp_ready`` to
+       ``result_sent`` -31.2; no hold miss
+   * - top-eval-2
+     - -124.6 / -1,696.7
+     - +16.2 / -2.1
+     - ``disp_req_data`` -80.5, ``disp_req_valid`` -42.9, and 50 ``scan_in``
+       into the slices at -25.0
+
+The hold misses are gone, but setup on the dispatch inputs still misses, and
+the paths show why. The input delay counts from the reference register, the
+one nearest the mean arrival (a spine register at 789.7 ps, slow corner, in
+top-eval-1). The west end's region, where the dispatch registers sit, is
+clocked at 701.9 ps there but 78 ps after the reference at the fast corner::
+
+   wire10852/Y (BUFx12f_ASAP7_75t_SL)       1127.04   slow
+   clock_region_0_delay_0_0/Y (BUFx4)        1227.97   100.9 ps of wire
+   ...
+   disp_rsp_valid$_SDFF_PN0_/CLK              505.13   fast, reference 426.54
+
+So the dispatch registers lose 88 ps of setup at the slow corner and need
+78 ps of hold delay at the fast one, which repair then puts on the same inputs
+(59 and 96 ps of hold buffers on ``disp_rsp_ready``). The first buffer of
+region 0's chain stood at its tap, 170 um from the tree buffer that drives it,
+and that wire's delay hardly changes between the corners.
+
+top-eval-2 spread each region's chain from its driver to its tap. The
+pre-repair hold misses went away (+10.8 and +1.5 ps), but the regions still
+parted between the corners, by 74 ps at the slow corner between region 14
+(827.9 ps) and region 0 (753.6 ps): the tree builder balances the taps with
+its own ``BUFx12f`` delay buffers (15.0 ps slow, 10.5 ps fast), and the
+regions' chains are ``BUFx4`` (33 and 17 ps), so regions with different
+mixtures of the two cannot agree at both corners once the balance is
+averaged. Setup after repair was worse, and the change was not kept. The next
+tree builds every region's path, and each slice's, from one buffer type, with
+the tree builder's own balancing of the taps left out.
+
+top-route-3
+-----------
+
+The top of top-route-2 was built again from synthesis (commit 73b0468, the
+design of bd9c5d0, 10 threads); global route gave the same figures as
+top-cts-2 to the tenth of a picosecond, so the run repeats exactly. Detailed
+route took 13 iterations and 3 hours 28 minutes, beside other runs::
+
+   Number of violations = 7554, 1450, 1321, 398, 160, 57, 38, 38, 8, 8, 8, 7, 7
+
+None of the 7 markers is at the grid's via stacks. Four are M2 spacing or
+shorts between signal nets in the dense logic at the west end, two are M2
+shorts between VDD and ``clock_region_5_net``, and one is an M5 short between
+the ``scan_out[3]`` pin and one of the grid's obstructions at the south edge,
+which the next floorplan must keep off the pins. Timing on the extracted
+parasitics, in the flow's report (functional mode)::
+
+   route setup slow: WNS -80.2 ps, TNS -655.2 ps
+   route hold slow: WNS -23.4 ps, TNS -39.3 ps
+   route hold fast: WNS -46.9 ps, TNS -4965.4 ps
+
+The worst setup paths are ``core_halo_ready`` into slices 7, 4, 5 and 2
+(-80.2 to -54.8 ps), the hold misses ``disp_req_valid`` into
+``disp_req_ready``, ``scan_in`` into the spine queues and ``disp_rsp_ready``
+into the response logic: the cases of review rows 31 to 33. The flow's report
+lists 35 slew misses, the worst 481.9 ps against 320 ps at the spine stages'
+``last_beat`` registers.
+
+The first ECO run on this database was stopped: after ``repair_design`` put
+43 buffers on 32 nets and hold repair 2 more, ``detailed_placement`` moved
+every one of the 21,020 cells by 0.2 um on average, and 12,142 nets would
+have been routed again::
+
+   Total cells:                   21020
+   average displacement        0.2 u
+   [INFO FLW-0004] 12142 nets routed again after the edits
+
+The top's ECO now locks every cell whose master did not change around the
+legalization. In the second run 19,067 cells stayed in place and 3,882 nets
+were routed again.
+
+slice-route-3
+-------------
+
+The slice of commit f191ed6 (one clock gate per lane on the halo output,
+skid gates without ``core_halo_ready``, outline for 22% growth), rebuilt from
+synthesis at 5 threads beside the top. The floorplan gives a core of
+123.498 x 111.78 um (13,804.6 um²) and estimates 50.3% after placement and
+56.0% routed. Global route after repair read -115.7 ps at the slow corner,
+against -181.1 ps for the signed-off slice at the same stage. Detailed route
+needed 6 iterations (13,022, 2,102, 1,588, 95, 9, 0 markers) and 1 hour
+41 minutes, and the extracted report reads::
+
+   route setup slow: WNS -0.2 ps, TNS -0.2 ps
+   route hold slow: WNS 14.2 ps, TNS 0.0 ps
+   route hold fast: WNS 3.3 ps, TNS 0.0 ps
+   Design area 7626 um^2 55% utilization.
+
+The ECO stage then stopped in its detailed route, 64 minutes in, on a pin that
+no edit had touched::
+
+   [ERROR DRT-1231] Pin gen_bank\[1\].u_collar.read_data\[43\]$_DFF_P_/D does not have access point
+
+Both ECO stages now run the route through ``eco_detailed_route``
+(``flow/eco_route.tcl``), which removes the wire of such a pin's net and
+routes again; in the slice's second run it did so once for
+``gen_bank[1].u_collar.sram_read_data[43]``.

@@ -17,16 +17,22 @@ floorplan with the eight slices in `runs/hlu_top_floorplan.png`.
 
 ## Status
 
-The slice `hlu_slice` is **signed off**: `signoff run signoff/hlu_slice.toml`
-gives SIGNOFF PASS in all three modes at every corner (run slice-signoff-3,
-commit dc32e99, figures in `runs/signoff.csv`). The top `hlu_top` is **not
-signed off**, so the design as a whole is not. The top has been through its
-first full pass; its misses, with their figures and causes, are listed in
-`signoff/pending` and under What is open below.
+Neither level is signed off at the current commit. The slice was signed off
+at the RTL freeze (run slice-signoff-3, commit dc32e99, SIGNOFF PASS in all
+three modes), but the freeze was reopened for the port timing that the top's
+runs showed (review rows 31 to 35 of the design review): the slice's halo
+output register got a clock gate per lane, and the top's dispatch ports
+decide in their last gates. The slice has been rebuilt from the new RTL (run
+slice-route-3); its sign-off run is listed under What is open. The top has not
+been rebuilt with the new slice and RTL yet, and its latest routed database
+(top-route-3) is of the design before the reopening. Every miss is listed,
+with its figure, in `signoff/pending`.
 
-RTL freeze: the RTL is frozen at commit dc32e99 (`LOOKAHEAD` 11). The slice
-outline at freeze is 123.282 x 116.1 um (core 121.122 x 111.78 um), and the
-top strip is 1,031.6 x 138.2 um.
+RTL freeze: the RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed
+after it in commits f191ed6 and 3938df4, each for a reason named in its commit
+message. The new slice outline is 125.658 x 116.1 um (core 123.498 x
+111.78 um), from a routed growth of 22%; the top strip grows to match when it
+is rebuilt.
 
 Figures come from the runs named in the last column, described in
 `runs/runs.rst`.
@@ -34,12 +40,12 @@ Figures come from the runs named in the last column, described in
 | target | specification | measured | from |
 |---|---|---|---|
 | clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +8.3 ps (slow), hold +4.7 ps (fast), all modes, sign-off | slice-signoff-3 |
-| clock period, top | as above | sign-off: setup -149.2 ps (slow), hold -40.2 ps (slow) and -21.2 ps (fast) | top-signoff-1 |
+| clock period, top | as above | sign-off: setup -149.2 ps (slow), hold -40.2 ps (slow) and -21.2 ps (fast); routed and extracted (flow's report): setup -80.2 ps, hold -23.4 ps (slow) and -46.9 ps (fast) | top-signoff-1, top-route-3 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches, `+test=workload` |
-| MBIST, launch to last result | at most 6,000 cycles | 1,440; 1,511 with a core that takes beats only after its write | top bench, `+test=mbist`, `+test=mbist_review` |
+| MBIST, launch to last result | at most 6,000 cycles | 1,462; 1,533 with a core that takes beats only after its write (one response packet every other cycle since 3938df4) | top bench, `+test=mbist`, `+test=mbist_review` |
 | slice cells | 26,000 planned, 52,000 bar | 25,732 synthesized, 31,634 routed | slice-signoff-3 |
-| top's own cells | 15,000 planned, 30,000 bar | 6,444 synthesized | top-synth |
+| top's own cells | 15,000 planned, 30,000 bar | 6,794 synthesized | top-eval-1 |
 | SLVT share | at most 35% | slice 2.2%, top 1.2% | slice-signoff-3, top-cts-1 |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.32% routed (miss, 0.32 points over) | `make targets-slice` on slice-eco-2 |
 | channels between slices | at most 10 um | 5.0 um | top floorplan |
@@ -57,40 +63,39 @@ Figures come from the runs named in the last column, described in
 
 What is open:
 
-- The top's full sign-off (run top-signoff-1) fails slack, clocks,
-  electrical, routing, lvs, ir and record, each listed with its figure in
-  `signoff/pending`. Most of it comes from the top's clock: its own tree has
-  230 ps of skew at the fast corner, and the slices' trunks scale differently
-  from it between corners, so `core_halo_ready` and the dispatch response
-  ready input miss setup by up to 149 ps at the slow corner (runs/runs.rst,
-  top-cts-1). The next pass builds the top's tree by region along the spine
-  and matches the slice trunks at both corners.
-- The top's grid was reworked after top-signoff-1 (commit bd9c5d0): M7 at
-  2.7 um over the slices, wider M8 and M9, short M3 ties for the rails that
-  lose their via stacks under the core-link pins, and M3/M5 obstructions over
-  the via stacks in the standard-cell rows, where the router had left 20
-  markers and the two LVS shorts. `signoff`'s own ir check needs routed nets
-  (`--only power,ir -D top_stage=3_place` stops with "extraction found no
-  routed net"), so the early drop on the placed top is read by the project's
-  `make top-ir-early` (OpenROAD's analyze_power_grid at the sign-off bump
-  feeds, each slice at its signed-off 65.1 mW): VDD 1.370% and VSS 1.341% on
-  the placed top of commit bd9c5d0, against 3.172% on the old grid, which
-  sign-off read as 3.20%. `make top-ir-early-bad` (bumps over slice 3
-  removed, 4.35%) and `make top-grid-bad` (rails without ties) show both
+- The slice's RTL changed after its sign-off (review rows 33 and 35). The
+  rebuilt slice (run slice-route-3, commit f191ed6) routed with 0 markers and
+  setup -0.2 ps, hold +3.3 ps in the flow's extracted report, and 55.2%
+  utilization before its ECO stage. Its ECO stage first stopped on a pin
+  without an access point (DRT-1231), which `flow/eco_route.tcl` now
+  handles; the ECO, views and a new sign-off run are listed in
+  `signoff/pending` (`slice-resignoff`).
+- The top has not been built from the current commit (`top-rebuild` in
+  `signoff/pending`). Its latest routed database, top-route-3, is the design
+  of bd9c5d0 with the signed-off slice, on the new grid and the tree by
+  region: 7 router markers, none at the grid's via stacks, and setup -80.2 ps,
+  hold -46.9 ps (fast) in the flow's extracted report, on the port paths that
+  review rows 31 to 33 address. Its ECO stage was running at this commit,
+  and it has no sign-off run, so the top's rows of `signoff/pending` still
+  hold the figures of top-signoff-1.
+- The dispatch changes, judged on their own at global route with the old
+  slice views (runs top-eval-1 and top-eval-2 in `runs/runs.rst`), remove the
+  hold misses at every input, but the dispatch inputs still miss setup by up
+  to 66.5 ps. The cause is the tree: the west region's registers are 88 ps
+  early against the reference at the slow corner and 78 ps late at the fast
+  one, because the tree builder's delay buffers and the regions' `BUFx4`
+  chains scale differently between the corners. The next top builds every
+  region's and slice's clock path from one buffer type.
+- The early IR check on the placed top (`make top-ir-early`, OpenROAD's
+  analyze_power_grid at the sign-off bump feeds, each slice at 65.1 mW) reads
+  VDD 1.370% and VSS 1.341% on the new grid (commit bd9c5d0), against 3.172% on
+  the old one. `signoff`'s own ir check needs routed nets, so it has not read
+  the new grid yet. `make top-ir-early-bad` and `make top-grid-bad` show both
   checks failing.
-- The rebuilt top (run top-route-2, commit bd9c5d0) routed to 7 markers, none
-  at the grid, but was stopped during extraction, so it has no ECO, GDS or
-  sign-off run yet; the top's figures in the table and in `signoff/pending`
-  are still those of top-signoff-1.
-- The top's remaining setup misses are budget problems, not the tree
-  (runs/runs.rst, top-cts-2): `core_halo_ready` has a 480 ps path inside the
-  slice that leaves nothing for the top's port buffer and the clock variation
-  between the levels, and the dispatch inputs feed deep logic and near flops
-  at once, so hold and setup repair trade against each other. The fixes are a
-  register at the slice's `core_halo_ready` port and registered decisions at
-  the dispatch ports, both RTL changes for the next pass.
-- Flat timing fails in every mode (`make flat`, listed in `signoff/pending`).
-- The routed slice reads 56.32% utilization against 56% (`signoff/pending`).
+- Flat timing fails in every mode on top-route-1 (`make flat`, listed in
+  `signoff/pending`); it has not been run on top-route-3.
+- The signed-off slice reads 56.32% utilization against 56%; the rebuilt one
+  has not been through the target check yet (`signoff/pending`).
 
 - Two surviving mutants, neither visible at the ports (the scheduler's
   finished condition and spine stage 0's slice match); the prover did not
@@ -136,7 +141,8 @@ stage included), runs `signoff run` on the slice and then the top, and then the
 project's own checks: flat timing (`make flat`, with `flat-bad`), the scan
 shift simulation through every chain (`scan-sim-slice`, `scan-sim-top`, with
 `scan-sim-slice-altered`), the four-state reset simulation (`reset-sim`, with
-`reset-sim-altered`) and the targets that `signoff` does not measure
+`reset-sim-altered`), the top bench on three deliberately broken copies of
+the RTL (`bench-altered`, about 7 minutes) and the targets that `signoff` does not measure
 (`targets`, with `targets-altered`). Each `-altered` or `-bad` target runs its
 check on a deliberately broken input and must see it fail. It takes several
 hours and runs outside CI.
