@@ -1,7 +1,6 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/timing.tcl
-source flow/eco_route.tcl
 read_db $::env(SLICE_BUILD)/5_route.odb
 set reports $::env(SLICE_BUILD)/logs
 set block [ord::get_db_block]
@@ -50,7 +49,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 3 "[dict size $touched] nets routed again after the edits"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-eco_detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
 check_placement -verbose
 write_db $::env(SLICE_BUILD)/5_2_eco.odb
 

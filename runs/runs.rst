@@ -767,7 +767,9 @@ have been routed again::
 
 The top's ECO now locks every cell whose master did not change around the
 legalization. In the second run 19,067 cells stayed in place and 3,882 nets
-were routed again.
+were routed again; that run was still in detailed route, after 1 hour
+40 minutes, when the session's time ran out, so top-route-3 has no ECO, GDS or
+sign-off run.
 
 slice-route-3
 -------------
@@ -791,7 +793,17 @@ no edit had touched::
 
    [ERROR DRT-1231] Pin gen_bank\[1\].u_collar.read_data\[43\]$_DFF_P_/D does not have access point
 
-Both ECO stages now run the route through ``eco_detailed_route``
-(``flow/eco_route.tcl``), which removes the wire of such a pin's net and
-routes again; in the slice's second run it did so once for
-``gen_bank[1].u_collar.sram_read_data[43]``.
+A second run caught the error in the same session, removed the wire of that
+pin's net (``gen_bank[1].u_collar.sram_read_data[43]``) and started the
+route again. That route did not recover: it stopped at 227 markers (214 of
+them metal spacing) through some 60 iterations, and the extracted report read
+setup -66.2 ps with a TNS of -17,452.8 ps, against -0.2 ps before the ECO::
+
+   Number of violations = 1408, 455, 463, 229, 227, 227, ... 227
+   eco setup slow: WNS -66.2 ps, TNS -17452.8 ps
+   eco hold fast: WNS 3.5 ps, TNS 0.0 ps
+
+The retry was removed from the flow, and the stage was stopped before its
+views. The next run removes, ahead of the route, the wires of every net at a
+cell next to one that moved or was added, in a session of its own, which is
+the case that the router's pin access failed on.

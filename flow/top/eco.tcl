@@ -1,7 +1,6 @@
 source flow/top/load.tcl
 source flow/report.tcl
 source flow/timing.tcl
-source flow/eco_route.tcl
 read_db $::env(TOP_BUILD)/5_route.odb
 set reports $::env(TOP_BUILD)/logs
 set block [ord::get_db_block]
@@ -74,7 +73,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 4 "[dict size $touched] nets routed again after the edits"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-eco_detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 check_placement -verbose
 # buffers added here get their supply pins too
 global_connect

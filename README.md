@@ -66,18 +66,19 @@ What is open:
 - The slice's RTL changed after its sign-off (review rows 33 and 35). The
   rebuilt slice (run slice-route-3, commit f191ed6) routed with 0 markers and
   setup -0.2 ps, hold +3.3 ps in the flow's extracted report, and 55.2%
-  utilization before its ECO stage. Its ECO stage first stopped on a pin
-  without an access point (DRT-1231), which `flow/eco_route.tcl` now
-  handles; the ECO, views and a new sign-off run are listed in
-  `signoff/pending` (`slice-resignoff`).
+  utilization before its ECO stage. The ECO stage stopped on a pin without
+  an access point (DRT-1231), and a retry in the same session left 227
+  markers, so the rebuilt slice has no ECO, views or sign-off run yet
+  (`slice-resignoff` in `signoff/pending`).
 - The top has not been built from the current commit (`top-rebuild` in
   `signoff/pending`). Its latest routed database, top-route-3, is the design
   of bd9c5d0 with the signed-off slice, on the new grid and the tree by
   region: 7 router markers, none at the grid's via stacks, and setup -80.2 ps,
   hold -46.9 ps (fast) in the flow's extracted report, on the port paths that
-  review rows 31 to 33 address. Its ECO stage was running at this commit,
-  and it has no sign-off run, so the top's rows of `signoff/pending` still
-  hold the figures of top-signoff-1.
+  review rows 31 to 33 address. Its ECO stage (now with unchanged cells
+  locked) had not finished when the session ended, and it has no sign-off
+  run, so the top's rows of `signoff/pending` still hold the figures of
+  top-signoff-1.
 - The dispatch changes, judged on their own at global route with the old
   slice views (runs top-eval-1 and top-eval-2 in `runs/runs.rst`), remove the
   hold misses at every input, but the dispatch inputs still miss setup by up
