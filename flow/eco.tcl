@@ -19,38 +19,82 @@ foreach scene {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical_before.rpt
 
-# Placement before the edits, so that every net whose pins the edits add or move is routed again.
+# Placement and masters before the edits, so that every net whose pins the edits add or move is
+# routed again.
 set before {}
+set masters {}
 foreach instance [$block getInsts] {
   dict set before [$instance getName] [$instance getLocation]
+  dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
 # The margin covers the longer wires of the nets that are routed again after the edits.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLICE_ECO_SLEW_MARGIN) -cap_margin $::env(SLICE_ECO_SLEW_MARGIN) -verbose
-detailed_placement
-set touched {}
+
+# Setup in functional mode and hold with scan_en free, each to a margin that covers the change
+# of routing that follows; the routed slice read -0.4 ps of setup (slice-route-4).
+set_case_analysis 0 [get_ports scan_en]
+if {[scene_slack slow max] < $::env(SLICE_ECO_SETUP_MARGIN)} {
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
+}
+unset_case_analysis [get_ports scan_en]
+if {[tcl::mathfunc::min [scene_slack slow min] [scene_slack fast min]] < $::env(SLICE_ECO_HOLD_MARGIN)} {
+  unset_dont_use $::env(SLICE_HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN) -max_buffer_percent $::env(SLICE_HOLD_BUFFER_PERCENT) -verbose
+  set_dont_use $::env(SLICE_DONT_USE)
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized. Left free, legalization
+# shifted neighbours by up to 0.9 um.
+set locked {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$instance getLocation]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
+      && [$instance getPlacementStatus] eq "PLACED"} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+utl::info FLW 7 "[llength $locked] unchanged cells held in place"
+
+set changed {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$instance getLocation]
+      && [dict get $masters $name] eq [[$instance getMaster] getName]} {
     continue
   }
-  foreach terminal [$instance getITerms] {
-    set net [$terminal getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  lappend changed $instance
+}
+
+# Routing only the changed cells' nets again, with or without their neighbours' nets, stopped
+# the router on one read-data register pin that no edit came near (DRT-1231, slice-route-3),
+# with every other cell locked and the nearest new cell 6 um away. So once anything changed,
+# every signal wire is taken up and the whole slice is routed again on the guides that global
+# route left; clock nets keep their wires and so their balance.
+set touched {}
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
     }
+    dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+utl::info FLW 8 "[llength $changed] cells added, resized or moved"
 utl::info FLW 3 "[dict size $touched] nets routed again after the edits"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+if {[llength $changed]} {
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+}
 check_placement -verbose
+# buffers added here get their supply pins too
+global_connect
 write_db $::env(SLICE_BUILD)/5_2_eco.odb
 
 # timing on extracted parasitics; the database is written first, since extraction drops the

@@ -12,12 +12,11 @@ pin_side_keepout = float(environment["SLICE_FLOOR_PIN_SIDE_KEEPOUT"])
 utilization = float(environment["SLICE_FLOOR_UTILIZATION"]) / 100
 placed_utilization = float(environment["SLICE_FLOOR_PLACED_UTILIZATION"]) / 100
 
-# Growth over the scan netlist: port buffers and repair by placement (2%, as measured), then
-# the clock tree, hold buffers on the SRAM inputs and scan chains, and repair after routing.
-# The routed slice grew 19.5% with two ECO rounds and read 56.32%, so 22% leaves it a
-# little room.
+# The core is sized from the area of the routed slice (cells, taps and macros), measured on
+# the frozen RTL, at the target utilization. Placement grows the scan netlist by about 2%.
+routed_area = float(environment["SLICE_FLOOR_ROUTED_AREA"])
+die_limit = float(environment["SLICE_FLOOR_DIE_LIMIT"])
 growth_placed = 1.02
-growth_routed = 1.22
 
 north_strip = 10.0
 margin_x = 1.08
@@ -98,14 +97,11 @@ stack_grid = 4.32
 bank_pitch = snap_up(bank_height + 2 * keepout, stack_grid)
 core_height = snap_up(3 * bank_pitch + bank_height + keepout + north_strip, row_height)
 
-# core width from the routed target, taps estimated on the rows it gives
-routed_cells = (cell_area + scan_area) * growth_routed
-core_width = (routed_cells + macro_area) / utilization / core_height
-for _ in range(3):
-    rows = core_height / row_height
-    taps = rows * (core_width / (2 * tap_distance) + 2) * tap_area
-    core_width = (routed_cells + macro_area + taps) / utilization / core_height
-core_width = snap_up(core_width, site_width)
+# Core width from the measured routed area, rounded down to a site, so that the die keeps
+# within its limit; the utilization then reads a little above the target before rounding.
+core_width = math.floor(routed_area / utilization / core_height / site_width + 1e-9) * site_width
+rows = core_height / row_height
+taps = rows * (core_width / (2 * tap_distance) + 2) * tap_area
 
 
 # An M5 strap pair that ends over a bank's supply pin gets no via there, so the width grows
@@ -123,7 +119,7 @@ def straps_clear(width):
 
 
 while not straps_clear(core_width):
-    core_width = round(core_width + site_width, 3)
+    core_width = round(core_width - site_width, 3)
 central_width = core_width - 2 * (bank_width + pin_side_keepout)
 if central_width < 40:
     raise SystemExit(f"central column only {central_width:.1f} um wide")
@@ -135,7 +131,7 @@ report(f"banks {macro_area:.1f} um2, taps about {taps:.1f} um2")
 report(f"core {core_width:.3f} x {core_height:.3f} um, {core_area:.1f} um2")
 report(f"utilization estimate: synthesized {(cell_area + macro_area) / core_area:.1%},"
       f" placed {placed_estimate:.1%} (target {placed_utilization:.0%}),"
-      f" routed {(routed_cells + macro_area + taps) / core_area:.1%}")
+      f" routed {routed_area / core_area:.2%} (target {utilization:.0%})")
 
 core = odb.Rect(to_dbu(margin_x), to_dbu(margin_y),
                 to_dbu(margin_x + core_width), to_dbu(margin_y + core_height))
@@ -143,7 +139,10 @@ die = odb.Rect(0, 0, to_dbu(core_width + 2 * margin_x), to_dbu(core_height + 2 *
 floorplan = design.getFloorplan()
 floorplan.initFloorplan(die, core, floorplan.findSite("asap7sc7p5t"))
 design.evalTclString(f"source {environment['ASAP7']}/openRoad/make_tracks.tcl")
-report(f"die {microns(die.dx()):.3f} x {microns(die.dy()):.3f} um")
+die_area = microns(die.dx()) * microns(die.dy())
+report(f"die {microns(die.dx()):.3f} x {microns(die.dy()):.3f} um, {die_area:.1f} um2")
+if die_area > die_limit:
+    raise SystemExit(f"die {die_area:.1f} um2 over its limit of {die_limit:.0f} um2")
 
 
 # banks: two columns of four, pin edges facing the centre

@@ -26,6 +26,9 @@ export SLICE_DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp
 
 # floorplan targets
 export SLICE_FLOOR_UTILIZATION = 56
+# cells, taps and macros of the routed slice of the frozen RTL (slice-route-3), in um2
+export SLICE_FLOOR_ROUTED_AREA = 7626.3
+export SLICE_FLOOR_DIE_LIMIT = 14400
 export SLICE_FLOOR_PLACED_UTILIZATION = 50
 export SLICE_FLOOR_KEEPOUT = 2.16
 export SLICE_FLOOR_PIN_SIDE_KEEPOUT = 5.0

@@ -30,10 +30,9 @@ SLVT_SHARE = 35.0
 CHANNEL = 10.0
 IR_DROP = 3.0
 
-# The outline is sized so that the routed slice reads 56%, and a higher reading misses. The floorplan widens the core in
-# steps of at most 0.86 um (site grid and strap clearance), about 0.4 points, and the rest of the band covers
-# the error of the growth estimate. A lower reading means the outline should be sized again from the routed cells.
-UTILIZATION_BAND = 1.0
+# The utilization is read on the final routed slice, to the specification's precision of a whole percent, so
+# 55.5% up to but not including 56.5% meets 56%.
+UTILIZATION_BAND = 0.5
 
 # The plan puts the slices' north edge about 4 um below the top's, a strip that holds one port buffer for each
 # core-link pin and whose wire the core-link budget counts. We hold it to the 3 to 5 um that the top floorplan keeps.
@@ -140,7 +139,7 @@ if "slice" in groups:
         # altered copies, each of which the check must reject
         if arguments.alter in ("utilization-high", "utilization-low"):
             used = sum(utilization())
-            aim = UTILIZATION + 0.5 if arguments.alter == "utilization-high" else UTILIZATION - UTILIZATION_BAND - 0.5
+            aim = UTILIZATION + 0.7 if arguments.alter == "utilization-high" else UTILIZATION - 0.7
             change = aim / 100 * core_area - used
             if change > 0:
                 master = database.findMaster("BUFx4_ASAP7_75t_L")
@@ -165,9 +164,9 @@ if "slice" in groups:
         cell_area, tap_area, macro_area = utilization()
         figure = 100 * (cell_area + tap_area + macro_area) / core_area
         text = (f"{figure:.2f}% ({cell_area:,.1f} um2 of standard cells, {tap_area:,.1f} of taps and {macro_area:,.1f} of macros"
-                f" over a core of {core_area:,.1f} um2), {UTILIZATION - UTILIZATION_BAND:g} to {UTILIZATION:g}%")
+                f" over a core of {core_area:,.1f} um2), reads {math.floor(figure + 0.5):.0f}% against {UTILIZATION:g}%")
         if routed:
-            check(UTILIZATION - UTILIZATION_BAND <= figure <= UTILIZATION, "slice utilization", text)
+            check(UTILIZATION - UTILIZATION_BAND <= figure < UTILIZATION + UTILIZATION_BAND, "slice utilization", text)
         else:
             check(False, "slice utilization", text + ", but the target is on the routed slice and this one is not routed")
         check_slvt("slice SLVT share", block)

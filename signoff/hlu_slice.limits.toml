@@ -48,3 +48,9 @@ max = 8
 [[goal]]
 figure = "bench_window_cycles"
 max = 9.0
+
+# outline at 56% utilization: 7,626 um2 of cells, taps and macros in the frozen routed
+# slice give a 13,618 um2 core, 121.83 x 111.78 um, and a die of about 123.99 x 116.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 14400

@@ -63,3 +63,9 @@ max = 9.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 6000
+
+# outline from eight slices at 56% utilization in one row with 5 um channels, the
+# north port strip and the south spine: about 1,038.4 x 138.2 um, with 1% to spare
+[[goal]]
+figure = "die_area_um2"
+max = 145000
