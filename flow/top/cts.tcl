@@ -98,11 +98,10 @@ proc register_arrivals {net} {
 }
 
 # The slices' registers run the view's internal latency behind their clock pins, so a slice takes
-# its clock from the tree ahead of the top's registers. Each region's tap is held back by a chain
-# of buffers, and the slice beside it is fed from the same tree net, in front of that chain: the
-# clock paths of a slice and of the top's registers near it then part only there, which keeps the
-# on-chip variation between them small, and both branches are chains of like buffers, which scale
-# alike between the corners.
+# its clock from the trunk ahead of the top's registers. Each region's tap is held back by a chain
+# of the trunk's buffers, and the slice beside it is fed from the same trunk leaf, in front of that
+# chain: the clock paths of a slice and of the top's registers near it then part only there, which
+# keeps the on-chip variation between them small.
 set taps {}
 foreach instance [$block getInsts] {
   if {[regexp {^clock_region_[0-9]+$} [$instance getName]]} {
@@ -110,21 +109,60 @@ foreach instance [$block getInsts] {
   }
 }
 
-# The taps are balanced as clock gates are, by levels, which leaves the regions' registers apart by
-# the difference in their local trees. Each tap's chain is made long enough that its registers'
-# mean, averaged over both corners, comes within half a buffer of the latest region's as built plus
-# the delay that the slices need.
-set branch_buffer [[ord::get_db] findMaster $::env(TOP_CTS_SLICE_BUFFER)]
+# each slice on the trunk leaf nearest its clock pin
+proc driver_x {net} {
+  foreach terminal [$net getITerms] {
+    if {[$terminal isOutputSignal]} {
+      return [lindex [[$terminal getInst] getLocation] 0]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+foreach slice [slices] {
+  set clock_pin [$slice findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set nearest ""
+  foreach leaf [lsort -unique [dict values $taps]] {
+    set distance [expr {abs([driver_x $leaf] - $pin_x)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  $clock_pin connect $nearest
+  utl::info FLW 5 [format "[$slice getName] clocked from trunk leaf [$nearest getName], %.1f um away" \
+    [expr {$nearest_distance / 1000.0}]]
+}
+estimate_parasitics -placement
+
+set internal {}
+foreach scene {fast slow} {
+  set view [expr {$scene eq "fast" ? $::env(TOP_SLICE_LIB_FAST) : $::env(TOP_SLICE_LIB_SLOW)}]
+  dict set internal $scene [internal_latency $view]
+}
+
+# Each tap's chain is made long enough that its registers' mean, averaged over both corners, comes
+# within half a buffer of the latest slice register plus the lead and a few buffers of room, which
+# the slices' own chains then take up.
+set branch_buffer [[ord::get_db] findMaster $::env(TOP_CTS_TRUNK_BUFFER)]
 set step $::env(TOP_CTS_REGION_BUFFER_DELAY)
+set latest 0.0
+foreach slice [slices] {
+  set sum 0.0
+  foreach scene {fast slow} {
+    set sum [expr {$sum + [slice_clock_delay $slice $scene] + [dict get $internal $scene]}]
+  }
+  set latest [expr {max($latest, $sum / 2)}]
+}
+set target [expr {$latest + $::env(TOP_CTS_SLICE_LEAD) + $::env(TOP_CTS_REGION_DELAY) * $step}]
 set summary [open $reports/4_cts_regions.rpt w]
+puts $summary [format "latest slice register %.1f ps on average over the corners, region target %.1f ps" $latest $target]
 for {set round 0} {$round < $::env(TOP_CTS_SLICE_ROUNDS)} {incr round} {
   set means {}
   dict for {tap source} $taps {
     lassign [register_arrivals [[$tap findITerm Y] getNet]] fast slow
     dict set means $tap [expr {($fast + $slow) / 2}]
-  }
-  if {$round == 0} {
-    set target [expr {[tcl::mathfunc::max {*}[dict values $means]] + $::env(TOP_CTS_REGION_DELAY) * $step}]
   }
   set changed 0
   dict for {tap mean} $means {
@@ -149,33 +187,12 @@ for {set round 0} {$round < $::env(TOP_CTS_SLICE_ROUNDS)} {incr round} {
 }
 close $summary
 
-# each slice on the tree net of the nearest tap
-foreach slice [slices] {
-  set clock_pin [$slice findITerm clk]
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set nearest ""
-  dict for {tap source} $taps {
-    set distance [expr {abs([lindex [$tap getLocation] 0] - $pin_x)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $tap
-      set nearest_distance $distance
-    }
-  }
-  $clock_pin connect [dict get $taps $nearest]
-  utl::info FLW 5 [format "[$slice getName] clocked from the tree net of [$nearest getName], %.1f um away" \
-    [expr {$nearest_distance / 1000.0}]]
-}
-estimate_parasitics -placement
-
 # Each slice gets a chain of its own beside its pin, set so that its latest register comes a little
 # ahead of the top's mean on average over the slow and the fast corner, since the slice's own tree
 # and the top's chains scale a little apart between them. Every chain is corrected at once in each
 # round, with the delay that each of its buffers was seen to add.
 set targets {}
 foreach scene {fast slow} {
-  set view [expr {$scene eq "fast" ? $::env(TOP_SLICE_LIB_FAST) : $::env(TOP_SLICE_LIB_SLOW)}]
-  dict set internal $scene [internal_latency $view]
   dict set targets $scene [expr {[mean_clock_arrival clk $scene] - [dict get $internal $scene] - $::env(TOP_CTS_SLICE_LEAD)}]
 }
 
