@@ -18,7 +18,7 @@ early: slice-place top-synth
 
 # Every level from the checkout to GDS, both sign-off runs and the project's own checks. Each
 # step runs even when an earlier one failed; the target fails if any did.
-SIGNOFF_CHECKS = flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered bench-altered targets targets-altered
+SIGNOFF_CHECKS = flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered bench-altered proofs proofs-bad targets targets-altered
 signoff:
 	$(MAKE) slice-views slice-final slice-image-final
 	$(MAKE) top-final top-image-final
@@ -36,7 +36,9 @@ include flow/top/grid.mk
 include model/murphi/Makefile.inc
 include flow/flat/Makefile.inc
 include flow/targets.mk
+include flow/scan_chains.mk
 include tb/Makefile.inc
+include formal/mutants.mk
 
 clean:
 	rm -rf build/hlu_slice build/hlu_top build/ci build/signoff build/murphi

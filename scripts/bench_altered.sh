@@ -1,8 +1,8 @@
 #!/bin/bash
-# Top bench on a patched copy of rtl/: tb/altered/run.sh PATCH TEST WORK, from the repository root
+# Top bench on a patched copy of rtl/: scripts/bench_altered.sh PATCH TEST WORK, from the repository root
 
 if [ $# -ne 3 ] || [ ! -f "$1" ] || [ -z "$2" ] || [ -z "$3" ]; then
-  echo "usage: tb/altered/run.sh PATCH TEST WORK" >&2
+  echo "usage: scripts/bench_altered.sh PATCH TEST WORK" >&2
   exit 2
 fi
 patch_file=$1

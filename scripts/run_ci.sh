@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every landing: function checks of both levels, the reference model, the
+# Every landing: function checks of both levels, the reference model, the mutant proofs, the
 # slice flow through global placement, early sign-off of both levels and the
 # floorplan check. Each step runs even when an earlier one failed.
 set -u
@@ -27,6 +27,7 @@ step() {
 }
 
 step model          python3 -m pytest -q -p no:cacheprovider model
+step proofs         make proofs proofs-bad
 step slice-function signoff run signoff/hlu_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/hlu_slice
 step top-function   signoff run signoff/hlu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/hlu_top
 step slice-place    make slice-place

@@ -1,0 +1,38 @@
+# Proofs for the mutants that no bench run can catch, and the bad inputs that each must reject
+
+PROOF_BUILD ?= build/proofs
+PROOF_CASES = tests/cases/mutants
+PROOF_RUN = python3 formal/prove.py
+
+PROOF_SLICE_KEEP = --level slice --keep hlu_slice hlu_slice_addr_gen hlu_slice_scheduler hlu_clock_gate
+PROOF_TOP_KEEP = --level top --keep hlu_top hlu_top_spine_stage hlu_top_wave_queue hlu_clock_gate
+
+.PHONY: proofs proofs-bad proof-scheduler-finished proof-spine-stage0 proof-scheduler-finished-bad proof-spine-stage0-bad
+
+proofs: proof-scheduler-finished proof-spine-stage0
+
+proofs-bad: proof-scheduler-finished-bad proof-spine-stage0-bad
+
+# u_scheduler.finished with ~stream_valid[0] stuck at 1
+proof-scheduler-finished:
+	$(PROOF_RUN) invariant $(PROOF_SLICE_KEEP) --check formal/scheduler_finished.sv --work $(PROOF_BUILD)/scheduler_finished
+
+# gen_spine[0].u_stage.wave_out_valid with wave_out_slice != HERE stuck at 1
+# A raised scan_en loads every gated register, which only scan insertion gives a meaning.
+proof-spine-stage0:
+	$(PROOF_RUN) equivalence $(PROOF_TOP_KEEP) --gate-patch $(PROOF_CASES)/spine_stage0_all_waves.patch \
+	  --tie-low scan_en --depth 9 --work $(PROOF_BUILD)/spine_stage0
+
+# Exit 1 is a counterexample; a pass or an undecided proof fails the target.
+proof-scheduler-finished-bad:
+	@mkdir -p $(PROOF_BUILD)
+	$(PROOF_RUN) invariant $(PROOF_SLICE_KEEP) --check formal/scheduler_finished.sv \
+	  --gold-patch $(PROOF_CASES)/lookahead_8.patch --work $(PROOF_BUILD)/scheduler_finished_bad > $(PROOF_BUILD)/scheduler_finished_bad.log; \
+	  status=$$?; cat $(PROOF_BUILD)/scheduler_finished_bad.log; test $$status -eq 1
+	grep -q "failed assertion .*generator_empty" $(PROOF_BUILD)/scheduler_finished_bad.log
+
+proof-spine-stage0-bad:
+	@mkdir -p $(PROOF_BUILD)
+	$(PROOF_RUN) equivalence $(PROOF_TOP_KEEP) --gate-patch $(PROOF_CASES)/spine_stage0_all_queued.patch \
+	  --tie-low scan_en --depth 9 --work $(PROOF_BUILD)/spine_stage0_bad > $(PROOF_BUILD)/spine_stage0_bad.log; \
+	  status=$$?; cat $(PROOF_BUILD)/spine_stage0_bad.log; test $$status -eq 1
