@@ -41,6 +41,9 @@ load_ff = 4.0
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# The limits add their 3 mW to each SRAM on top of the 3.1 mW of its Liberty (clock pin and
+# leakage), so power and ir count each SRAM at about 6.1 mW. No key replaces a kit macro's
+# Liberty power, so the slice's drop is read on that higher figure.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]

@@ -27,6 +27,13 @@ sdc = ["constraints/hlu_top_shift.sdc", "constraints/hlu_top_common.sdc"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# Each slice draws its eight SRAMs at the specification's 3 mW and its other cells at the
+# 16.24 mW of its own sign-off run (slice-signoff-3). That run's 65.11 mW is not used, since it
+# holds each SRAM at the 3.1 mW of its Liberty plus the 3 mW that the slice's limits add.
+# make top-ir-early fails when this figure no longer follows the slice's run.
+[power]
+macro_mw.hlu_slice = 40.24
+
 # the hardened loader slice, eight copies
 [[macro]]
 name = "hlu_slice"
