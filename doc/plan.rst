@@ -812,17 +812,17 @@ is fed over its pad area on M9.
 Sign-off's power check measures the slice on the final netlist with extracted
 parasitics, on the testbench's workload run in functional mode, at the typical
 corner (TT, 0.7 V, 25 C) that is the SRAM model's only corner. The slice of
-slice-signoff-3 draws 65.1 mW:
+slice-signoff-4 draws 67.2 mW:
 
 ==============================================  ==========================
-part                                            power (slice-signoff-3)
+part                                            power (slice-signoff-4)
 ==============================================  ==========================
 eight SRAMs, as their Liberty gives them        24.9 mW *(estimate)*
 3 mW added to each SRAM by the slice's limits   24.0 mW *(estimate)*
-clock tree and clock gates                      3.9 mW
-flops                                           5.3 mW
-other cells                                     7.0 mW
-slice                                           65.1 mW *(estimate)*
+clock tree and clock gates                      4.8 mW
+flops                                           6.2 mW
+other cells                                     7.3 mW
+slice                                           67.2 mW *(estimate)*
 ==============================================  ==========================
 
 The 48.9 mW of the banks therefore hold every SRAM about twice. The SRAM's
@@ -834,14 +834,14 @@ set for the SRAM to this, because its macro power setting is added to a
 macro's own power, and no setting replaces a kit macro's Liberty power.
 
 The IR analyses count each SRAM at the specification's 3 mW instead, plus the
-16.2 mW that slice-signoff-3 measured for the other cells. That is 40.2 mW and
-57 mA for each slice *(estimate)*, or 2.8 W/mm² over the slice's die, 1.7 W/mm²
+18.3 mW that slice-signoff-4 measured for the other cells. That is 42.3 mW and
+60 mA for each slice *(estimate)*, or 2.9 W/mm² over the slice's die, 1.7 W/mm²
 of it from the SRAMs. The top's sign-off configuration gives each slice this
 figure. The early IR run of the top computes it from the slice's sign-off
 power table and stops if the configuration no longer agrees. The slice's own
-ir check cannot be set this way and reads its drop at 65.1 mW. In
-slice-signoff-3 that is 0.683% on VDD and 0.690% on VSS *(estimate)*, still
-within the slice's share.
+ir check cannot be set this way and reads its drop at 67.2 mW. In
+slice-signoff-4 that is 0.690% on the worse rail *(estimate)*, still within the
+slice's share.
 
 The static IR limit of 3% is shared out as 0.8% inside a slice and 2.2% from
 the bumps to the slice pins, since the two drops add. Both analyses read the
@@ -850,12 +850,12 @@ drop at the typical corner, where the power is, so the shares are 5.6 mV and
 
 The top's own cells draw 8.4 mW on the workload in top-signoff-1. The early
 run on the placed top of top-route-3 drives their inputs at an activity of
-0.5, which gives 9.4 mW. With the slices at 40.2 mW that top draws 331 mW,
-473 mA at 0.7 V, or 3.85 mA on average for each of its 123 VDD bumps
-*(estimate)*. The strip derived above is a little longer and holds 126 VDD
-bumps. The early drop
-of that placed top is 0.847% on VDD and 0.829% on VSS *(estimate)*, both at
-slice 3, against 1.370% and 1.341% with the slices at 65.1 mW in top-route-2.
+0.5, which gives 9.4 mW. With the slices at 42.3 mW the top draws 348 mW,
+497 mA at 0.7 V, or 3.9 mA on average for each of the 126 VDD bumps of the
+strip derived above *(estimate)*. The early drop of the placed top of
+top-route-3, with the slices at the 40.2 mW of slice-signoff-3, is 0.847% on
+VDD and 0.829% on VSS *(estimate)*, both at slice 3, against 1.370% and 1.341%
+with the slices at 65.1 mW in top-route-2.
 The top's drop is run on a placed top with this bump map before its grid is
 frozen.
 

@@ -106,5 +106,8 @@ foreach scene {slow fast} {
   read_spef -corner $scene $::env(SLICE_BUILD)/5_2_eco.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical.rpt
+# Timing in functional mode: with scan_en free the report counts the paths from the scan_en port to
+# the scan flops' SE pins, which no mode times (-69.9 ps on slice-route-4).
+set_case_analysis 0 [get_ports scan_en]
 report_stage_timing eco $reports/5_2_eco_timing.rpt
 report_cell_counts $reports/5_2_eco_cells.rpt

@@ -1,5 +1,5 @@
 source flow/report.tcl
-read_db $::env(SLICE_BUILD)/5_2_eco.odb
+read_db $::env(SLICE_BUILD)/5_3_vt.odb
 set reports $::env(SLICE_BUILD)/logs
 
 report_cell_counts $reports/6_final_cells.rpt

@@ -155,6 +155,33 @@ for information only.
      - 0
      - 0 router markers
      - 7,626 um², 55.2% of a 123.5 x 111.8 um core
+   * - slice-eco-3, slice-eco-4
+     - 89119d9, 88f1be6 (on slice-route-3)
+     - ECO with neighbours' wires taken up; with every wire taken up
+     - see record
+     - not read
+     - not read
+     - not read
+     - DRT-1231 on the same pin; see record
+     - not read
+   * - slice-route-4, slice-signoff-4
+     - 88f1be6 (flow), SLVT stage of this commit
+     - synthesis to GDS, views, ``signoff run --record``
+     - +9.8 (sign-off)
+     - 0
+     - +2.3 (fast, sign-off)
+     - 0
+     - 0 router markers; DRC passed
+     - 14,395 um² die, 56.07% utilization
+   * - top-eval-3
+     - ba36ffd
+     - current RTL, new trunk, preliminary slice views, to global route
+     - -84.7 (global route)
+     - -988
+     - +14.8 (slow), +6.0 (fast)
+     - 0
+     - first detailed-route iteration: 7,339 markers
+     - die 1,038.4 x 138.2 um
 
 Trial synthesis and LOOKAHEAD
 -----------------------------
@@ -807,3 +834,217 @@ The retry was removed from the flow, and the stage was stopped before its
 views. The next run removes, ahead of the route, the wires of every net at a
 cell next to one that moved or was added, in a session of its own, which is
 the case that the router's pin access failed on.
+
+slice-eco-3 and slice-eco-4
+---------------------------
+
+Two runs of the ECO stage on the routed slice of slice-route-3, the run that
+stopped with DRT-1231, at 4 threads beside other runs, to find the step that
+disturbed the pin.
+
+slice-eco-3 (the stage of commit 89119d9 with unchanged cells locked and the
+wires of every net within 0.3 um and one row of a changed cell taken up):
+``repair_design`` added the same 7 buffers on 8 nets, 31,508 cells stayed in
+place and 138 nets were routed again. The router stopped on the same pin in
+its third iteration::
+
+   [INFO FLW-0007] 31508 unchanged cells held in place
+   [INFO FLW-0008] 7 cells added, resized or moved
+   [INFO FLW-0003] 138 nets routed again after the edits
+   Number of violations = 1634, 264
+   [ERROR DRT-1231] Pin gen_bank\[1\].u_collar.read_data\[43\]$_DFF_P_/D does not have access point
+
+A probe of the same steps lists the 7 new buffers and the register. The
+register (``SDFHx1``, MX) stands at (24.79, 60.75) um, and the nearest new
+buffer, ``wire8618`` at (28.35, 54.27) um, is 7.4 um away, with no changed cell
+in its row or the rows beside it. Neither legalization nor wires left on
+crowded pins explain the failure, since with both ruled out the router still
+lost the same untouched pin. What the router does differently from a full
+route is that it starts from a routed database. The sign-off command's notes
+on closing (``signoff help closing``, ASAP7 at 20,000 cells and more) report
+the same error in that case, with the remedy of taking up every wire and
+routing again on the kept guides.
+
+The stage now does that once anything changed (commit 88f1be6): every signal
+wire is taken up, clock nets keep theirs, and the whole slice is routed again
+on the guides of the incremental global route. slice-eco-4 runs that stage on
+the same database.
+
+top-eval-3
+----------
+
+The top of commit ba36ffd (the dispatch RTL of 3938df4, the new clock trunk)
+taken to global route at 4 threads in a build folder of its own, with
+preliminary slice views: the abstract and the slow and fast Liberty written
+from the global-route database of slice-route-4 with placement parasitics.
+These views are not the sign-off views, and every figure here is at global
+route.
+
+The tree stage builds the regions and their taps as before and lets the tree
+builder build the trees below the taps, balanced with their clock gates. It
+then takes out the 61 buffers that the builder put between the clock port and
+the taps, and builds the trunk in their place: a binary tree of ``BUFx12f``
+from the port to the middle of each of the 16 regions, with 4, 2, 1 and 1
+repeaters on the branches of its four levels, so every region sees the same
+buffers and the same wire lengths. The regions' delay chains and the slices'
+chains are ``BUFx12f`` too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-eval-1 (old tree)
+     - top-eval-3
+   * - region means against their target, after the chains
+     - not balanced by corner; west region 88 ps early (slow), 78 ps late (fast)
+     - within 7 ps (average of the corners)
+   * - top's registers against their mean, slow / fast
+     - not read
+     - -40 to +40 ps / -20 to +20 ps
+   * - slices' latest register against the top's mean, slow / fast
+     - not read
+     - -12 to -18 ps / -4 to -8 ps
+   * - trunk buffers, delay chains
+     - ``BUFx12f`` delay buffers and ``BUFx4`` chains
+     - 40 trunk buffers, 9 to 12 chain buffers a region, 2 a slice, all ``BUFx12f``
+
+The corners now agree within 10 ps at every slice and region, where the old
+tree parted by up to 166 ps. The same tree on the older top of top-route-3
+(a check of the scripts, not recorded further) gave region means within 7 ps
+and slices within +7 / -9 ps.
+
+After repair at global route::
+
+   groute-repair setup slow: WNS -84.7 ps, TNS -988.3 ps
+   groute-repair hold slow: WNS 14.8 ps, TNS 0.0 ps
+   groute-repair hold fast: WNS 6.0 ps, TNS 0.0 ps
+
+Hold is met everywhere, at every input and on the top-to-slice paths. The
+setup misses are ``core_halo_ready`` into each slice (-78.9 to -84.7 ps) and
+the dispatch inputs into the request buffer's pointers (``disp_req_valid``
+-66.7 ps, ``disp_req_data`` -37.2 ps); ``disp_rsp_ready`` meets (+7.0 ps).
+
+``core_halo_ready``. Inside the slice the port drives the enables of the halo
+output's clock gates, whose clocks run about 130 ps ahead of the slice's
+registers, so the slice's own run leaves the path 24 ps at global route
+(``u_halo_out.gen_lane[1].u_output_gate.u_icg/ENA``). At the top the port
+buffer takes 19 ps, the input delay counts from a top register whose clock
+path shares nothing with the slice's, so 5% OCV on about 700 ps of latency
+at both ends takes some 55 ps, and the slices' registers sit 12 to 18 ps
+ahead of the mean::
+
+   364.00 1119.09 v input external delay
+   18.78 1140.10 v input5144/Y (BUFx6f_ASAP7_75t_SL)
+   1271.91 ^ gen_slice[7].u_slice/clk (hlu_slice)
+   -188.50 1056.42   library setup time
+   -84.67   slack (VIOLATED)
+
+Routing usually gives back 20 to 45 ps against global route, which does not
+close this. The path needs a register at the slice port, or a halo output
+whose hold decision does not go through the clock gates' enables; both change
+the slice's RTL and are the next step.
+
+Dispatch. Hold repair at the tree stage put two ``HB4xp67`` cells in series
+on ``disp_req_valid`` ahead of its fan-out (119.2 and 113.6 ps at the slow
+corner), for hold at the request buffer's registers, and the pointers then
+miss setup. The hold need itself is small (the port counts from the mean, and
+5% OCV on each side of 440 ps at the fast corner asks for about 45 ps of data
+delay); the repair has to put it on the short branches, not on the shared
+input.
+
+slice-route-4, slice-eco-5 and slice-signoff-4
+----------------------------------------------
+
+The slice rebuilt from synthesis on the outline sized from slice-route-3's
+measured area (commit 88f1be6, 8 threads). The floorplan reads::
+
+   core 121.824 x 111.780 um, 13617.5 um2
+   utilization estimate: synthesized 47.1%, placed 51.0% (target 50%), routed 56.00% (target 56%)
+   die 123.984 x 116.100 um, 14394.5 um2
+
+Placement took 10 minutes, the tree 14, global route 18 and detailed route
+1 hour 17 minutes in 8 iterations (12,827, 2,098, 1,668, 76, 4, 3, 3,
+0 markers). The flow's extracted report after routing, in functional mode::
+
+   route setup slow: WNS -0.4 ps, TNS -0.4 ps
+   route hold slow: WNS 11.9 ps, TNS 0.0 ps
+   route hold fast: WNS 5.3 ps, TNS 0.0 ps
+   Design area 7631 um^2 56% utilization.
+
+The ECO stage (47 minutes) put 11 buffers on the 9 nets over the slew limit,
+most of them in the ``scan_en`` tree to the scheduler's flops, resized 41 cells
+for setup to its 10 ps margin (39 of them to their SLVT twins), and then
+routed the whole slice again on the kept guides: 876, 213, 213, 1 and 0
+markers. In functional mode it reads setup +9.8 ps and hold +5.4 ps at the
+fast corner. The stage's own report read -69.9 ps, because it was written with
+``scan_en`` free and counted the paths from the ``scan_en`` port to the SE
+pins, which no mode times; the report is now written in functional mode. The
+same cause explains the -66.2 ps that slice-route-3's retry reported, so that
+figure did not show a loss of slack.
+
+The first sign-off run on this database missed two items by a hair::
+
+   fail hold/func/FF: -4e-05 ns (at least 0), core_wr_mask[0] to u_write_path.port_mask[0]$_DFF_P_/D; 1 of 11709 endpoints miss
+   fail port_skew/func/SS/clk: 0.045864 ns (at most 0.04545), core_halo_data[15]$_DFF_P_/CLK at 0.3035, mean 0.2576; 8 of 1318 port registers over
+
+Both are mended by a stage on the routed database (``flow/vt_eco.tcl``,
+2 minutes) that only swaps cells for their SLVT twins, which have the same
+footprint and pins, so nothing moves and the extracted parasitics stand. It
+speeds up the clock path, below its clock gate, of every port register more
+than 43 ps after the mean (the eight lane-0 halo output registers, and some
+collar registers on the BIST bus), and the leaf buffer of every register that
+an input port reaches with less than 8 ps of hold at the fast corner
+(``u_write_path.port_mask[0]``). 38 buffers were swapped; the port registers
+then lie between -37.8 and +43.0 ps of the mean at the slow corner and -23.3
+and +26.3 ps at the fast one, and the functional report reads setup +9.8 ps,
+hold +18.4 ps (slow) and +6.3 ps (fast).
+
+slice-signoff-4 is ``signoff run signoff/hlu_slice.toml --record`` on the
+result, every check, 25 minutes beside other runs::
+
+   SIGNOFF PASS hlu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.009807 hold_slack_ns=0.002319 power_mw=67.193 die_area_um2=14395
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-signoff-3 (commit dc32e99)
+     - slice-signoff-4
+   * - setup, slow corner, all modes
+     - +8.3 ps
+     - +9.8 ps
+   * - hold, fast corner, all modes
+     - +4.7 ps
+     - +2.3 ps
+   * - port skew, slow corner (limit 45.45 ps)
+     - 35.9 ps
+     - 38.1 ps
+   * - clock latency, skew, slew (typical)
+     - 243 ps, 76.3 ps, 31.2 ps
+     - 257 ps, 80.8 ps, 23.0 ps
+   * - IR drop, worse rail (limit 0.8%)
+     - 0.690% *(estimate)*
+     - 0.690% *(estimate)*
+   * - power, workload at TT
+     - 65.1 mW *(estimate)*
+     - 67.2 mW *(estimate)*
+   * - die
+     - 14,313 um² (123.282 x 116.1 um)
+     - 14,395 um² (123.984 x 116.1 um), limit 14,400
+   * - utilization (``make targets-slice``)
+     - 56.32%, a miss then
+     - 56.07%, reads 56%
+   * - SLVT share
+     - 2.2%
+     - 2.4%
+   * - wire
+     - 243,669 um
+     - 241,507 um
+
+``make targets-slice`` on the final database passes (56.07% utilization with
+4,702.7 um² of cells, 43.0 of taps and 2,889.2 of macros; 746 of 31,593 cells
+SLVT). Its altered copies for the slice (``make
+targets-altered-utilization-high``, ``-utilization-low`` and ``-slice-slvt``)
+fail as they must, at 56.70%, 55.30% and 40% SLVT.
+
