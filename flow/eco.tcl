@@ -72,11 +72,11 @@ foreach instance [$block getInsts] {
   lappend changed $instance
 }
 
-# Routing only the changed cells' nets again, with or without their neighbours' nets, stopped
-# the router on one read-data register pin that no edit came near (DRT-1231, slice-route-3),
-# with every other cell locked and the nearest new cell 6 um away. So once anything changed,
-# every signal wire is taken up and the whole slice is routed again on the guides that global
-# route left; clock nets keep their wires and so their balance.
+# Once anything changed, every signal wire is taken up and the whole slice is routed again on the
+# guides that global route left; clock nets keep their wires and so their balance. Routing only the
+# changed nets, with or without their neighbours', stopped on an untouched read-data register pin
+# (DRT-1231, slice-route-3). On that database the full route stopped there too, so the error is not
+# the edits' doing, but the full route is the one that routed the signed-off slice clean.
 set touched {}
 if {[llength $changed]} {
   foreach net [$block getNets] {

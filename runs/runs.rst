@@ -867,8 +867,19 @@ routing again on the kept guides.
 
 The stage now does that once anything changed (commit 88f1be6): every signal
 wire is taken up, clock nets keep theirs, and the whole slice is routed again
-on the guides of the incremental global route. slice-eco-4 runs that stage on
-the same database.
+on the guides of the incremental global route. slice-eco-4 ran that stage on
+the same database, with 31,157 nets routed again, and it failed the same way
+on the same pin, in its third iteration (648 and 214 markers before)::
+
+   [ERROR DRT-1231] Pin gen_bank\[1\].u_collar.read_data\[43\]$_DFF_P_/D does not have access point
+
+So on this database the error does not come from what the ECO changes: with
+every other cell locked, no new cell within 7 um and no wire left, the router
+still loses that one pin, which the first route of the same database reached.
+The cause was not found. The same stage ran clean on the rebuilt slice of
+slice-route-4 (below), which is the database that was signed off, and the
+failure on slice-route-3's database stays a known weakness of routing a
+routed database again.
 
 top-eval-3
 ----------
