@@ -37,6 +37,7 @@ include model/murphi/Makefile.inc
 include flow/flat/Makefile.inc
 include flow/targets.mk
 include flow/scan_chains.mk
+include flow/handoff.mk
 include tb/Makefile.inc
 include formal/mutants.mk
 

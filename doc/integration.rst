@@ -489,7 +489,9 @@ completed. Its predecessor passed in all three modes (slice-signoff-3, setup
 Views and corners
 -----------------
 
-The hand-off views are built by ``make signoff`` or by the stage targets below.
+The hand-off views are built by the stage targets below, and ``make handoff``
+collects them from the signed-off databases into ``build/handoff/`` with a
+manifest of every file's size, checksum, commit and run.
 The slow corner is SS, 0.63 V, 100 C, the typical corner TT, 0.7 V, 25 C, and
 the fast corner the kit's FF corner.
 
@@ -525,15 +527,15 @@ the fast corner the kit's FF corner.
      - ``func``, ``mbist`` and ``shift`` for each level, each read before the
        level's common file
    * - MBIST and scan chain descriptions
-     - *Giewont-HLU MBIST* and the scan chain description
-     -
+     - ``doc/mbist.rst``; ``make scan-chains``
+     - the scan chain descriptions are traced from the routed databases into
+       ``doc/``
 
-No hand-off view of the current design exists yet. The slice of the current
-RTL has no final database, since its ECO stage has not completed, and the top
-has not been rebuilt with it. The last complete slice views are those of
-slice-signoff-3 (commit dc32e99), from before the RTL was reopened.
-top-eval-3 used a preliminary abstract and slow and fast Liberty, written from
-the global-route database of slice-route-4 with placement parasitics.
+The slice's views are those of slice-signoff-4 (``make handoff-slice``). The
+top is not signed off, so ``make handoff-top``, and with it ``make handoff``,
+stops with the reason. top-eval-3 used a preliminary abstract and slow and
+fast Liberty, written from the global-route database of slice-route-4 with
+placement parasitics.
 
 Every figure that rests on the SRAM model is an estimate, because
 ``fakeram7_128x64`` has a typical-only Liberty and no layout:
