@@ -90,8 +90,8 @@ What is open:
   end's dispatch and MBIST logic), not at the slices' pins or the grid. See
   `runs/runs.rst`, top-eval-3 and top-eval-4.
 - The top has not been routed, signed off or run through flat timing, the IR
-  check or the scan simulation on the current design, and the hand-off views
-  and release 1.0 wait for it.
+  check or the scan simulation on the current design, and the top's hand-off
+  views and release 1.0 wait for it.
 - The ECO stage's router stopped on one untouched pin (DRT-1231) of the earlier
   slice database slice-route-3 whether it routed the changed nets or every
   net; the cause was not found, and the stage routed the signed-off slice
@@ -152,6 +152,11 @@ the RTL (`bench-altered`, about 9 minutes), the mutant proofs (`proofs`, with
 (`targets`, with `targets-altered`). Each `-altered` or `-bad` target runs its
 check on a deliberately broken input and must see it fail. It takes several
 hours and runs outside CI.
+
+`make handoff` collects the hand-off views of both levels from their signed-off
+databases into `build/handoff/`, with a manifest of every file's size,
+checksum, commit and run. Today only `make handoff-slice` completes; the top's
+part stops because the top is not signed off.
 
 Stage targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
 `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`,
