@@ -182,6 +182,15 @@ for information only.
      - 0
      - first detailed-route iteration: 7,339 markers
      - die 1,038.4 x 138.2 um
+   * - top-eval-4
+     - ba36ffd, placement density 0.30
+     - as top-eval-3, to global route and one route iteration
+     - -53.7 (global route)
+     - -471
+     - -55.0 (slow), -43.4 (fast)
+     - 0
+     - first detailed-route iteration: 5,528 markers
+     - die 1,038.4 x 138.2 um
 
 Trial synthesis and LOOKAHEAD
 -----------------------------
@@ -1059,3 +1068,53 @@ SLVT). Its altered copies for the slice (``make
 targets-altered-utilization-high``, ``-utilization-low`` and ``-slice-slvt``)
 fail as they must, at 56.70%, 55.30% and 40% SLVT.
 
+top-eval-4 and the first route iteration
+----------------------------------------
+
+top-route-3's detailed route took 3 hours 28 minutes from 7,554 markers in its
+first iteration. To see where such markers lie, only the first iteration was
+run (``detailed_route -droute_end_iter 0``) on the global-route database of
+top-eval-3, and its report was sorted by place (a script in the development
+folder, not part of the flow): 7,339 markers in 77 minutes at 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - top-eval-3 (placement density 0.60)
+     - top-eval-4 (0.30)
+   * - spine and spine gap (below the slices)
+     - 6,690 (M2 3,490, M3 1,508, M4 1,118)
+     - 4,821 (M2 2,744, M3 1,084, M4 605)
+   * - north port strip
+     - 638
+     - 633
+   * - west end, beside the first slice
+     - 11
+     - 74
+   * - first 100 um of the spine (dispatch, MBIST, response)
+     - 2,131
+     - 1,513
+   * - all
+     - 7,339
+     - 5,528
+
+The markers are in the spine's logic, mostly M2 end-of-line and short
+markers at pin access, and they follow the cell density: the first 100 um of
+the spine hold cells at 21% to 32% of the area and 29% of the markers, and
+the spine stages at 800 to 900 um (17% to 21%) most of the rest. Almost none
+are at the slices' north-edge pins, the port buffer strip or the grid's via
+stacks. The spine holds its 1,650 um² of cells at 9% on average, so there is
+room to spread them.
+
+top-eval-4 placed the same netlist at a target density of 0.30 instead of
+0.60 (set on the command line, not committed). The first iteration then left
+5,528 markers (-25%) in 37 minutes at 6 threads, with the same share in the
+spine. The 50 um bins' densities hardly changed, since the placer keeps the
+timing-driven clusters. Setup at global route after repair improved to
+-53.7 ps, but hold repair left ``disp_req_valid`` into ``disp_req_ready`` at
+-43.4 ps at the fast corner (RSZ-0064), the trade of top-eval-3 the other way
+round. The density alone does not remove the cause. The next top spreads the
+west end's logic over the spine (a region for the dispatch, MBIST and
+response logic longer than 100 um) and mends the dispatch hold at the load
+pin, and is judged again by this first iteration before a full route.

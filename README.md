@@ -87,8 +87,10 @@ What is open:
   to `disp_req_ready`; the next top places that delay at the load pin.
 - The top's first detailed-route iteration left 7,339 markers on the current
   design, 91% of them in the spine's dense logic (M2 to M4, most at the west
-  end's dispatch and MBIST logic), not at the slices' pins or the grid. See
-  `runs/runs.rst`, top-eval-3 and top-eval-4.
+  end's dispatch and MBIST logic), not at the slices' pins or the grid. Half
+  the placement density took it to 5,528 (top-eval-4); the next top spreads
+  the west end's logic further along the spine. See `runs/runs.rst`,
+  top-eval-3 and top-eval-4.
 - The top has not been routed, signed off or run through flat timing, the IR
   check or the scan simulation on the current design, and the top's hand-off
   views and release 1.0 wait for it.
