@@ -10,8 +10,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # core link, halo output and write input
-# The core abuts the north edge and takes 364 ps of each cycle.
-set core_budget 364
+# The core abuts the north edge and takes 364 ps of each cycle. The top's port buffer and the
+# on-chip variation on the top's deeper clock tree come out of the slice's share, so the slice
+# is timed with 100 ps more outside (about 85 ps measured at the top).
+set core_budget [expr {364 + 100}]
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
 set_input_delay {*}$outside -max $core_budget $core_inputs

@@ -102,6 +102,7 @@ module hlu_slice
   logic             advance;
   logic             issue_gate;
   logic             crossbar_valid;
+  logic             crossbar_next_valid;
   logic [511:0]     crossbar_data;
   logic [7:0]       crossbar_lane_valid;
   logic [47:0]      crossbar_lane_index;
@@ -277,6 +278,7 @@ module hlu_slice
     .lane_column    (lane_column),
     .read_data      (read_data),
     .out_valid      (crossbar_valid),
+    .next_data_valid (crossbar_next_valid),
     .out_data       (crossbar_data),
     .out_lane_valid (crossbar_lane_valid),
     .out_lane_index (crossbar_lane_index),
@@ -291,6 +293,7 @@ module hlu_slice
     .port_enable          (port_enable),
     .scan_en              (scan_en),
     .beat_valid           (crossbar_valid),
+    .next_data_valid      (crossbar_next_valid),
     .beat_data            (crossbar_data),
     .beat_lane_valid      (crossbar_lane_valid),
     .beat_lane_index      (crossbar_lane_index),

@@ -21,6 +21,7 @@ module hlu_slice_crossbar
   input  logic [63:0]      read_data [BANKS],
 
   output logic                     out_valid,
+  output logic                     next_data_valid,
   output logic [LANES*64-1:0]      out_data,
   output logic [LANES-1:0]         out_lane_valid,
   output logic [LANES*6-1:0]       out_lane_index,
@@ -109,6 +110,7 @@ module hlu_slice_crossbar
   end
 
   assign out_valid = data_valid & advance;
+  assign next_data_valid = advance ? sram_valid : data_valid;
   assign out_lane_valid = data_lane_valid;
   assign out_tag = data_tag;
   assign out_last = data_last;

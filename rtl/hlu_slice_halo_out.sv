@@ -2,7 +2,7 @@
 // the skid buffer is empty, and the read-data and SRAM stages stop two cycles after it,
 // when no further read can reach the SRAMs; the three beats still in flight at that
 // point fit in the three skid entries. core_halo_ready acts only on the output
-// register's clock-gate enables and on the few control flops here.
+// register's clock-gate enables, through one gate, and on the few control flops here.
 module hlu_slice_halo_out
   import hlu_slice_pkg::*;
 (
@@ -12,6 +12,7 @@ module hlu_slice_halo_out
   input  logic                scan_en,
 
   input  logic                beat_valid,
+  input  logic                next_data_valid,
   input  logic [LANES*64-1:0] beat_data,
   input  logic [LANES-1:0]    beat_lane_valid,
   input  logic [LANES*6-1:0]  beat_lane_index,
@@ -45,6 +46,10 @@ module hlu_slice_halo_out
   logic                  skid_used;
   logic                  output_free;
   logic                  output_load;
+  logic                  output_valid_next;
+  logic                  pending_next;
+  logic                  load_when_empty;
+  logic                  load_when_ready;
   logic                  push;
   logic                  pop;
   logic                  gate_delay;
@@ -56,10 +61,17 @@ module hlu_slice_halo_out
   // handshake
   assign skid_used = count != 2'd0;
   assign output_free = ~core_halo_valid | core_halo_ready;
-  assign output_load = output_free & (skid_used | beat_valid);
+  assign output_load = load_when_empty | (core_halo_ready & load_when_ready);
   assign pop = output_free & skid_used;
   assign push = beat_valid & (skid_used | ~output_free);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign output_valid_next = port_enable & (~output_free | skid_used | beat_valid);
+
+  // load terms of the output register, one cycle ahead
+  // output_load is (skid_used | beat_valid) & output_free. core_halo_ready comes late from
+  // the core and the output gates are clocked early, so both terms without core_halo_ready
+  // are registered from their next-cycle values and the port enters only the last gate.
+  assign pending_next = (count_next != 2'd0) | (next_data_valid & gate_delay);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -69,6 +81,8 @@ module hlu_slice_halo_out
       issue_gate <= 1'b1;
       gate_delay <= 1'b1;
       advance <= 1'b1;
+      load_when_empty <= 1'b0;
+      load_when_ready <= 1'b0;
     end else begin
       count <= count_next;
       if (pop) begin
@@ -80,6 +94,8 @@ module hlu_slice_halo_out
       issue_gate <= count_next == 2'd0;
       gate_delay <= issue_gate;
       advance <= gate_delay;
+      load_when_empty <= pending_next & ~output_valid_next;
+      load_when_ready <= pending_next;
     end
   end
 
@@ -155,7 +171,7 @@ module hlu_slice_halo_out
   end
 
   always_ff @(posedge clk) begin
-    core_halo_valid <= port_enable & (~output_free | skid_used | beat_valid);
+    core_halo_valid <= output_valid_next;
   end
 
   assign empty = ~core_halo_valid & ~skid_used;

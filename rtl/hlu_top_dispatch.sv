@@ -1,6 +1,6 @@
-// Dispatch decoder. Request packets enter a three-entry buffer whose ready is a
-// register at the port, and the packet at the head is decoded and retired in
-// order, at most one a cycle. A wave waits at the head while its slice has no
+// Dispatch decoder. Request packets are registered at the port, whose ready is a
+// register too, and move on into a three-entry buffer; the packet at the head is
+// decoded and retired in order, at most one a cycle. A wave waits at the head while its slice has no
 // credit, and a register read or an error waits for space in the response
 // queue, so every packet behind it waits as well. From a launch packet to the
 // end of the test no wave may cross the port, so ready is then raised only for
@@ -60,6 +60,12 @@ module hlu_top_dispatch (
   logic [PACKET_WIDTH-1:0] entry_packet [3];
   logic [2:0]              entry_launch;
   logic                    accept;
+  logic                    port_offer;
+  logic                    port_ready;
+  logic                    port_valid;
+  logic [PACKET_WIDTH-1:0] port_packet;
+  logic                    port_launch;
+  logic                    port_clk;
   logic                    offered_wave;
   logic                    offered_launch;
   logic                    launch_waiting;
@@ -82,22 +88,50 @@ module hlu_top_dispatch (
 
   assign accept = disp_req_valid & disp_req_ready;
 
+  // port register
+  // The link's inputs arrive late and must also be held long enough at the fast
+  // corner, so apart from the ready decision they reach only registers, with no
+  // gate in front. The packet is loaded whenever ready is high, and the offer and
+  // ready registered beside it tell whether it was taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_offer <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_offer <= disp_req_valid;
+      port_ready <= disp_req_ready;
+    end
+  end
+
+  assign port_valid = port_offer & port_ready;
+
+  hlu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (disp_req_ready),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_packet <= {disp_req_data[63:44], disp_req_data[0]};
+  end
+
+  assign port_launch = port_packet[20:9] == {KIND_WRITE, LAUNCH_REGISTER} & port_packet[0];
+
   // request buffer
-  // A free entry loads the port every cycle and only the count looks at
-  // disp_req_valid, which keeps the late input off the data enables.
   for (genvar index = 0; index < 3; index++) begin : gen_entry
     logic                    entry_clk;
     logic [PACKET_WIDTH-1:0] packet;
 
     hlu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (disp_req_ready & write_pointer[index]),
+      .enable      (port_valid & write_pointer[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      packet <= {disp_req_data[63:44], disp_req_data[0]};
+      packet <= port_packet;
     end
 
     assign entry_packet[index] = packet;
@@ -120,8 +154,8 @@ module hlu_top_dispatch (
       write_pointer <= 3'b001;
       read_pointer <= 3'b001;
     end else begin
-      count <= count + 2'(accept) - 2'(retire);
-      if (accept) begin
+      count <= count + 2'(port_valid) - 2'(retire);
+      if (port_valid) begin
         write_pointer <= {write_pointer[1:0], write_pointer[2]};
       end
       if (retire) begin
@@ -137,13 +171,15 @@ module hlu_top_dispatch (
 
   // port ready
   // disp_req_valid and disp_req_data arrive late, so the decision takes
-  // them in the last gates only. Room ignores this cycle's retire, which
-  // costs nothing at one packet a cycle with three entries.
+  // them in the last gates only. Ready stays high while the buffer and the
+  // port register hold at most two packets after this cycle's accept and
+  // retire, so that a packet taken in the next cycle still finds an entry;
+  // at one packet a cycle two are held, and ready never drops.
   assign offered_wave = disp_req_data[63:60] == KIND_WAVE;
   assign offered_launch = disp_req_data[63:52] == {KIND_WRITE, LAUNCH_REGISTER} & disp_req_data[0];
-  assign launch_waiting = |(entry_valid & entry_launch);
+  assign launch_waiting = |(entry_valid & entry_launch) | (port_valid & port_launch);
   assign blocked = mbist_running | launch_waiting;
-  assign room = (count <= 2'd1) | ((count == 2'd2) & ~accept);
+  assign room = {1'b0, count} + 3'(port_valid) + 3'(accept) - 3'(retire) <= 3'd2;
 
   // A launch write taken now, one still in the buffer, or a test running
   // holds back waves; the sender is expected to keep an offer that is not taken.

@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 
 # scan flops before placement, chains by placement
 swap_scan_flops
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 stitch_scan_chains $::env(TOP_SCAN_CHAINS) $::env(TOP_SCAN_MAX_LENGTH) $::env(TOP_BUILD)/scan_chains.txt \
   $::env(TOP_SCAN_FIRST)
 if {![check_setup -verbose]} {
