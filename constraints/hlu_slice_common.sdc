@@ -12,8 +12,9 @@ set outside [at_mean_arrival clk]
 # core link, halo output and write input
 # The core abuts the north edge and takes 364 ps of each cycle. The top's port buffer and the
 # on-chip variation on the top's deeper clock tree come out of the slice's share, so the slice
-# is timed with 100 ps more outside (about 85 ps measured at the top).
-set core_budget [expr {364 + 100}]
+# is timed with 130 ps more outside: core_halo_ready with 21 ps of slack in the slice missed by
+# 88.4 ps at the top (slice-signoff-4 and top-eval-5b), a share of 109 ps.
+set core_budget [expr {364 + 130}]
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
 set_input_delay {*}$outside -max $core_budget $core_inputs

@@ -193,9 +193,10 @@ A second pass over the specification, with the same method, found these.
      - high
      - The controller stops the distributor and waits until every credit
        has returned before it raises hold. The worst case, 18 waves queued
-       for slice 7 with writes competing, ends at about 2,000 cycles. The
-       measured mid-traffic runs took 1,865 to 2,353, within the 6,000
-       allowed.
+       for slice 7 with writes competing, ends at about 2,000 cycles. At
+       commit 5201230 the top bench's runs launched mid-traffic took 1,884
+       and 1,897 cycles (``+test=mbist_traffic``) and 2,136 with eight waves
+       queued for core 0 (``+test=mbist_review``), within the 6,000 allowed.
      - ``hlu_top_tb +test=mbist_traffic``, launched behind queued waves with
        writes offered
    * - 16
@@ -451,12 +452,15 @@ plan and the RTL. The reviewed cases that held are listed after the table.
        corner. Global route after repair left hold at -46.9 ps on
        ``disp_req_ready`` with setup out of room (top-cts-2).
      - high
-     - The request buffer has three entries. Ready is decided from the count
-       at the start of the cycle and this cycle's accept, without the retire,
-       and the port's inputs enter only its last gates. With the same tree,
-       global route after repair met hold at every input (+2.8 ps, fast
-       corner).
-     - ``hlu_top_tb``, every run; top-eval-1 at global route
+     - The request buffer was given three entries (commit 3938df4). Ready
+       was decided from the count at the start of the cycle and this cycle's
+       accept, without the retire, and the port's inputs entered only its
+       last gates. With the same tree, global route after repair met hold at
+       every input (+2.8 ps, fast corner). This ready rule applies to the
+       design before commit 5201230, which registers the request at the port
+       and decides ready as given in row 37.
+     - ``hlu_top_tb``, every run at commit 3938df4; top-eval-1 at global
+       route
    * - 32
      - ``disp_rsp_ready`` fed the response queues' pointers, the MBIST
        controller's finish and the output register's gate enable, all deep
@@ -464,8 +468,9 @@ plan and the RTL. The reviewed cases that held are listed after the table.
      - high
      - The output register loads only while ``disp_rsp_valid`` is low, so the
        input reaches two flops. A packet leaves at most every other cycle,
-       which the interface now states, and a test takes 1,462 cycles instead
-       of 1,440.
+       which the interface now states. A test took 1,462 cycles instead of
+       1,440 at commit 3938df4, and takes 1,463 with the port register of
+       row 37 (top bench at commit 5201230).
      - ``hlu_top_tb``, response gap check in every run
    * - 33
      - ``core_halo_ready`` ended at the slice's output clock gate, clocked
@@ -497,12 +502,69 @@ plan and the RTL. The reviewed cases that held are listed after the table.
      - The freeze is reopened for rows 31 to 34, with the reports that call
        for them. The slice is rebuilt and signed off again, and the top is
        rebuilt with its new views.
-     - *open*: ``signoff run signoff/hlu_slice.toml`` on the rebuilt slice
+     - slice-signoff-4 (commit 3918df0) for rows 31 to 34; row 36 changes
+       the slice again (*open*: slice-signoff-5)
 
-Cases that held: the request buffer's count never passes 3 (worked by
-induction and in 300,000 random cycles with 2,964 launches), three packets
-taken while the head is stuck, accept and retire at each count, one packet a
-cycle with waves always retiring, a launch followed at once by a wave, each
-port's reset one cycle ahead of its logic, registered ``result_sent`` against
-the readback's end, response order and fail bits, and every new clock gate's
-test enable on ``scan_en``.
+Cases that held, worked on the design of commit 3938df4: the request
+buffer's count never passes 3 (by induction and in 300,000 random cycles with
+2,964 launches), three packets taken while the head is stuck, accept and
+retire at each count, one packet a cycle with waves always retiring, a launch
+followed at once by a wave, each port's reset one cycle ahead of its logic,
+registered ``result_sent`` against the readback's end, response order and
+fail bits, and every new clock gate's test enable on ``scan_en``. The first
+five cases, the count check among them, apply to the request buffer and ready
+rule of that commit, from before the port register of row 37 (commit
+5201230).
+
+Findings of the top's global route
+----------------------------------
+
+Two port paths still missed setup at the top in top-eval-3 (commit ba36ffd,
+global route), after the changes of rows 31 to 34. Both are changed at commit
+5201230.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - ``core_halo_ready`` still reached the output clock gates of row 33
+       through an OR2, an AND2 and an AO21, and the tree clocks those gates
+       about 120 ps ahead of the port registers. slice-signoff-4 left the path
+       21 ps inside the slice, and the top, which adds its port buffer (about
+       19 ps) and 5% OCV on its deeper clock tree, missed it by up to 84.7 ps
+       (top-eval-3, global route).
+     - high
+     - The output register loads on ``load_when_empty | (core_halo_ready &
+       load_when_ready)``, where both terms are registers loaded with their
+       next-cycle values, so the port enters through an inverter and an
+       OAI21. The port behaves as before (commit 5201230). The slice's
+       constraints give the core link 494 ps outside, the specification's
+       364 ps and 130 ps for the top's share, which came to 109 ps against
+       slice-signoff-4's views (top-eval-5b).
+     - ``hlu_slice_tb`` and ``hlu_top_tb``, every run at commit 5201230,
+       for the function; *open*: slice-signoff-5 and the next top run, for
+       the path
+   * - 37
+     - The top's port references get no clock reconvergence credit, so a
+       dispatch input path needs at least about 80 ps at the fast corner and
+       at most about 310 ps at the slow one. Hold repair padded the inputs
+       where they fed registers and logic alike, and left setup at -66.7 ps
+       from ``disp_req_valid`` into the write pointer and -37.2 ps from
+       ``disp_req_data`` into ``disp_req_ready`` (top-eval-3, global route).
+     - high
+     - The request is registered at the port (offer, ready and packet) before
+       it is counted or buffered, and only the ready decision still takes the
+       inputs through gates. Ready now counts the port register and this
+       cycle's retire, in place of the rule of row 31, and never drops at one
+       packet a cycle. Before hold repair the top's flow puts the register
+       pins of such an input behind a buffer of their own. Acceptance to
+       decode takes one cycle more (MBIST 1,463 cycles, halo latency 18 at
+       slice 7, top bench at commit 5201230).
+     - ``hlu_top_tb``, every run at commit 5201230, for the function;
+       *open*: the top's timing on the next top run

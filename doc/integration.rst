@@ -226,23 +226,29 @@ levels, since their drops add. Both levels read the drop at the typical corner
      - last reading
    * - slice
      - 0.8%, 5.6 mV
-     - 0.683% VDD, 0.690% VSS in slice-signoff-3 *(estimate)*
+     - 0.690% on the worse rail in slice-signoff-4 *(estimate)*
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
-     - early, on the placed top of top-route-3: 0.847% VDD, 0.829% VSS
-       *(estimate)*; sign-off on the routed top of top-signoff-1, old grid:
-       3.20% VDD, VSS not fed at one north-edge cell
+     - early, on the placed top of top-route-3 with each slice at the
+       40.24 mW of slice-signoff-3: 0.847% VDD, 0.829% VSS *(estimate)*;
+       sign-off on the routed top of top-signoff-1, old grid: 3.20% VDD, VSS
+       not fed at one north-edge cell
 
-The top's analyses count each slice at 40.24 mW, about 57 mA *(estimate)*: its
+The top's analyses count each slice at 42.33 mW, about 60 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
-16.24 mW that slice-signoff-3 measured on the workload. The top's sign-off
+18.33 mW that slice-signoff-4 measured on the workload. The top's sign-off
 configuration holds this figure under ``[power]``, and the early IR run
 (``make top-ir-early``) stops when it no longer follows the slice's run. The
 slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
-its drop at 65.1 mW, above the figure that the top uses. The top's own cells
-draw 8.4 mW on the workload (top-signoff-1). Neither analysis has been run on
-the current outline.
+its drop at 67.19 mW, 48.86 mW of it in the banks and 18.33 mW in the other
+cells, above the figure that the top uses. The top's own cells draw 8.4 mW on
+the workload (top-signoff-1). The top's analyses have not been run on its
+current outline.
+
+The slice figures here are those of slice-signoff-4 (commit 3918df0). A slice
+run on the changed RTL of commit 5201230 is under way and has not been signed
+off.
 
 Clocking
 --------
@@ -350,16 +356,16 @@ at the slow corner and hold at the fast one. It is not a sign-off figure.
    * - slice
      - core-link inputs: ``core_halo_ready``, ``core_wr_valid``,
        ``core_wr_quad``, ``core_wr_mask``, ``core_wr_data``
-     - 364 / 0 ps
-     - 364 / 0 ps
+     - 494 / 0 ps (the specification's 364 ps and 130 ps for the top)
+     - 494 / 0 ps
      -
      -
    * - slice
      - core-link outputs: ``core_halo_valid``, ``core_halo_data``,
        ``core_halo_lane_valid``, ``core_halo_lane_index``, ``core_halo_tag``,
        ``core_halo_last``, ``core_wr_ready``
-     - 364 / 0 ps
-     - 364 / 0 ps
+     - 494 / 0 ps (the specification's 364 ps and 130 ps for the top)
+     - 494 / 0 ps
      - 4 fF
      -
    * - slice
@@ -441,12 +447,20 @@ In top-eval-3 hold is met at every endpoint (worst +6.0 ps at the fast corner,
 +14.8 ps at the slow one), and the worst setup slack is -84.7 ps, on
 ``core_halo_ready``. On ``disp_req_valid`` hold repair put two ``HB4xp67``
 cells in series ahead of its fan-out, 233 ps together at the slow corner, and
-the request buffer's pointers then miss setup. The hold that the input needs is
-about 45 ps, so the repair has to move to the short branches. ``core_halo_ready``
-drives the enables of the slice's halo output clock gates, whose clocks run
-ahead of the slice's registers, and the top adds its port buffer (19 ps), the
-slices' lead over the top's mean and OCV on clock paths that share nothing.
-It needs a change to the slice's RTL (*Giewont-HLU runs*, section top-eval-3).
+the request buffer's pointers then missed setup. ``core_halo_ready`` drove the
+enables of the slice's halo output clock gates, whose clocks run ahead of the
+slice's registers, and the top adds its port buffer (19 ps), the slices' lead
+over the top's mean and OCV on clock paths that share nothing (*Giewont-HLU
+runs*, section top-eval-3).
+
+Commit 5201230 changes both paths, and a top built from it has not been timed
+yet. The dispatch request is registered at the port, so apart from the ready
+decision the dispatch inputs reach only registers, and the top's flow gives
+those register pins a buffer of their own before hold repair. In the slice,
+``core_halo_ready`` reaches the halo output's clock gates through one gate,
+and the slice's own constraints include the top's share of the core link
+(*Giewont-HLU design plan*, sections Halo output and skid buffer, and Dispatch
+decoder and configuration registers).
 
 Where the levels differ
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,13 +471,18 @@ view, which carries the slice's internal paths from its clock pin but none of
 its budgets. For the ports that the integrator sees, the top's check is the one
 that binds:
 
-* Core link. Both levels give the core 364 ps. At the top the port buffer and
-  the wire to the slice pin, the slices' lead over the top's mean and OCV on the
-  clock paths that part in the trunk all come out of the slice's share, so the
-  top's check is tighter than the slice's own. A slice that meets its own check
-  by a little can miss at the top, and ``core_halo_ready`` does: the slice's
-  own timing at global route leaves the path 24 ps, and the top misses it by up
-  to 84.7 ps (top-eval-3).
+* Core link. The top gives the core the specification's 364 ps. At the top the
+  port buffer and the wire to the slice pin, the slices' lead over the top's
+  mean and OCV on the clock paths that part in the trunk all come out of the
+  slice's share. The slice's own constraints therefore give the outside 494 ps,
+  130 ps more than the specification's 364 ps, which is a lower bound for the
+  slice's budget. The share is the port buffer (about 19 ps) and its wire, 5%
+  OCV on the 440 ps by which the top's clock latency at the slow corner
+  exceeds the slice's, on both the launch and the capture side, and the
+  slices' registers ahead of the top's mean. With 364 ps at both levels,
+  slice-signoff-4 left ``core_halo_ready`` 21 ps inside the slice, and the
+  same slice's views missed it by 88.4 ps at the top's global route
+  (top-eval-5b), a share of 109 ps.
 * Spine ports. The slice gives 40% of the period (363.6 ps) to the outside.
   At the top these pins are driven and read by the spine register at the
   slice's position, and the top's run times those paths through the slice
@@ -472,9 +491,9 @@ that binds:
   leaves at the slice pins is to be read from flat timing on the final top,
   which has not been run on the current design. The last flat run, on
   top-route-1, failed in every mode.
-* Shift. The slice keeps its functional 364 ps on the core link in ``shift``,
+* Shift. The slice keeps its functional 494 ps on the core link in ``shift``,
   while the top gives every port the tester's 4,000 ps. The top's pins are held
-  to the 4,000 ps, and the slice's 364 ps binds only the slice's own run.
+  to the 4,000 ps, and the slice's 494 ps binds only the slice's own run.
 * Loads. The top's core-link outputs see 4 fF, as the slice's do, because the
   top's port buffer drives the abutting core. The dispatch and scan outputs see
   10 fF, for the long way to the cluster scheduler and the tester.
@@ -482,9 +501,9 @@ that binds:
 Not measured yet on the current design: slack at the top's outputs, at the
 ``coreN_wr_*`` inputs and at the scan ports, the ``mbist`` and ``shift`` modes
 at the top, and every figure after global route (detailed route, extraction and
-sign-off). The current slice has no per-port slack, since its ECO stage has not
-completed. Its predecessor passed in all three modes (slice-signoff-3, setup
-+8.3 ps, hold +4.7 ps), on the RTL from before the halo output's clock gates.
+sign-off). The slice of the current commit has no sign-off run yet. Its
+predecessor passed in all three modes (slice-signoff-4, commit 3918df0, setup
++9.8 ps, hold +2.3 ps), on the RTL and constraints from before commit 5201230.
 
 Views and corners
 -----------------
@@ -559,14 +578,10 @@ its figure. Its keys at this commit:
 
    * - key
      - open item
-   * - ``targets-slice-utilization``
-     - 56.32% utilization on the routed slice of commit dc32e99 against 56%;
-       the rebuilt slice reads 55.2% after detailed routing (slice-route-3),
-       but the target check has not run on its final database
    * - ``hlu_top:slack``
      - setup -149.2 ps and hold -40.2 ps (slow) and -21.2 ps (fast) in
-       top-signoff-1; top-route-3 reads setup -80.2 ps and hold -46.9 ps (fast)
-       in the flow's extracted report
+       top-signoff-1; top-route-3 reads setup -80.2 ps and hold -23.4 ps
+       (slow) and -46.9 ps (fast) in the flow's extracted report
    * - ``hlu_top:electrical``
      - 42 slew misses at the slow corner, worst 0.458 ns against 0.32 ns
    * - ``hlu_top:clocks``
@@ -587,11 +602,19 @@ its figure. Its keys at this commit:
      - ``runs/signoff.csv`` has no row for the top, since top-signoff-1 ran
        without ``--record``
    * - ``targets-ir-sum``
-     - the levels' drops add to 3.88% on VDD against 3%; VSS is not fed at one
-       top cell
-   * - ``slice-resignoff``
-     - the slice's RTL changed after slice-signoff-3; the rebuilt slice has no
-       final database, views or sign-off run
+     - the levels' drops add to 3.883% on VDD (0.683% in the slice, 3.201% at
+       the top) against 3%; VSS reads 210.74%, at one top cell that no bump
+       feeds
    * - ``top-rebuild``
-     - the top of the current commit has not been built with the rebuilt
-       slice's views and the new dispatch RTL
+     - the top of the current commit has not been routed. top-route-3 is the
+       design of commit bd9c5d0 with the slice of slice-signoff-3. top-eval-3
+       (commit ba36ffd, preliminary slice views, global route) meets hold
+       everywhere but misses setup on ``core_halo_ready`` into every slice
+       (-78.9 to -84.7 ps), ``disp_req_valid`` (-66.7 ps) and
+       ``disp_req_data`` (-37.2 ps)
+   * - ``limits-sram-power``
+     - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
+       Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where
+       the specification says 3 mW. The slice's drop still passes (0.690%
+       against 0.8% in slice-signoff-3), and the top counts each slice at
+       3 mW per SRAM plus its measured logic

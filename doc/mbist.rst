@@ -176,21 +176,26 @@ by step. L is the edge at which the launch packet is transferred.
 ============================  ========  ======  ===================================================
 step                          from      cycles  what sets it
 ============================  ========  ======  ===================================================
-decode                        L         1       the request buffer decodes its head a cycle after
-                                                the transfer
-credits home                  L + 1     1       registered credit count
-windows delivered             L + 2     3       at least 2 cycles of wait for the delivered flags,
+decode                        L         2       the port register takes the packet at L and the
+                                                request buffer at L + 1, and the head is decoded
+                                                in the cycle after
+credits home                  L + 2     1       registered credit count
+windows delivered             L + 3     3       at least 2 cycles of wait for the delivered flags,
                                                 which come back a cycle behind the credits
-hold and idle                 L + 5     25      24 cycles of wait. The hold reaches slice 7 in 9
-                                                cycles and its idle flag is back at L + 23
-M0 to M5                      L + 30    1,280   one operation a cycle, as in the element table
-drain                         L + 1310  9       the first readback request leaves 10 cycles after
+hold and idle                 L + 6     25      24 cycles of wait. The hold reaches slice 7 in 9
+                                                cycles and its idle flag is back at L + 24
+M0 to M5                      L + 31    1,280   one operation a cycle, as in the element table
+drain                         L + 1311  9       the first readback request leaves 10 cycles after
                                                 the last operation, 5 more than a slice needs
-readback                      L + 1319  143     first result transferred 8 cycles after, then one
+readback                      L + 1320  143     first result transferred 8 cycles after, then one
                                                 packet every other cycle, and 9 cycles lost where
                                                 the readback moves on to slices 5, 6 and 7
-total                                   1,462
+total                                   1,463
 ============================  ========  ======  ===================================================
+
+The port register of the dispatch link (commit 5201230) added the second
+cycle of the decode step. Every later step is as it was at commit 89119d9,
+which took 1,462 cycles.
 
 The readback loses 1, 3 and 5 cycles where it moves on to slices 5, 6 and 7.
 Their results take 16, 18 and 20 cycles from the request to the output
@@ -200,27 +205,31 @@ other cycle. A register response that competes for the port, or
 takes.
 
 Traffic at the launch delays only the start of the hold. The hold is raised
-at L + 5 or, for each slice *n* that still owes windows, *n* + 3 cycles after
+at L + 6 or, for each slice *n* that still owes windows, *n* + 3 cycles after
 the transfer of its last beat, whichever is later. Everything after it takes
 the same 1,457 cycles. Writes accepted as the hold arrives delay a slice's
 idle flag by at most 4 cycles, and even at slice 7 the flag is then back
 within the 24-cycle wait.
 
-The top testbench's runs at commit 89119d9 (``hlu_top_tb +test=mbist`` and
+The top testbench's runs at commit 5201230 (``hlu_top_tb +test=mbist`` and
 ``+test=mbist_review +seed=11``, both BENCH PASS) print these counts:
 
 =================================================================  ======
 case                                                               cycles
 =================================================================  ======
-no traffic, each of the six tests of ``+test=mbist``               1,462
-a wave for core 7 one edge before the launch, three trials         1,491
+no traffic, each of the six tests of ``+test=mbist``               1,463
+a wave for core 7 one edge before the launch, three trials         1,492
 core 2 taking beats only after its writes, last beat at L + 71     1,533
 eight windows queued for core 0, ``core0_halo_ready`` low for 600  2,136
 =================================================================  ======
 
-The two middle rows agree with the rule above: slice 7's last beat at L + 24
-gives 1,462 + 29, and slice 2's at L + 71 gives 1,462 + 71. The run with core 0
-does not print its last beat, so it is not checked against the rule.
+The two middle rows agree with the rule above: slice 7's last beat at L + 25
+gives 1,463 + 29, and slice 2's at L + 71 gives 1,463 + 70. The run with core 0
+does not print its last beat, so it is not checked against the rule. At commit
+89119d9 the first three rows read 1,462, 1,491 and 1,533. The wave for core 7
+now reaches its slice a cycle later, so its last beat moved from L + 24 to
+L + 25. In the core 2 case the hold waits for a last beat that the core's own
+writes set at L + 71, so that count did not change.
 
 Faults in the testbench
 -----------------------

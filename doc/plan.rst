@@ -264,13 +264,29 @@ of 3 entries of 577 bits (data, lane valid bits, lane indices, tag and last
 flag). ``core_halo_ready`` acts only on the clock-gate enables of the output
 register and on the few flops that control the skid buffer. The output
 register has one clock gate for each lane and one for the tag, so that each
-gate drives about 70 flops and the tree clocks it close to the port
-registers. With one gate for all of them the tree placed it some 200 ps
-earlier, and ``core_halo_ready`` missed its enable at the top. The skid entry
-at the tail takes every beat, whether it is pushed or not, so its enable
-does not depend on ``core_halo_ready`` either. A beat that goes straight to
-the output register leaves the tail where it was, and the entry is written
-again by the next beat.
+gate drives about 70 flops. With one gate for all of them the tree placed it
+some 200 ps ahead of the port registers. The skid entry at the tail takes
+every beat, whether it is pushed or not, so its enable does not depend on
+``core_halo_ready`` either. A beat that goes straight to the output register
+leaves the tail where it was, and the entry is written again by the next beat.
+
+Even the per-lane gates are clocked about 120 ps ahead of the port registers,
+which leaves the path from ``core_halo_ready`` to their enables little time. In
+slice-signoff-4 (commit 3918df0) it had 21 ps of slack inside the slice, with
+337 ps of data path from the port and 42 ps of ICG setup. The top adds its
+port buffer (about 19 ps) and 5% OCV on its deeper clock tree, and top-eval-3
+(commit ba36ffd, global route) missed the path by 78.9 to 84.7 ps. The port
+therefore enters the enables through one gate. The output register loads on
+``load_when_empty | (core_halo_ready & load_when_ready)``, where both terms
+are registers loaded with their next-cycle values. ``load_when_ready`` is set
+when a beat will be waiting (in the skid buffer, or arriving from the
+crossbar, which gives ``next_data_valid`` for this), and ``load_when_empty``
+when, in addition, ``core_halo_valid`` will be low. This is the former
+``(skid_used | beat_valid) & (~core_halo_valid | core_halo_ready)`` in every
+cycle, so the port behaves as before. After synthesis of commit 5201230 the
+port reaches the gates through one inverter and one OAI21, where it went
+through an OR2, an AND2 and an AO21 before. The slice's own constraints now
+also count the top's share of the core link, as given under Budgets.
 
 The scheduler issues only while the skid buffer is empty, and the SRAM and
 read-data stages hold two cycles after the skid buffer first takes a beat.
@@ -371,22 +387,38 @@ its south edge.
 Dispatch decoder and configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Request packets enter on ``disp_req_*`` at the west end into a three-entry
-buffer, whose ready is a register at the port. The buffer keeps only the
-fields that the decoder uses (kind, bits 59:52, the tag and bit 0). The packet
-at the head is decoded and retired in order, at most one a cycle. The kind
-field selects a wave request, a register write or a register read, as listed in
-*Giewont-HLU interface*, sections Request packets and Configuration registers.
+Request packets enter on ``disp_req_*`` at the west end. A packet is
+registered at the port, together with the offer and the port's ready, and
+moves on into a three-entry buffer in the next cycle. The port register and
+the buffer keep only the fields that the decoder uses (kind, bits 59:52, the
+tag and bit 0). The packet at the head is decoded and retired in order, at
+most one a cycle. The kind field selects a wave request, a register write or a
+register read, as listed in *Giewont-HLU interface*, sections Request packets
+and Configuration registers.
 A wave waits at the head while its slice has no credit and while MBIST runs,
 and a register read or an error waits for room in the response queue. The
 packets behind it wait with it.
 
-``disp_req_valid`` and ``disp_req_data`` arrive 500 ps into the cycle, and
-flops one gate from the port need hold delay there, so the inputs reach the
-ready register only through its last few gates. Ready is decided from the
-count at the start of the cycle and this cycle's accept, without the head's
-retire. The third entry covers that, so the port still takes a packet every
-cycle while the head retires every cycle.
+``disp_req_valid`` and ``disp_req_data`` arrive 500 ps into the cycle. The
+top's port references get no clock reconvergence credit, so a path from these
+inputs must take at least about 80 ps at the fast corner, for hold, and at most
+about 310 ps at the slow corner, for setup. When the inputs fed both registers
+and logic, hold repair padded the shared input nets, and top-eval-3 (commit
+ba36ffd, global route) was left at -66.7 ps of setup from ``disp_req_valid``
+into the write pointer and -37.2 ps from ``disp_req_data`` into
+``disp_req_ready``. Apart from the ready decision, the inputs now reach only the
+port registers, with no gate in front. The packet register loads whenever ready
+is high, and the offer and ready registered beside it tell the buffer in the
+next cycle whether the packet was taken. Before hold repair the top's flow moves
+the register pins of an input that also feeds logic behind a buffer of their
+own, because hold repair pads a net only where every load keeps its setup
+slack. The padding on that branch then delays nothing else.
+
+The ready decision still takes the inputs, in its last few gates. Ready
+stays high while the buffer and the port register will hold at most two
+packets after this cycle's accept and retire, so a packet taken in the next
+cycle still finds an entry. At one packet a cycle two are held, and ready never
+drops. The port register costs one cycle from acceptance to decode.
 
 An error is counted in ``ERROR_COUNT`` when its packet retires at the head.
 Packets retire in order, so any later read of the register includes it.
@@ -440,9 +472,10 @@ until the slice itself falls behind. A busy slice holds only its own queue, and
 the others keep receiving waves until a wave for the busy slice reaches the
 head of the dispatch buffer.
 
-A wave packet accepted on ``disp_req_*`` at edge a reaches slice N's wave port
-at a+3+N, so the first beat of an uncontended window leaves slice N
-10 + N cycles after the packet (*measured*, 17 cycles at slice 7).
+A wave packet accepted on ``disp_req_*`` at edge a is in the request buffer at
+a+1 and reaches slice N's wave port at a+4+N, so the first beat of an
+uncontended window leaves slice N 11 + N cycles after the packet (*measured*,
+18 cycles at slice 7 in the top bench at commit 5201230).
 
 MBIST controller
 ~~~~~~~~~~~~~~~~
@@ -482,27 +515,38 @@ proceeds in these steps:
    slices clear their trackers and reopen.
 
 The budget is 6,000 cycles from the launch packet's transfer to the last result,
-with the cores accepting beats and ``disp_rsp_ready`` high:
+with the cores accepting beats and ``disp_rsp_ready`` high. The top bench at
+commit 5201230 measures:
 
 ==============================  =====================  ==================================
 case                            cycles (*measured*)    where the cycles go
 ==============================  =====================  ==================================
-no traffic, response ready      1,462                  about 2 to start, 1 for the
-                                                       credits, 25 of hold, 1,280 of
-                                                       March C-, 9 of drain, 146 for
-                                                       readback and sending, at one
-                                                       packet every other cycle
+no traffic, response ready      1,463                  2 to decode the launch through the
+                                                       port register, 1 for the credits,
+                                                       3 for the delivered flags, 25 of
+                                                       hold, 1,280 of March C-, 9 of
+                                                       drain, 143 for readback and
+                                                       sending, at one packet every
+                                                       other cycle
 no traffic, response ready 50%  not measured since     the results wait at the port
                                 the response change
-launched mid-traffic            1,882 to 2,136         waves queued before the launch are
-                                                       delivered first, with the cores at
-                                                       80% halo ready and writes offered
+launched behind 40 waves        1,884 and 1,897        ``+test=mbist_traffic``, seeds 3
+                                                       and 7. The waves are delivered
+                                                       first, with writes offered on every
+                                                       core and the cores at 80% halo
+                                                       ready, then at 10% for the 400
+                                                       cycles after the launch
+8 waves queued for core 0       2,136                  ``+test=mbist_review``, seed 11.
+                                                       ``core0_halo_ready`` is low while
+                                                       the waves queue, for 300 cycles
+                                                       after the launch, and for 300
+                                                       more with two windows left
 ==============================  =====================  ==================================
 
 The worst case with ready cores is a full queue at slice 7 with writes
 competing: 20 windows (18 queued, one waiting in the request register and one
 being scheduled), each at most 18 cycles with alternating writes plus about 8
-of tracker wait. That adds about 520 cycles to the 1,462, about 2,000 in all,
+of tracker wait. That adds about 520 cycles to the 1,463, about 2,000 in all,
 and the measured mid-traffic runs, with halo back-pressure added, stay below
 2,400, well inside 6,000.
 
@@ -624,31 +668,49 @@ mode       period  what it times
 
 ``clk`` enters the top at the middle of its south edge. Port budgets count
 from the mean clock arrival at the registers of each level, so a slice's
-registers must meet the top's. The slice's view states its internal latency
-(281 ps to the latest register at the slow corner, 172 ps at the fast one),
-and the top's tree builder, left to itself, puts the slices and the top's clock
-gates on one macro tree and clocks the top's own registers up to 500 ps after
-the slices. Left to itself on the 1,000 um strip, it also gathered sinks
-hundreds of um apart under one leaf, with 230 ps of skew. So the top's clock is
-built in three steps:
+registers must meet the top's. A slice's latest register lies behind its
+clock pin by the internal latency that its view states (295.4 ps at the slow
+corner and 179.2 ps at the fast one in the preliminary view of top-eval-3), so
+a slice must take its clock well ahead of the top's own registers. Left to itself, the tree builder
+put the slices on one macro tree with the top's clock gates, gathered sinks far
+apart along the strip under one leaf, and balanced with delay buffers and long
+wires that scale apart between the corners. The top's clock is therefore built
+as follows, with one buffer type, ``BUFx12f``, in the trunk, the region taps
+and every delay chain, so that the clock paths of the slices and of the
+regions scale alike between the corners:
 
-* the top's registers and clock gates are split by position into 16 regions of
-  equal width along the spine, each behind a tap buffer at its sinks' centre,
-  and the tree builder balances the taps as it balances clock gates, with the
-  slices' clock pins disconnected;
-* every tap then gets a chain of ``BUFx4`` in front of it, long enough that the
-  regions' mean arrivals agree within half a buffer and lag the tree by about
-  six buffers more;
-* each slice takes its clock from the tree net of the nearest tap, ahead of
-  that tap's chain, through a short ``BUFx4`` chain beside its clock pin. The
-  chain is set so that the slice's latest register leads the top's mean
-  arrival by 5 ps, on average over the slow and the fast corner.
+* The top's registers and clock gates are split by position into 16 regions of
+  equal width along the spine, each behind a tap buffer at its sinks' centre.
+  The tree builder builds and balances the tree below each tap, with the
+  slices' clock pins disconnected.
+* The builder's tree above the taps is taken out again, and a trunk of
+  ``BUFx12f`` is built in its place. It is a binary tree from a root buffer at
+  the ``clk`` pin to the middle of every region, on a line 7.5 um above the
+  south edge, with repeaters at most 70 um apart and the same number of them
+  on every branch of a level. Every region therefore sees the same buffers and
+  the same wire lengths.
+* Each tap is held back behind its trunk leaf by a delay chain of ``BUFx12f``.
+  The chain is long enough that the mean arrival of the region's registers,
+  averaged over the slow and the fast corner, comes within half a buffer of a
+  common target, 5 ps and two buffers behind the latest slice register. The
+  two buffers leave room for the slices' own chains.
+* Each slice takes its clock from the trunk leaf nearest its clock pin, ahead
+  of that region's delay chain, through a chain of ``BUFx12f`` of its own
+  beside the pin. The chain is set so that the slice's latest register leads
+  the top's mean arrival by 5 ps, on average over the slow and the fast
+  corner.
 
 A slice's clock path and that of the top's registers near it therefore part
-only at the tap, and both branches are chains of like buffers, so they scale
-alike between corners: on the placed top every slice comes within 18 ps of
-its target at both corners (*measured*, top-cts-2). The slices' own tree is
-part of their view, which scales a little apart from the buffers.
+only at the trunk leaf, and both go on through chains of the same buffer, so
+they scale alike between the corners. The slices' own trees are part of their
+views and scale a little apart from the buffers, which is why the lead is set
+on the average of the two corners. In top-eval-3 (commit ba36ffd, global
+route, preliminary slice views) the trunk had 40 buffers, each region chain
+9 to 12 and each slice chain 2. The region means came within 7 ps of their
+target on the average of the corners, and the top's registers lay within
+40 ps of their mean at the slow corner and 20 ps at the fast one. Each slice's
+latest register was 12 to 18 ps ahead of the top's mean at the slow corner and
+4 to 8 ps at the fast one (*measured*, top-eval-3).
 
 The SRAMs are clocked ahead of their collar registers, on a branch of their own
 that taps the slice's tree earlier. Their model asks 50 ps of hold on every
@@ -794,6 +856,11 @@ and MBIST controller sit at the west end of the spine, where the dispatch link
 enters on the west edge. The top routes on M1 to M7 and keeps M8 and M9 for
 power.
 
+The top's cells are placed at a target density of 0.30 with routability-driven
+placement (commit 5201230). At 0.60 the first detailed-route iteration on the
+database of top-eval-3 left 7,339 markers, 91% of them in the spine, and the
+same netlist at 0.30 left 5,528 (top-eval-4).
+
 Power
 -----
 
@@ -894,17 +961,28 @@ period                  909 ps, less 27 ps setup    a register-to-register path 
                         uncertainty and 5% OCV      27 - 25) / 1.05 = 816 ps of cells and wire,
                                                     with 25 ps setup
 core link               364 ps outside at each      every core-link port is registered inside
-                        end, at both levels         the slice, which leaves 518 ps inside the
-                                                    cycle. In flat timing the top's port buffer
-                                                    and about 4 um of wire, some 20 ps
-                                                    *(estimate)*, come out of the slice's share
+                        end for the core. The       the slice. The top's share comes out of the
+                        slice's constraints         slice's side, so the slice is timed with
+                        time it with 494 ps         130 ps more than the specification's 364 ps,
+                                                    which leaves 388 ps inside the cycle. The
+                                                    share is the top's port buffer (about
+                                                    19 ps), its wire, 5% OCV on the 440 ps by
+                                                    which the top's clock latency at SS exceeds
+                                                    the slice's, on the launch and the capture
+                                                    side, and the slices' registers ahead of
+                                                    the top's mean: ``core_halo_ready`` with
+                                                    21 ps in slice-signoff-4 missed by 88.4 ps
+                                                    in top-eval-5b, a share of 109 ps
 slice spine ports       40% of the period, 364 ps,  ``rst_n``, ``wave_*``, ``bist_*`` and
                         outside                     ``scan_*``. The top drives and takes them at
                                                     the spine register of the slice's position.
                                                     ``rst_n`` reaches the north-edge handshake
                                                     flops within the remaining 518 ps
-dispatch link           500 ps outside              into the buffer entries and the ready
-                                                    register at the west end, 382 ps inside
+dispatch link           500 ps outside              into the port registers and the ready
+                                                    register at the west end, 382 ps inside,
+                                                    with the hold and setup window given under
+                                                    Dispatch decoder and configuration
+                                                    registers
 SRAM read               218 ps clock to output,     into the read-data register next to the
                         240 ps derated              bank. The 80 ps early SRAM clock at SS
                         *(estimate)*                leaves about 690 ps for the wire
@@ -914,8 +992,9 @@ SRAM inputs             50 ps setup and hold, 55    straight from the collar reg
 halo latency            8 cycles allowed            7 *measured*, one register to spare
 window rate             9 cycles per interior       9.00 *measured*, 9 pixels in the busiest
                         window                      bank
-MBIST                   6,000 cycles allowed        1,462 *measured* without traffic, up to
-                                                    2,136 launched mid-traffic
+MBIST                   6,000 cycles allowed        1,463 *measured* without traffic, up to
+                                                    2,136 launched mid-traffic (top bench,
+                                                    commit 5201230)
 IR drop                 0.8% slice, 2.2% top        5.6 mV and 15.4 mV of the typical corner's
                                                     0.7 V, read as stated under Power
 utilization             56% of the slice core,      read as stated under Floorplan; the outline

@@ -2029,6 +2029,134 @@ module hlu_top_tb;
     expect_totals(3, 9, 0, 3 * 64);
   endtask
 
+  task automatic test_mbist_launch_behind();
+    int held_core;
+    int behind_core;
+    int passed;
+    int held;
+    int trials;
+    int stalled;
+    longint accepted_before;
+    longint responses;
+    longint start;
+    apply_reset(40, 0);
+    mark_totals();
+    tick(30);
+    fill_all_tiles();
+    held_core = 6;
+    behind_core = 1;
+    trials = 0;
+
+    // Waves for core 6 with its halo ready low, each followed by an HLU_ID read. Packets are taken
+    // in order, so the read is answered only once the wave ahead of it has left the link, and the
+    // first read still unanswered after 200 cycles marks a wave that waits at the head.
+    receiver[held_core].ready_percent = 0;
+    passed = 0;
+    held = 0;
+    while (held == 0) begin
+      accepted_before = packets_accepted;
+      responses = register_responses_received;
+      push_wave(held_core, $urandom_range(3), $urandom_range(7));
+      read_register_now(REGISTER_ID);
+      start = sampled_edge;
+      while (register_responses_received == responses && sampled_edge - start < 200) begin
+        tick();
+      end
+      if (register_responses_received == responses) begin
+        held = 1;
+      end else begin
+        passed++;
+      end
+      if (passed >= 40) begin
+        report_error($sformatf("edge %0d: 40 core%0d waves passed the dispatch link with core%0d_halo_ready low", sampled_edge,
+                               held_core, held_core));
+        finish_test();
+      end
+    end
+
+    // More waves until the link stops taking packets. The number of packets that it then holds
+    // bounds its buffer, so that many consecutive alignments put the head at every entry.
+    for (int number = 0; number < 16; number++) begin
+      push_wave(held_core, $urandom_range(3), $urandom_range(7));
+    end
+    stalled = 0;
+    while (stalled < 50 && (packet_offering || packet_queue.size() > 0)) begin
+      tick();
+      stalled = (packet_offering && disp_req_ready !== 1'b1) ? stalled + 1 : 0;
+    end
+    held = int'(packets_accepted - accepted_before);
+    discard_traffic();
+    receiver[held_core].ready_percent = 100;
+    wait_quiet();
+    $display("core%0d: %0d waves pass the dispatch link with core%0d_halo_ready low, and the link then holds %0d packets", held_core,
+             passed, held_core, held);
+    if (passed < 1 || held < 2 || held > 8) begin
+      report_error($sformatf("core%0d: %0d waves passed and %0d packets held, and the test needs at least 1 and 2 to 8", held_core,
+                             passed, held));
+      finish_test();
+    end
+
+    // Each trial from its own reset, with one more HLU_ID read ahead of the waves than the last.
+    // The wave after the ones that pass waits at the head with the launch right behind it, and a
+    // wave packet for another core is offered from the edge after the launch.
+    for (int trial = 0; trial < held; trial++) begin
+      int first;
+      longint checked;
+      longint offer_edge;
+      apply_reset(40, 0);
+      tick(30);
+      for (int core = 0; core < 8; core++) begin
+        writer[core].check_wait = 1;
+      end
+      fill_all_tiles();
+      for (int number = 0; number < trial; number++) begin
+        read_register_now(REGISTER_ID);
+      end
+      wait_quiet();
+
+      first = board[held_core].completed.size();
+      checked = board[held_core].pixels_checked;
+      receiver[held_core].ready_percent = 0;
+      for (int number = 0; number < passed + 1; number++) begin
+        push_wave(held_core, $urandom_range(3), $urandom_range(7));
+      end
+      push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+      push_wave(behind_core, $urandom_range(3), $urandom_range(7));
+      wait_launch(300);
+
+      // core 6 takes no beat for 100 cycles with the wave packet offered
+      tick(100);
+      offer_edge = packet_offer_edge;
+      if (board[held_core].outstanding() != passed + 1 || !packet_offering || packet_offer.data[63:60] != 4'd1 ||
+          packet_offer_edge != mbist_launch_edge + 1) begin
+        report_error($sformatf("trial %0d edge %0d: %0d of %0d core%0d windows outstanding, wave packet offered %0d from edge %0d, launch at edge %0d",
+                               trial, sampled_edge, board[held_core].outstanding(), passed + 1, held_core, packet_offering,
+                               packet_offer_edge, mbist_launch_edge));
+      end else begin
+        trials++;
+      end
+      receiver[held_core].ready_percent = 100;
+      wait_mbist_end(7000);
+      wait_quiet();
+
+      $display("trial %0d: %0d packets ahead of the waiting wave, launch at edge %0d, wave packet offered from %0d and taken at %0d, last MBIST result at %0d, %0d cycles after the launch",
+               trial, trial + passed, mbist_launch_edge, offer_edge, packet_last_accept_edge, mbist_last_result_edge,
+               mbist_last_result_edge - mbist_launch_edge);
+      if (packet_last_accept_edge <= mbist_last_result_edge) begin
+        report_error($sformatf("trial %0d: wave packet offered behind the launch taken at edge %0d, last MBIST result at edge %0d", trial,
+                               packet_last_accept_edge, mbist_last_result_edge), "wave in test");
+      end
+      if (board[held_core].completed.size() - first != passed + 1) begin
+        report_error($sformatf("trial %0d: %0d of %0d core%0d windows accepted before the launch were delivered", trial,
+                               board[held_core].completed.size() - first, passed + 1, held_core));
+      end
+      expect_at_least($sformatf("trial %0d core%0d pixels checked against the tile written before the launch", trial, held_core),
+                      board[held_core].pixels_checked - checked, 60 * (passed + 1));
+    end
+    expect_at_least("trials with a wave packet offered behind a launch that waits behind a held wave", trials, held);
+    expect_totals(passed + held - 1 + held * (passed + 2), passed + 1 + held * (held - 1) / 2, 0, held * 64);
+  endtask
+
   // The launch cases in sequence, each from its own reset and with write waits checked again
   task automatic test_mbist_review();
     $display("case mbist_queued");
@@ -2040,6 +2168,8 @@ module hlu_top_tb;
     test_mbist_dependent_core();
     $display("case mbist_quiet_launch");
     test_mbist_quiet_launch();
+    $display("case mbist_launch_behind");
+    test_mbist_launch_behind();
   endtask
 
   // Edge after the last one that saw a port open, counted from the reset's first low edge
@@ -2307,6 +2437,7 @@ module hlu_top_tb;
       "contention": test_contention();
       "reset": test_reset();
       "mbist_review": test_mbist_review();
+      "mbist_launch_behind": test_mbist_launch_behind();
       "reset_order": test_reset_order();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase

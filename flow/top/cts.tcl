@@ -300,6 +300,7 @@ unset_case_analysis [get_ports scan_en]
 split_input_registers BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_hold $::env(TOP_HOLD_MARGIN)
+repair_input_hold $::env(TOP_HOLD_MARGIN) cts_input_hold -placement
 detailed_placement
 check_placement -verbose
 

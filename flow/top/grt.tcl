@@ -36,6 +36,7 @@ if {$setup < 0 || $hold < $hold_margin} {
   }
   if {$hold < $hold_margin} {
     repair_hold $hold_margin
+    repair_input_hold $hold_margin grt_input_hold -global_routing
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

@@ -65,18 +65,12 @@ proc split_input_registers {buffer} {
       set net [$output getNet]
       set registers {}
       set others 0
-      set x 0
-      set y 0
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} {
           continue
         }
-        set instance [$load getInst]
-        if {[[$instance getMaster] isSequential] && [[$load getMTerm] getName] in {D SI}} {
-          lappend registers "[$instance getName]/[[$load getMTerm] getName]"
-          lassign [$instance getLocation] load_x load_y
-          set x [expr {$x + $load_x}]
-          set y [expr {$y + $load_y}]
+        if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] in {D SI}} {
+          lappend registers $load
         } else {
           incr others
         }
@@ -84,14 +78,87 @@ proc split_input_registers {buffer} {
       if {![llength $registers] || !$others} {
         continue
       }
-      set count [llength $registers]
-      set dbu [$block getDbUnitsPerMicron]
       set name "split_[regsub -all {[^A-Za-z0-9_]} [$port getName] _]"
-      insert_buffer -net [$net getName] -load_pins [get_pins $registers] -buffer_cell $buffer \
-        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-        -buffer_name $name -net_name $name
+      set branch [odb::dbNet_create $block $name]
+      set instance [odb::dbInst_create $block $master $name]
+      [$instance findITerm A] connect $net
+      [$instance findITerm Y] connect $branch
+      set x 0
+      set y 0
+      foreach load $registers {
+        $load disconnect
+        $load connect $branch
+        lassign [[$load getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      $instance setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+      $instance setPlacementStatus PLACED
       incr split
     }
   }
   utl::info FLW 8 "$split input nets split ahead of hold repair"
+}
+
+# Hold misses on paths from an input port that repair_timing leaves (RSZ-0064): its buffers go on
+# a driver's net and must keep every load's setup slack, while the short path of such an input
+# usually ends at one gate pin whose own setup slack is wide. A delay cell goes in front of the
+# pin nearest the endpoint that can take it, for that pin alone, with scan_en at 0 and at 1. The
+# cells' fast-corner delays in ps are read from their tables at light load, and a cell is taken
+# only where the pin's setup slack covers about twice that delay, its slow-corner delay.
+proc repair_input_hold {margin prefix parasitics} {
+  set cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 31}
+  set ratio 2.2
+  set count 0
+  foreach value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    for {set round 0} {$round < 4} {incr round} {
+      set moves {}
+      foreach scene {fast slow} {
+        set endpoints {}
+        foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+          -group_path_count 200 -endpoint_path_count 1] {
+          lappend endpoints [$end pin]
+        }
+        # one search for each endpoint: the paths of one search go stale once another is read
+        foreach endpoint $endpoints {
+          set end [lindex [find_timing_paths -to $endpoint -path_delay min -scenes $scene] 0]
+          set pins [[$end path] pins]
+          if {![[lindex $pins end] is_top_level_port]} {
+            continue
+          }
+          set need [expr {$margin - [$end slack] * 1e12}]
+          lassign [lrange $cells end-1 end] cell delay
+          foreach {name cell_delay} $cells {
+            if {$cell_delay >= $need} {
+              set cell $name
+              set delay $cell_delay
+              break
+            }
+          }
+          foreach pin [lrange $pins 0 end-2] {
+            if {[get_property $pin direction] ne "input"} {
+              continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup > $ratio * $delay + $margin} {
+              dict set moves [get_full_name $pin] [list $pin $cell]
+              break
+            }
+          }
+        }
+      }
+      if {![dict size $moves]} {
+        break
+      }
+      dict for {name move} $moves {
+        lassign $move pin cell
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name "${prefix}_$count" -net_name "${prefix}_$count"
+        incr count
+      }
+      estimate_parasitics $parasitics
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  utl::info FLW 9 "$count delay cells at gate pins on input hold paths"
 }

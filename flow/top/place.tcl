@@ -19,6 +19,32 @@ unset_case_analysis [get_ports scan_en]
 # scan flops before placement, chains by placement
 swap_scan_flops
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+
+# A register that samples an input port stands at that port's pin. The placer pulled the reset's
+# port register from the middle of the south edge to its loads at the west end, and the input
+# then crossed half the strip inside its budget (-39.5 ps at global route, top-eval-5a). The
+# search follows the buffers that timing-driven placement put on long input wires.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || ![llength [$port getBPins]]} {
+    continue
+  }
+  set pin_box [$port getBBox]
+  set nets [list [$port getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      set instance [$load getInst]
+      set master [$instance getMaster]
+      set output [$instance findITerm Y]
+      if {[$master isSequential] && [[$load getMTerm] getName] eq "D"} {
+        $instance setLocation [$pin_box xMin] [$pin_box yMin]
+      } elseif {[string match BUF* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
 stitch_scan_chains $::env(TOP_SCAN_CHAINS) $::env(TOP_SCAN_MAX_LENGTH) $::env(TOP_BUILD)/scan_chains.txt \
   $::env(TOP_SCAN_FIRST)
 if {![check_setup -verbose]} {
