@@ -72,19 +72,23 @@ foreach instance [$block getInsts] {
   lappend changed $instance
 }
 
-# Once anything changed, every signal wire is taken up and the whole slice is routed again on the
-# guides that global route left; clock nets keep their wires and so their balance. Routing only the
-# changed nets, with or without their neighbours', stopped on an untouched read-data register pin
-# (DRT-1231, slice-route-3). On that database the full route stopped there too, so the error is not
-# the edits' doing, but the full route is the one that routed the signed-off slice clean.
+# Once anything changed, every wire is taken up and the whole slice is routed again on the guides
+# that global route left. With the old wires kept, the router stopped on an untouched register pin
+# among them (DRT-1231 on a read-data register of slice-route-3, and on a skid register's scan pin
+# of slice-route-5). From commit 88f1be6 to this one the stage
+# counted these nets but no longer took up their wires, so slice-route-4's ECO routed around its
+# old wiring.
 set touched {}
 if {[llength $changed]} {
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     dict set touched [$net getName] $net
   }
+}
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
 }
 utl::info FLW 8 "[llength $changed] cells added, resized or moved"
 utl::info FLW 3 "[dict size $touched] nets routed again after the edits"

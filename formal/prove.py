@@ -24,6 +24,8 @@ parser.add_argument("--check", help="bound invariant (invariant)")
 parser.add_argument("--tie-low", action="append", default=[], help="input held at 0 in both copies")
 parser.add_argument("--depth", type=int, default=3, help="induction depth (invariant) or induction frames (equivalence)")
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for the prover")
+parser.add_argument("--engine", choices=["dprove", "pdr"], default="dprove",
+                    help="ABC's dprove on the miter, or PDR on every compared bit after signal correspondence (equivalence)")
 parser.add_argument("--work", required=True)
 arguments = parser.parse_args()
 # the tools run inside the work folder, so every path in their scripts is absolute
@@ -193,18 +195,25 @@ if arguments.mode == "equivalence":
     with open(os.path.join(arguments.work, "miter.aim")) as file:
         if any(line.startswith("init ") for line in file):
             fail("the miter has flops without a zero start")
-    log = os.path.join(arguments.work, "dprove.log")
-    status = run(["yosys-abc", "-c", f"read_aiger miter.aig; print_stats; strash; dprove -v -F {arguments.depth} -T {arguments.timeout}"],
-                 log, arguments.timeout + 600)
+    log = os.path.join(arguments.work, f"{arguments.engine}.log")
+    if arguments.engine == "dprove":
+        engine = f"dprove -v -F {arguments.depth} -T {arguments.timeout}"
+        proved, differ = r"^Networks are equivalent", r"^Networks are not equivalent"
+    else:
+        # One output for each compared bit, and one kept of each group with isomorphic cones
+        # (the 64 bits of a lane, say), which leaves PDR a small model.
+        engine = f"orpos -r; &get; &scl; &scorr -C 1000 -F {arguments.depth}; &iso; &put; print_stats; pdr -T {arguments.timeout}"
+        proved, differ = r"^Property proved", r"^Output \d+ of miter .* was asserted"
+    status = run(["yosys-abc", "-c", f"read_aiger miter.aig; print_stats; strash; {engine}"], log, arguments.timeout + 600)
     with open(log) as file:
-        text = file.read()
-    lines = [line for line in text.splitlines() if re.search(r"Latches|Networks are|was asserted", line)]
+        text = re.sub(r"\x1b\[[0-9;]*m", "", file.read())
+    lines = [line for line in text.splitlines() if re.search(r"Latches|i/o =|equivalence classes|Networks are|was asserted|Property", line)]
     print("\n".join(lines[-4:]))
     if status is None:
         verdict("UNDECIDED", f"ABC ran past {arguments.timeout + 600} s")
-    if re.search(r"^Networks are equivalent", text, re.M):
+    if re.search(proved, text, re.M):
         verdict("PASS", "the mutant changes no output from a start of zeros")
-    if re.search(r"^Networks are not equivalent", text, re.M | re.I):
+    if re.search(differ, text, re.M | re.I):
         verdict("FAIL", f"the outputs differ, see {log}")
     verdict("UNDECIDED", f"no verdict from ABC, see {log}")
 
