@@ -34,6 +34,9 @@ foreach port [$block getBTerms] {
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
       set instance [$load getInst]
       set master [$instance getMaster]
       set output [$instance findITerm Y]
