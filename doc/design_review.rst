@@ -502,8 +502,8 @@ plan and the RTL. The reviewed cases that held are listed after the table.
      - The freeze is reopened for rows 31 to 34, with the reports that call
        for them. The slice is rebuilt and signed off again, and the top is
        rebuilt with its new views.
-     - slice-signoff-4 (commit 3918df0) for rows 31 to 34; row 36 changes
-       the slice again (*open*: slice-signoff-5)
+     - slice-signoff-4 (commit 3918df0) for rows 31 to 34, and
+       slice-signoff-5 for row 36
 
 Cases that held, worked on the design of commit 3938df4: the request
 buffer's count never passes 3 (by induction and in 300,000 random cycles with
@@ -548,8 +548,8 @@ global route), after the changes of rows 31 to 34. Both are changed at commit
        364 ps and 130 ps for the top's share, which came to 109 ps against
        slice-signoff-4's views (top-eval-5b).
      - ``hlu_slice_tb`` and ``hlu_top_tb``, every run at commit 5201230,
-       for the function; *open*: slice-signoff-5 and the next top run, for
-       the path
+       for the function; slice-signoff-5 for the slice's side (view arc
+       100.6 ps against 189.1 ps); *open*: the next top run for the top's
    * - 37
      - The top's port references get no clock reconvergence credit, so a
        dispatch input path needs at least about 80 ps at the fast corner and

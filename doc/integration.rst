@@ -226,7 +226,7 @@ levels, since their drops add. Both levels read the drop at the typical corner
      - last reading
    * - slice
      - 0.8%, 5.6 mV
-     - 0.690% on the worse rail in slice-signoff-4 *(estimate)*
+     - 0.690% on VSS and 0.683% on VDD in slice-signoff-5 *(estimate)*
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
      - early, on the placed top of top-route-3 with each slice at the
@@ -234,21 +234,20 @@ levels, since their drops add. Both levels read the drop at the typical corner
        sign-off on the routed top of top-signoff-1, old grid: 3.20% VDD, VSS
        not fed at one north-edge cell
 
-The top's analyses count each slice at 42.33 mW, about 60 mA *(estimate)*: its
+The top's analyses count each slice at 42.56 mW, about 61 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
-18.33 mW that slice-signoff-4 measured on the workload. The top's sign-off
+18.56 mW that slice-signoff-5 measured on the workload. The top's sign-off
 configuration holds this figure under ``[power]``, and the early IR run
 (``make top-ir-early``) stops when it no longer follows the slice's run. The
 slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
-its drop at 67.19 mW, 48.86 mW of it in the banks and 18.33 mW in the other
+its drop at 67.43 mW, 48.86 mW of it in the banks and 18.56 mW in the other
 cells, above the figure that the top uses. The top's own cells draw 8.4 mW on
 the workload (top-signoff-1). The top's analyses have not been run on its
 current outline.
 
-The slice figures here are those of slice-signoff-4 (commit 3918df0). A slice
-run on the changed RTL of commit 5201230 is under way and has not been signed
-off.
+The slice figures here are those of slice-signoff-5, the sign-off of the
+current slice.
 
 Clocking
 --------
@@ -501,9 +500,8 @@ that binds:
 Not measured yet on the current design: slack at the top's outputs, at the
 ``coreN_wr_*`` inputs and at the scan ports, the ``mbist`` and ``shift`` modes
 at the top, and every figure after global route (detailed route, extraction and
-sign-off). The slice of the current commit has no sign-off run yet. Its
-predecessor passed in all three modes (slice-signoff-4, commit 3918df0, setup
-+9.8 ps, hold +2.3 ps), on the RTL and constraints from before commit 5201230.
+sign-off). The slice of the current commit passed in all three modes
+(slice-signoff-5, setup +5.6 ps, hold +5.6 ps).
 
 Views and corners
 -----------------
@@ -550,7 +548,7 @@ the fast corner the kit's FF corner.
      - the scan chain descriptions are traced from the routed databases into
        ``doc/``
 
-The slice's views are those of slice-signoff-4 (``make handoff-slice``). The
+The slice's views are those of slice-signoff-5 (``make handoff-slice``). The
 top is not signed off, so ``make handoff-top``, and with it ``make handoff``,
 stops with the reason. top-eval-3 used a preliminary abstract and slow and
 fast Liberty, written from the global-route database of slice-route-4 with

@@ -284,8 +284,8 @@ launch taken at that edge, and the test so launched, which has no faults. All
 384 result packets matched, and ``MBIST_FAIL_LOW`` and ``MBIST_FAIL_HIGH``
 read back each plan's fail map. Plans 1 and 2 follow plan 0 and plan 1
 directly, so a macro that failed in one test and passes in the next shows that
-the clear works. ``+test=mbist_review`` checks the 320 result packets of its
-five tests, which have no faults, and that every window accepted before the
+the clear works. ``+test=mbist_review`` checks the 512 result packets of its
+eight tests, which have no faults, and that every window accepted before the
 launch returns the tile as written, never March data.
 
 What is not checked

@@ -879,17 +879,17 @@ is fed over its pad area on M9.
 Sign-off's power check measures the slice on the final netlist with extracted
 parasitics, on the testbench's workload run in functional mode, at the typical
 corner (TT, 0.7 V, 25 C) that is the SRAM model's only corner. The slice of
-slice-signoff-4 draws 67.2 mW:
+slice-signoff-5 draws 67.4 mW:
 
 ==============================================  ==========================
-part                                            power (slice-signoff-4)
+part                                            power (slice-signoff-5)
 ==============================================  ==========================
 eight SRAMs, as their Liberty gives them        24.9 mW *(estimate)*
 3 mW added to each SRAM by the slice's limits   24.0 mW *(estimate)*
-clock tree and clock gates                      4.8 mW
+clock tree and clock gates                      4.9 mW
 flops                                           6.2 mW
-other cells                                     7.3 mW
-slice                                           67.2 mW *(estimate)*
+other cells                                     7.5 mW
+slice                                           67.4 mW *(estimate)*
 ==============================================  ==========================
 
 The 48.9 mW of the banks therefore hold every SRAM about twice. The SRAM's
@@ -901,13 +901,13 @@ set for the SRAM to this, because its macro power setting is added to a
 macro's own power, and no setting replaces a kit macro's Liberty power.
 
 The IR analyses count each SRAM at the specification's 3 mW instead, plus the
-18.3 mW that slice-signoff-4 measured for the other cells. That is 42.3 mW and
-60 mA for each slice *(estimate)*, or 2.9 W/mm² over the slice's die, 1.7 W/mm²
+18.6 mW that slice-signoff-5 measured for the other cells. That is 42.6 mW and
+61 mA for each slice *(estimate)*, or 3.0 W/mm² over the slice's die, 1.7 W/mm²
 of it from the SRAMs. The top's sign-off configuration gives each slice this
 figure. The early IR run of the top computes it from the slice's sign-off
 power table and stops if the configuration no longer agrees. The slice's own
-ir check cannot be set this way and reads its drop at 67.2 mW. In
-slice-signoff-4 that is 0.690% on the worse rail *(estimate)*, still within the
+ir check cannot be set this way and reads its drop at 67.4 mW. In
+slice-signoff-5 that is 0.690% on the worse rail *(estimate)*, still within the
 slice's share.
 
 The static IR limit of 3% is shared out as 0.8% inside a slice and 2.2% from

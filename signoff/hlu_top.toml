@@ -28,11 +28,11 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # Each slice draws its eight SRAMs at the specification's 3 mW and its other cells at the
-# 18.33 mW of its own sign-off run (slice-signoff-4). That run's 67.19 mW is not used, since it
+# 18.56 mW of its own sign-off run (slice-signoff-5). That run's 67.43 mW is not used, since it
 # holds each SRAM at the 3.1 mW of its Liberty plus the 3 mW that the slice's limits add.
 # make top-ir-early fails when this figure no longer follows the slice's run.
 [power]
-macro_mw.hlu_slice = 42.33
+macro_mw.hlu_slice = 42.56
 
 # the hardened loader slice, eight copies
 [[macro]]

@@ -10,97 +10,108 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 ![routed slice](runs/hlu_slice_routed.png)
 
-The signed-off slice (run slice-signoff-4): banks in two columns facing the
-centre, the core link along the north edge, the spine pins in the middle of
-the south edge. The routed top in `runs/hlu_top_routed.png` is an earlier
-design (top-route-1, commit dc32e99) and the top's floorplan with the eight
-slices is in `runs/hlu_top_floorplan.png`.
+The slice of run slice-signoff-5: banks in two columns facing the centre, the
+core link along the north edge, the spine pins in the middle of the south
+edge. The routed top in `runs/hlu_top_routed.png` is an earlier design
+(top-route-1, commit dc32e99) and the top's floorplan with the eight slices is
+in `runs/hlu_top_floorplan.png`.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/hlu_slice.toml --record` gives
-SIGNOFF PASS in every mode (run slice-signoff-4, commit 3918df0), and `make
-targets-slice` passes on the same database. The top is not signed off. Its
-last routed database (top-route-3) is of the design before the port changes of
-commits f191ed6 and 3938df4, and the current top has been taken to global
-route only (top-eval-3, commit ba36ffd), where it misses setup on
-`core_halo_ready` and the dispatch inputs. Every miss is listed in
-`signoff/pending`, and "What is open" below says what comes next.
+The slice is signed off at the current RTL: `signoff run
+signoff/hlu_slice.toml --record` gives SIGNOFF PASS in every mode (run slice-signoff-5,
+commit 26916f0), and `make targets-slice` passes on the same database. The
+top is not signed off. The current top has been taken to one detailed-route
+iteration on preliminary views of this slice (top-eval-5c, commit bea23b1),
+whose route was stopped to give the slice's rebuild the machine, and to global
+route on this slice's sign-off views (top-eval-5d), where it misses setup by
+6.7 ps and hold by 6.6 ps. Every miss is listed in `signoff/pending`, and
+"What is open" below says what comes next.
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
-commits f191ed6 and 3938df4, each for a reason named in its commit message and
-in the design review.
+commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
+message and in the design review (rows 31 to 37).
 
 Figures come from the runs named in the last column, described in
 `runs/runs.rst`. A run on an earlier design is marked as such.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +9.8 ps (slow), hold +2.3 ps (fast), all modes, sign-off | slice-signoff-4 |
-| clock period, top | as above | global route, current design: setup -84.7 ps (slow), hold +14.8 ps (slow) and +6.0 ps (fast) | top-eval-3 |
-| port skew, slice | 45.45 ps | 38.1 ps | slice-signoff-4 |
-| halo latency, uncontended | at most 8 cycles | 7 | slice bench, `+test=workload` |
-| cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches, `+test=workload` |
-| MBIST, launch to last result | at most 6,000 cycles | 1,462; 1,533 with a core that takes beats only after its write | top bench at 89119d9, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
-| slice cells | 26,000 planned | 25,644 synthesized, 31,593 routed | slice-signoff-4 |
+| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-signoff-5 |
+| clock period, top | as above | global route, current design on the slice's sign-off views: setup -6.7 ps (slow), hold +18.6 ps (slow) and -6.6 ps (fast) | top-eval-5d |
+| port skew, slice | 45.45 ps | 42.3 ps | slice-signoff-5 |
+| halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
+| cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
+| MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
+| slice cells | 26,000 planned | 25,724 synthesized, 31,801 routed | slice-signoff-5 |
 | top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,794 synthesized | top-eval-3 |
-| slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-4 |
-| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² (floorplan) | top-eval-3 |
-| slice utilization (cells, taps, macros over the core) | 56% | 56.07%, reads 56% | `make targets-slice` on slice-signoff-4 |
-| channels between slices | at most 10 um | 5.184 um | top-eval-3 floorplan |
-| SLVT share | at most 35% | slice 2.4% | slice-signoff-4 |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.690% *(estimate)*; top not measured on the current design | slice-signoff-4 |
-| power | | slice 67.2 mW on the workload *(estimate)*; 42.3 mW of it counted for IR (3 mW an SRAM) | slice-signoff-4 |
+| slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
+| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² (floorplan) | top-eval-5c |
+| slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
+| channels between slices | at most 10 um | 5.184 um | top-eval-5c floorplan |
+| SLVT share | at most 35% | slice 2.1% | `make targets-slice` on slice-signoff-5 |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.690% (VSS), 0.683% (VDD) *(estimate)*; top not measured on the current design | slice-signoff-5 |
+| power | | slice 67.4 mW on the workload *(estimate)*; 42.6 mW of it counted for IR (3 mW an SRAM) | slice-signoff-5 |
 | clocks across the levels | | current top at global route: top's registers within 40 ps (slow) and 20 ps (fast) of their mean; each slice's latest register 12 to 18 ps (slow) and 4 to 8 ps (fast) ahead of it | top-eval-3 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20; the two survivors are proved to change no port (`make proofs`) | CI |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| scan chains | at most 400 flops | slice 16 chains of 336 to 347 (`doc/scan_chains_hlu_slice.txt`), shift simulation passes | slice-signoff-4, `make scan-sim-slice` |
-| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` at 1993cae |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI at bea23b1 |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`), shift simulation passes | slice-signoff-5, `make scan-sim-slice` |
+| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
 | flat timing | no violation in any mode | not run on the current design; on top-route-1 (earlier design) setup -79.9 ps, hold -103.8 ps | top-signoff-1 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6 | slice-signoff-4 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6 | slice-signoff-5 |
 
 What is closed:
 
 - The slice at the current RTL, to SIGNOFF PASS, on an outline derived from
   its measured routed area (`doc/plan.rst`, Floorplan).
+- `core_halo_ready` inside the slice: the halo output's load terms are
+  registered a cycle ahead, so the port reaches the output clock gates through
+  one gate, and the slice is timed with the top's measured share of the core
+  link (494 ps outside). The slice view's setup arc for the port fell from
+  189.1 ps (slice-signoff-4) to 100.6 ps at the slow corner.
+- The dispatch link is registered at the port (commit 5201230); at global
+  route its inputs meet setup and all but one hold path (-6.6 ps) with the
+  top's new input hold pass (top-eval-5d), where hold repair had cost them
+  -66.7 and -37.2 ps of setup (top-eval-3). `core_halo_ready` meets at the
+  top with +6.1 ps at global route (top-eval-5d), against -84.7 ps in
+  top-eval-3.
+- The slice ECO: its router stop (DRT-1231) came with the old wires kept
+  around the pin, and since commit 88f1be6 the stage had counted the nets to
+  route again without taking up their wires. It now takes up every wire, and
+  slice-route-5's ECO routed clean from 13,395 markers.
 - The top's clock trunk: one buffer type from the clock port to every region
   and every slice, so that the corners track (within 10 ps at global route,
   against up to 166 ps on the earlier tree).
-- The two surviving mutants: `make proofs` proves that neither changes any port
-  (k-induction on the slice's scheduler, ABC equivalence on spine stage 0), and
-  `make proofs-bad` shows each proof failing on a bad input.
+- The surviving mutants: `make proofs` proves that none changes any port
+  (k-induction on the slice's scheduler, ABC equivalence on spine stage 0,
+  ABC PDR on the bank-4 collar's read_pending), and `make proofs-bad` shows
+  each proof failing on a bad input. The top's dispatch survivor of the new
+  draw is caught by a new bench case (launch behind a held wave).
 - Test inputs in `tests/cases/`; scan chain descriptions traced from the routed
   database, which the shift simulation reads; the MBIST description
   (`doc/mbist.rst`) and the integration notes (`doc/integration.rst`).
 
 What is open:
 
-- `core_halo_ready` misses setup into every slice at the top by about 80 ps at
-  global route (top-eval-3). Inside the slice the port drives the enables of the
-  halo output's clock gates, whose clocks run about 130 ps ahead of the
-  registers, and the top adds its port buffer and OCV on about 700 ps of
-  latency. The slice port needs a register, or a halo output whose hold
-  decision does not go through the gates' enables. Both change the slice's RTL,
-  the interface and the bench, and the slice must then be signed off again.
-- The dispatch inputs miss setup (`disp_req_valid` -66.7 ps) because hold
-  repair puts its delay on the shared input rather than on the short branch
-  to `disp_req_ready`; the next top places that delay at the load pin.
-- The top's first detailed-route iteration left 7,339 markers on the current
-  design, 91% of them in the spine's dense logic (M2 to M4, most at the west
-  end's dispatch and MBIST logic), not at the slices' pins or the grid. Half
-  the placement density took it to 5,528 (top-eval-4); the next top spreads
-  the west end's logic further along the spine. See `runs/runs.rst`,
-  top-eval-3 and top-eval-4.
-- The top has not been routed, signed off or run through flat timing, the IR
-  check or the scan simulation on the current design, and the top's hand-off
-  views and release 1.0 wait for it.
-- The ECO stage's router stopped on one untouched pin (DRT-1231) of the earlier
-  slice database slice-route-3 whether it routed the changed nets or every
-  net; the cause was not found, and the stage routed the signed-off slice
-  clean.
+- The top has not been routed to the end, signed off or run through flat
+  timing, the IR check or the scan simulation on the current design, and the
+  top's hand-off views and release 1.0 wait for it. Its next run starts from
+  placement with this slice's sign-off views (the abstract's obstruction grew
+  by 0.18 um on the east side against the one that top-eval-5c placed with)
+  and must still close the `scan_in` ports into the slices in functional mode
+  (-6.7 ps) and `disp_req_data` into `disp_req_ready` (hold -6.6 ps).
+- Route effort: the first detailed-route iteration of the current top left
+  5,381 markers in 30 minutes at 8 threads (top-eval-5c), against 7,339 at a
+  placement density of 0.60; most are M2 end-of-line and short markers at pin
+  access in the spine's logic. Routability-driven placement took off 3%.
+- slice-route-5 placed, built its tree and routed with the core link at
+  464 ps outside; its ECO, SLVT stage and sign-off used the final 494 ps. A
+  clean `make` redoes those stages with 494 ps.
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
+- The bank-4 read_pending proof covers that one collar; the same change in
+  every collar is not proved (`formal/mutants.mk`).
 - The banks are empty cells in the GDS, since the kit ships no layout for
   fakeram, and every SRAM figure rests on its typical-only model and is an
   estimate. The SRAM's 10% derate is on its cell delays; its hold and setup
@@ -108,9 +119,9 @@ What is open:
 - The top's reset simulation runs in Icarus on a copy of the RTL with two
   rewrites in `tests/cases/reset/` (`count_ones` without a local array, and the
   MBIST state chosen by if and else), because Icarus hangs on or rejects the
-  originals; the first is checked equal to the RTL's over every input.
-  `make scan-sim-top-rtl`, a development target, does not compile in Icarus
-  for the second reason.
+  originals; the first is checked equal to the RTL's over every input. `make
+  scan-sim-top-rtl`, a development target, does not compile in Icarus for the
+  second reason.
 
 ## Layout of the repository
 
@@ -148,8 +159,8 @@ project's own checks: flat timing (`make flat`, with `flat-bad`), the scan
 shift simulation through every chain (`scan-sim-slice`, `scan-sim-top`, with
 `scan-sim-slice-altered`), which reads the chain descriptions that `make
 scan-chains` traces from the routed databases into `doc/`, the four-state reset simulation (`reset-sim`, with
-`reset-sim-altered`), the top bench on three deliberately broken copies of
-the RTL (`bench-altered`, about 9 minutes), the mutant proofs (`proofs`, with
+`reset-sim-altered`), the top bench on four deliberately broken copies of
+the RTL (`bench-altered`), the mutant proofs (`proofs`, with
 `proofs-bad`) and the targets that `signoff` does not measure
 (`targets`, with `targets-altered`). Each `-altered` or `-bad` target runs its
 check on a deliberately broken input and must see it fail. It takes several
