@@ -1,6 +1,6 @@
 # Hand-off views of the signed-off levels, into build/handoff with MANIFEST.txt
 
-HANDOFF_SLICE_RUN ?= slice-signoff-4
+HANDOFF_SLICE_RUN ?= slice-signoff-5
 HANDOFF_TOP_RUN ?=
 HANDOFF_WRITE = python3 scripts/handoff.py --out build/handoff
 
