@@ -24,8 +24,9 @@ commit 26916f0), and `make targets-slice` passes on the same database. The
 top is not signed off. The current top has been taken to one detailed-route
 iteration on preliminary views of this slice (top-eval-5c, commit bea23b1),
 whose route was stopped to give the slice's rebuild the machine, and to global
-route on this slice's sign-off views (top-eval-5d), where it misses setup by
-6.7 ps and hold by 6.6 ps. Every miss is listed in `signoff/pending`, and
+route on this slice's sign-off views, from synthesis (top-eval-6), where one
+path inside the spine misses setup by 14.8 ps and one dispatch path misses
+hold by 7.9 ps; every port path meets setup. Every miss is listed in `signoff/pending`, and
 "What is open" below says what comes next.
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
@@ -38,13 +39,13 @@ Figures come from the runs named in the last column, described in
 | target | specification | measured | from |
 |---|---|---|---|
 | clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-signoff-5 |
-| clock period, top | as above | global route, current design on the slice's sign-off views: setup -6.7 ps (slow), hold +18.6 ps (slow) and -6.6 ps (fast) | top-eval-5d |
+| clock period, top | as above | global route, current design on the slice's sign-off views: setup -14.8 ps (slow, one spine path), hold +15.4 ps (slow) and -7.9 ps (fast, one path) | top-eval-6 |
 | port skew, slice | 45.45 ps | 42.3 ps | slice-signoff-5 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
-| slice cells | 26,000 planned | 25,724 synthesized, 31,801 routed | slice-signoff-5 |
-| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,794 synthesized | top-eval-3 |
+| slice cells | 26,000 planned | 25,716 synthesized, 31,801 routed | slice-signoff-5 |
+| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,846 synthesized | top-eval-6 |
 | slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
 | top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² (floorplan) | top-eval-5c |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
@@ -52,7 +53,7 @@ Figures come from the runs named in the last column, described in
 | SLVT share | at most 35% | slice 2.1% | `make targets-slice` on slice-signoff-5 |
 | static IR drop | 0.8% slice, 2.2% top | slice 0.690% (VSS), 0.683% (VDD) *(estimate)*; top not measured on the current design | slice-signoff-5 |
 | power | | slice 67.4 mW on the workload *(estimate)*; 42.6 mW of it counted for IR (3 mW an SRAM) | slice-signoff-5 |
-| clocks across the levels | | current top at global route: top's registers within 40 ps (slow) and 20 ps (fast) of their mean; each slice's latest register 12 to 18 ps (slow) and 4 to 8 ps (fast) ahead of it | top-eval-3 |
+| clocks across the levels | | current top after the tree: each slice's clock pin within +0.3 to +6.4 ps (slow) and -2.9 to +1.8 ps (fast) of the target that puts its latest register 5 ps ahead of the top's mean | top-eval-6 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at bea23b1 |
 | scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`), shift simulation passes | slice-signoff-5, `make scan-sim-slice` |
@@ -70,10 +71,10 @@ What is closed:
   link (494 ps outside). The slice view's setup arc for the port fell from
   189.1 ps (slice-signoff-4) to 100.6 ps at the slow corner.
 - The dispatch link is registered at the port (commit 5201230); at global
-  route its inputs meet setup and all but one hold path (-6.6 ps) with the
-  top's new input hold pass (top-eval-5d), where hold repair had cost them
+  route its inputs meet setup and all but one hold path (-7.9 ps) with the
+  top's new input hold pass (top-eval-6), where hold repair had cost them
   -66.7 and -37.2 ps of setup (top-eval-3). `core_halo_ready` meets at the
-  top with +6.1 ps at global route (top-eval-5d), against -84.7 ps in
+  top with +3.7 ps at global route (top-eval-6), against -84.7 ps in
   top-eval-3.
 - The slice ECO: its router stop (DRT-1231) came with the old wires kept
   around the pin, and since commit 88f1be6 the stage had counted the nets to
@@ -95,11 +96,11 @@ What is open:
 
 - The top has not been routed to the end, signed off or run through flat
   timing, the IR check or the scan simulation on the current design, and the
-  top's hand-off views and release 1.0 wait for it. Its next run starts from
-  placement with this slice's sign-off views (the abstract's obstruction grew
-  by 0.18 um on the east side against the one that top-eval-5c placed with)
-  and must still close the `scan_in` ports into the slices in functional mode
-  (-6.7 ps) and `disp_req_data` into `disp_req_ready` (hold -6.6 ps).
+  top's hand-off views and release 1.0 wait for it. Its next run goes on from
+  top-eval-6, which placed the top on this slice's sign-off abstract and
+  views, and must close spine stage 1's reset into `last_beat` (-14.8 ps at
+  global route) and `disp_req_data` into `disp_req_ready` (hold -7.9 ps)
+  before the detailed route.
 - Route effort: the first detailed-route iteration of the current top left
   5,381 markers in 30 minutes at 8 threads (top-eval-5c), against 7,339 at a
   placement density of 0.60; most are M2 end-of-line and short markers at pin
