@@ -208,9 +208,8 @@ number, so each rail's bumps are 35.4 um apart diagonally. Each bump has a
 points 4 um apart along the strap. On the current outline that is 42 columns
 of 6 rows, 126 VDD and 126 VSS bumps. ``make top-bumps`` writes these feeds
 from the grid into ``signoff/hlu_top_bumps.toml``, which sign-off reads as the
-power sources. The committed file is still that of the top-route-3 floorplan
-(1,031.6 um wide, 123 bumps of each rail), so it must be written again once the
-top is rebuilt. A bump map with another origin or pitch needs the mesh pitch
+power sources. The committed file is that of the current outline: written again
+from the floorplan of top-eval-6, it is unchanged. A bump map with another origin or pitch needs the mesh pitch
 and the feeds redone.
 
 The specification's static IR limit of 3% per rail is shared out between the
