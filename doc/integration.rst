@@ -228,10 +228,9 @@ levels, since their drops add. Both levels read the drop at the typical corner
      - 0.690% on VSS and 0.683% on VDD in slice-signoff-5 *(estimate)*
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
-     - early, on the placed top of top-route-3 with each slice at the
-       40.24 mW of slice-signoff-3: 0.847% VDD, 0.829% VSS *(estimate)*;
-       sign-off on the routed top of top-signoff-1, old grid: 3.20% VDD, VSS
-       not fed at one north-edge cell
+     - sign-off on the routed top of the current design before its ECO,
+       each slice at 42.56 mW: 0.858% VDD, 0.832% VSS *(estimate)*
+       (top-signoff-2)
 
 The top's analyses count each slice at 42.56 mW, about 61 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
@@ -241,9 +240,9 @@ configuration holds this figure under ``[power]``, and the early IR run
 slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
 its drop at 67.43 mW, 48.86 mW of it in the banks and 18.56 mW in the other
-cells, above the figure that the top uses. The top's own cells draw 8.4 mW on
-the workload (top-signoff-1). The top's analyses have not been run on its
-current outline.
+cells, above the figure that the top uses. The top's own cells draw 9.7 mW on
+the workload, 350.2 mW with the slices (top-signoff-2). The two drops add to
+1.541% on VDD and 1.522% on VSS against the specification's 3%.
 
 The slice figures here are those of slice-signoff-5, the sign-off of the
 current slice.
@@ -576,42 +575,34 @@ its figure. Its keys at this commit:
    * - key
      - open item
    * - ``hlu_top:slack``
-     - setup -149.2 ps and hold -40.2 ps (slow) and -21.2 ps (fast) in
-       top-signoff-1; top-route-3 reads setup -80.2 ps and hold -23.4 ps
-       (slow) and -46.9 ps (fast) in the flow's extracted report
+     - on the routed top before its ECO (top-signoff-2): setup meets in every
+       mode (+11.3 ps); hold misses on ``scan_in[142]`` into spine stage 7,
+       -4.6 ps (slow) to -13.1 ps (fast)
    * - ``hlu_top:electrical``
-     - 42 slew misses at the slow corner, worst 0.458 ns against 0.32 ns
+     - 42 slew misses at the slow corner on the spine's long nets, worst
+       469.8 ps against 320 ps
    * - ``hlu_top:clocks``
-     - port registers 111 ps from the mean against 45 ps, and clock slew
-       130.8 ps against 60 ps on 19 pins
+     - clock slew 101.9 ps against 60 ps at the typical corner on 6 pins in
+       spine stage 7, each at the far end of a long leaf wire; port skew
+       passes (23.7 ps)
    * - ``hlu_top:routing``
-     - 9 spacing and 9 short markers on M3 beside the grid's via stacks; on
-       the new grid (top-route-3) 7 markers, none at the via stacks
+     - 2 M5 spacing markers between south-edge port pins and the grid's
+       obstructions, and 1 M2 short in the spine
    * - ``hlu_top:lvs``
-     - 2 shorts of VDD and VSS to M3 signal wires at the via stacks
-   * - ``hlu_top:ir``
-     - VDD drops 3.20% against 2.2%; a piece of VSS at a north-edge port
-       buffer is not fed by the bumps
+     - the same M2 short between two signal nets
    * - ``flat-timing``
-     - ``make flat`` on top-route-1: setup -79.9 ps, hold -103.8 ps (slow) and
-       -57.6 ps (fast)
+     - ``make flat`` on the same top: setup meets; hold -54.1 ps (slow) and
+       -40.5 ps (fast) at the top's inputs, -5.5 ps (fast) into slice 6's
+       write port
    * - ``hlu_top:record``
-     - ``runs/signoff.csv`` has no row for the top, since top-signoff-1 ran
-       without ``--record``
-   * - ``targets-ir-sum``
-     - the levels' drops add to 3.883% on VDD (0.683% in the slice, 3.201% at
-       the top) against 3%; VSS reads 210.74%, at one top cell that no bump
-       feeds
+     - ``runs/signoff.csv`` has no row for the top; neither full run of the
+       top was recorded
    * - ``top-rebuild``
-     - the top of the current commit has not been routed. top-route-3 is the
-       design of commit bd9c5d0 with the slice of slice-signoff-3. top-eval-3
-       (commit ba36ffd, preliminary slice views, global route) meets hold
-       everywhere but misses setup on ``core_halo_ready`` into every slice
-       (-78.9 to -84.7 ps), ``disp_req_valid`` (-66.7 ps) and
-       ``disp_req_data`` (-37.2 ps)
+     - the top's ECO stage did not route clean on top-route-4 (644 markers,
+       setup -391.2 ps); it has been changed and not run again
    * - ``limits-sram-power``
      - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
        Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where
        the specification says 3 mW. The slice's drop still passes (0.690%
-       against 0.8% in slice-signoff-3), and the top counts each slice at
+       against 0.8% in slice-signoff-5), and the top counts each slice at
        3 mW per SRAM plus its measured logic

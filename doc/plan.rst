@@ -923,8 +923,10 @@ strip derived above *(estimate)*. The early drop of the placed top of
 top-route-3, with the slices at the 40.2 mW of slice-signoff-3, is 0.847% on
 VDD and 0.829% on VSS *(estimate)*, both at slice 3, against 1.370% and 1.341%
 with the slices at 65.1 mW in top-route-2.
-The top's drop is run on a placed top with this bump map before its grid is
-frozen.
+On the routed top of the current design (top-signoff-2, before its ECO),
+the own cells draw 9.7 mW and the top 350.2 mW, and sign-off reads 0.858% on
+VDD (at slice 2) and 0.832% on VSS (at slice 7) *(estimate)*, within the top's
+2.2%.
 
 Test
 ----

@@ -39,7 +39,7 @@ LEVELS = {
             ("hlu_top.gds", "6_final.gds"),
             ("hlu_top.v", "6_final.v"),
         ],
-        "spef": "5_2_eco.spef",
+        "spef": "6_final.spef",
         "title": "Halo load unit top (hlu_top), with the eight slices merged into its GDS",
         "spef_note": "",
         "outline": "The bank outline of the model's LEF sets the slice outline, and so the length of the strip",

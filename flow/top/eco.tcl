@@ -156,6 +156,9 @@ source $::env(TOP_ASAP7)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $::env(TOP_DONT_USE)
+# Delay cells only for hold: in top-route-4's ECO, with them free, repair_design put 83 HB1xp67
+# on the long spine nets as repeaters, and setup fell from +6.3 to -391.2 ps.
+set_dont_use $::env(TOP_HOLD_CELLS)
 
 # extracted parasitics of the routed top, with scan_en free so that the shift nets count too
 foreach scene {slow fast} {
@@ -194,6 +197,7 @@ unset_case_analysis [get_ports scan_en]
 # would have gone on a net whose other loads are 1.3 ps from setup.
 if {[worst_hold] < $::env(TOP_HOLD_MARGIN)} {
   repair_hold $::env(TOP_HOLD_MARGIN)
+  set_dont_use $::env(TOP_HOLD_CELLS)
   repair_routed_input_hold $::env(TOP_HOLD_MARGIN) eco_input_hold
 }
 # Unchanged cells are locked while the new and resized ones are legalized. Left free, every one of

@@ -12,22 +12,26 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 The slice of run slice-signoff-5: banks in two columns facing the centre, the
 core link along the north edge, the spine pins in the middle of the south
-edge. The routed top in `runs/hlu_top_routed.png` is an earlier design
-(top-route-1, commit dc32e99) and the top's floorplan with the eight slices is
-in `runs/hlu_top_floorplan.png`.
+edge. The routed top of run top-route-4 (current design, before its ECO) is
+in `runs/hlu_top_routed.png`, and its floorplan with the eight slices in
+`runs/hlu_top_floorplan.png`.
 
 ## Status
 
 The slice is signed off at the current RTL: `signoff run
 signoff/hlu_slice.toml --record` gives SIGNOFF PASS in every mode (run slice-signoff-5,
 commit 26916f0), and `make targets-slice` passes on the same database. The
-top is not signed off. The current top has been taken to one detailed-route
-iteration on preliminary views of this slice (top-eval-5c, commit bea23b1),
-whose route was stopped to give the slice's rebuild the machine, and to global
-route on this slice's sign-off views, from synthesis (top-eval-6), where one
-path inside the spine misses setup by 14.8 ps and one dispatch path misses
-hold by 7.9 ps; every port path meets setup. Every miss is listed in `signoff/pending`, and
-"What is open" below says what comes next.
+top is not signed off. The current top is routed on this slice's sign-off
+views (top-route-4: 3 router markers, setup +6.3 ps in the flow's extracted
+report), but its ECO stage did not route clean, so the top has no ECO'd
+database. A full `signoff run` on the routed top without its ECO, finished
+and streamed by hand (top-signoff-2, not recorded), passes 23 checks, DRC
+and the top's IR drop among them. It misses hold at the top's scan inputs
+(up to 13.1 ps, 10 endpoints at the fast corner), slew on the spine's long
+nets, clock slew on 6 pins, and three router markers, one of them a short
+that LVS finds too; `ir` failed only on a pending row that its pass made
+stale, and `record` because the run was not recorded. Every miss is listed
+in `signoff/pending`, and "What is open" below says what comes next.
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
 commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
@@ -39,27 +43,27 @@ Figures come from the runs named in the last column, described in
 | target | specification | measured | from |
 |---|---|---|---|
 | clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-signoff-5 |
-| clock period, top | as above | global route, current design on the slice's sign-off views: setup -14.8 ps (slow, one spine path), hold +15.4 ps (slow) and -7.9 ps (fast, one path) | top-eval-6 |
+| clock period, top | as above | routed, before the ECO: setup +11.3 ps (slow), hold -4.6 ps (slow), -13.1 ps (fast) on `scan_in[142]`, all modes, sign-off checks | top-signoff-2 (top-route-4, not signed off) |
 | port skew, slice | 45.45 ps | 42.3 ps | slice-signoff-5 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
 | slice cells | 26,000 planned | 25,716 synthesized, 31,801 routed | slice-signoff-5 |
-| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,846 synthesized | top-eval-6 |
+| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,028 routed | top-signoff-2 |
 | slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
-| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² (floorplan) | top-eval-5c |
+| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-2 |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
-| channels between slices | at most 10 um | 5.184 um | top-eval-5c floorplan |
-| SLVT share | at most 35% | slice 2.1% | `make targets-slice` on slice-signoff-5 |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.690% (VSS), 0.683% (VDD) *(estimate)*; top not measured on the current design | slice-signoff-5 |
-| power | | slice 67.4 mW on the workload *(estimate)*; 42.6 mW of it counted for IR (3 mW an SRAM) | slice-signoff-5 |
-| clocks across the levels | | current top after the tree: each slice's clock pin within +0.3 to +6.4 ps (slow) and -2.9 to +1.8 ps (fast) of the target that puts its latest register 5 ps ahead of the top's mean | top-eval-6 |
+| channels between slices | at most 10 um | 5.184 um | `make targets` on top-signoff-2's database |
+| SLVT share | at most 35% | slice 2.1%, top 0.8% | `make targets` on slice-signoff-5 and top-signoff-2's database |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS), routed top before its ECO *(estimates)* | slice-signoff-5, top-signoff-2 |
+| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW, 9.7 mW of it in the top's own cells *(estimate)* | slice-signoff-5, top-signoff-2 |
+| clocks across the levels | | top: port skew 23.7 ps against 45.45 ps, latency 621 ps (slow); flat: slice registers 56.0 ps (slow) and 30.9 ps (fast) ahead of the top's on average, range -197.7 to +130.6 ps (slow) | top-signoff-2, `make flat` on its database |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at bea23b1 |
-| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`), shift simulation passes | slice-signoff-5, `make scan-sim-slice` |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-2's database, `make scan-sim-slice scan-sim-top` |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
-| flat timing | no violation in any mode | not run on the current design; on top-route-1 (earlier design) setup -79.9 ps, hold -103.8 ps | top-signoff-1 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6 | slice-signoff-5 |
+| flat timing | no violation in any mode | setup +7.9 ps in every mode; hold -54.1 ps (slow) and -40.5 ps (fast) at the top's inputs, -5.5 ps (fast) from `core6_wr_data` into slice 6 | `make flat` on top-signoff-2's database (before the ECO) |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-2 |
 
 What is closed:
 
@@ -91,20 +95,35 @@ What is closed:
 - Test inputs in `tests/cases/`; scan chain descriptions traced from the routed
   database, which the shift simulation reads; the MBIST description
   (`doc/mbist.rst`) and the integration notes (`doc/integration.rst`).
+- The current top routes: top-route-4 took 1 h 43 min at 8 threads to 3
+  markers, and the routed top meets setup in every mode at sign-off (+11.3 ps)
+  and in flat timing (+7.9 ps). On it, sign-off passes DRC, the top's IR drop
+  (0.858% VDD, 0.832% VSS against 2.2%, estimates), port skew (23.7 ps), the
+  levels check against slice-signoff-5, gate-level simulation, equivalence,
+  the netlist's match with the RTL, mutants and coverage (top-signoff-2).
 
 What is open:
 
-- The top has not been routed to the end, signed off or run through flat
-  timing, the IR check or the scan simulation on the current design, and the
-  top's hand-off views and release 1.0 wait for it. Its next run goes on from
-  top-eval-6, which placed the top on this slice's sign-off abstract and
-  views, and must close spine stage 1's reset into `last_beat` (-14.8 ps at
-  global route) and `disp_req_data` into `disp_req_ready` (hold -7.9 ps)
-  before the detailed route.
-- Route effort: the first detailed-route iteration of the current top left
-  5,381 markers in 30 minutes at 8 threads (top-eval-5c), against 7,339 at a
-  placement density of 0.60; most are M2 end-of-line and short markers at pin
-  access in the spine's logic. Routability-driven placement took off 3%.
+- The top is not signed off. Its ECO stage on top-route-4 stopped on
+  DRT-1231 at an untouched pin, routed the whole top again and ended at 644
+  markers, 494 of them M1 and M2 spacing between clock nets and the rails,
+  whose cause is not found; its slew repair used delay cells as repeaters and
+  took setup to -391.2 ps. The stage now bars those cells and has not been run
+  again. Until it routes clean, the top keeps the misses of top-signoff-2:
+  hold on `scan_in[142]` (-13.1 ps fast), slew on the spine's long reset and
+  `last_beat` nets (42 pins, up to 469.8 ps against 320 ps), clock slew on 6
+  pins in spine stage 7 (101.9 ps against 60 ps at the typical corner, one
+  long leaf wire each, which needs a buffer of their own), two M5 spacing
+  markers at south-edge pins (which the ECO's obstruction trim removes) and
+  one M2 short, also the only LVS miss. The top's hand-off views and release
+  1.0 wait for it.
+- Flat timing on the same top misses hold at the top's inputs by up to
+  54.1 ps (slow), more than the top's own check (4.6 ps), since the flat run
+  refers the port budgets to a slice register that is clocked earlier than the
+  top's reference, and by 5.5 ps (fast) from `core6_wr_data` into slice 6.
+- Route effort: the route's first iteration left 5,330 markers in 25 minutes
+  (top-route-4); the route then converged in 13 iterations, 1 h 43 min at 8
+  threads, in line with the top's earlier routes.
 - slice-route-5 placed, built its tree and routed with the core link at
   464 ps outside; its ECO, SLVT stage and sign-off used the final 494 ps. A
   clean `make` redoes those stages with 494 ps.
