@@ -337,8 +337,10 @@ at 1 in ``shift``. Every minimum delay is 0 ps, so the far side may change its
 data at the mean clock edge. Every input is driven by a ``BUFx4_ASAP7_75t_L``,
 ``clk`` included.
 
-The top's slack is from top-eval-3 at global route, in functional mode, setup
-at the slow corner and hold at the fast one. It is not a sign-off figure.
+The top's slack is the flow's own timing of the routed top of top-signoff-2
+(top-route-4 before its ECO) with its extracted SPEF, in functional mode,
+setup at the slow corner and hold at the fast one. It is not a sign-off
+figure: sign-off read the same database's worst hold 2.7 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +351,7 @@ at the slow corner and hold at the fast one. It is not a sign-off figure.
      - func, mbist (max / min)
      - shift (max / min)
      - load
-     - top slack, top-eval-3
+     - top slack, top-signoff-2's database
    * - slice
      - core-link inputs: ``core_halo_ready``, ``core_wr_valid``,
        ``core_wr_quad``, ``core_wr_mask``, ``core_wr_data``
@@ -383,81 +385,73 @@ at the slow corner and hold at the fast one. It is not a sign-off figure.
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup -78.9 to -84.7 ps into the slices (miss); hold +37.8 ps
+     - setup +22.1 ps into the slices; hold +37.2 ps
    * - top
      - ``coreN_wr_valid``, ``coreN_wr_quad``, ``coreN_wr_mask``,
        ``coreN_wr_data``
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - not read by port
+     - setup +20.3 ps, hold +33.4 ps
    * - top
      - ``coreN_halo_*`` outputs, ``coreN_wr_ready``
      - 364 / 0 ps
      - 4,000 / 0 ps
      - 4 fF (10 fF in shift)
-     - not read by port
+     - setup +321.0 ps, hold +15.9 ps
    * - top
      - ``disp_req_valid``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup -66.7 ps (miss), hold +16.9 ps
+     - setup +19.7 ps, hold +0.1 ps
    * - top
      - ``disp_req_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup -37.2 ps (miss), hold +6.0 ps
+     - setup +18.3 ps, hold -0.6 ps (miss)
    * - top
      - ``disp_rsp_ready``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +7.0 ps, hold +19.6 ps
+     - setup +35.5 ps, hold +20.5 ps
    * - top
      - ``disp_req_ready``, ``disp_rsp_valid``, ``disp_rsp_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - not read by port
+     - setup +136.1 ps, hold +35.6 ps
    * - top
      - ``rst_n``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup -12.4 ps (miss), hold +126.3 ps
+     - setup +63.8 ps, hold +26.0 ps
    * - top
      - ``scan_en``, ``scan_in``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - not read by port
+     - ``scan_in`` setup +6.3 ps, hold -10.4 ps (miss, ``scan_in[142]``)
    * - top
      - ``scan_out``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - not read by port
+     - setup +155.1 ps, hold +31.7 ps
 
-In top-eval-3 hold is met at every endpoint (worst +6.0 ps at the fast corner,
-+14.8 ps at the slow one), and the worst setup slack is -84.7 ps, on
-``core_halo_ready``. On ``disp_req_valid`` hold repair put two ``HB4xp67``
-cells in series ahead of its fan-out, 233 ps together at the slow corner, and
-the request buffer's pointers then missed setup. ``core_halo_ready`` drove the
-enables of the slice's halo output clock gates, whose clocks run ahead of the
-slice's registers, and the top adds its port buffer (19 ps), the slices' lead
-over the top's mean and OCV on clock paths that share nothing (*Giewont-HLU
-runs*, section top-eval-3).
-
-Commit 5201230 changes both paths, and a top built from it has not been timed
-yet. The dispatch request is registered at the port, so apart from the ready
-decision the dispatch inputs reach only registers, and the top's flow gives
-those register pins a buffer of their own before hold repair. In the slice,
+Commit 5201230 registers the dispatch request at the port, and in the slice
 ``core_halo_ready`` reaches the halo output's clock gates through one gate,
-and the slice's own constraints include the top's share of the core link
+with the slice's own constraints including the top's share of the core link
 (*Giewont-HLU design plan*, sections Halo output and skid buffer, and Dispatch
-decoder and configuration registers).
+decoder and configuration registers). On the routed top every port group
+meets setup: ``core_halo_ready`` +22.1 ps where top-eval-3 missed by 84.7 ps,
+and ``disp_req_valid`` +19.7 ps where it missed by 66.7 ps. The hold misses
+left are the scan inputs into spine stage 7 and ``disp_req_data`` into
+``disp_req_ready`` (-0.6 ps), which the top's ECO stage repairs once it routes
+clean (*Giewont-HLU runs*, sections top-route-4 and top-signoff-2).
 
 Where the levels differ
 ~~~~~~~~~~~~~~~~~~~~~~~

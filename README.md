@@ -55,7 +55,7 @@ Figures come from the runs named in the last column, described in
 | slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
 | channels between slices | at most 10 um | 5.184 um | `make targets` on top-signoff-2's database |
 | SLVT share | at most 35% | slice 2.1%, top 0.8% | `make targets` on slice-signoff-5 and top-signoff-2's database |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS), routed top before its ECO *(estimates)* | slice-signoff-5, top-signoff-2 |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS), routed top before its ECO; sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-2, `make targets` |
 | power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW, 9.7 mW of it in the top's own cells *(estimate)* | slice-signoff-5, top-signoff-2 |
 | clocks across the levels | | top: port skew 23.7 ps against 45.45 ps, latency 621 ps (slow); flat: slice registers 56.0 ps (slow) and 30.9 ps (fast) ahead of the top's on average, range -197.7 to +130.6 ps (slow) | top-signoff-2, `make flat` on its database |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
@@ -126,7 +126,9 @@ What is open:
   threads, in line with the top's earlier routes.
 - slice-route-5 placed, built its tree and routed with the core link at
   464 ps outside; its ECO, SLVT stage and sign-off used the final 494 ps. A
-  clean `make` redoes those stages with 494 ps.
+  clean `make` redoes those stages with 494 ps: such a rebuild reached
+  detailed route with 0 markers and setup -11.2 ps before its ECO, and was
+  killed for memory during the ECO (slice-rebuild-494).
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
