@@ -59,7 +59,7 @@ Figures come from the runs named in the last column, described in
 | power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW, 9.7 mW of it in the top's own cells *(estimate)* | slice-signoff-5, top-signoff-2 |
 | clocks across the levels | | top: port skew 23.7 ps against 45.45 ps, latency 621 ps (slow); flat: slice registers 56.0 ps (slow) and 30.9 ps (fast) ahead of the top's on average, range -197.7 to +130.6 ps (slow) | top-signoff-2, `make flat` on its database |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI at bea23b1 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top) |
 | scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-2's database, `make scan-sim-slice scan-sim-top` |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
 | flat timing | no violation in any mode | setup +7.9 ps in every mode; hold -54.1 ps (slow) and -40.5 ps (fast) at the top's inputs, -5.5 ps (fast) from `core6_wr_data` into slice 6 | `make flat` on top-signoff-2's database (before the ECO) |
