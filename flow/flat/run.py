@@ -25,6 +25,8 @@ def parse_arguments():
                         help="constraint files of one mode, in reading order")
     parser.add_argument("--liberty", required=True, action="append", metavar="CORNER=FILES",
                         help="Liberty files of one corner")
+    parser.add_argument("--slice-view", required=True, action="append", metavar="CORNER=FILE",
+                        help="the slice's timing view that the top was built on, of one corner")
     parser.add_argument("--slices", type=int, default=8)
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--jobs", type=int, default=4)
@@ -60,11 +62,30 @@ def run_session(arguments, mode, corner, sdc, liberty, cpus):
         "FLAT_SDC": " ".join(sdc[mode]),
         "FLAT_LIBERTY": " ".join(liberty[corner]),
     })
-    script = arguments.out / "timing.tcl"
+    environment.update({
+        "FLAT_SLICE_VIEW": " ".join(arguments.slice_views[corner]),
+    })
     cpu = cpus.get()
     start = time.monotonic()
     try:
-        command = ["taskset", "-c", cpu, "sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)]
+        # the register that the top alone refers its port budgets to, then the flat session
+        command = ["taskset", "-c", cpu, "sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                   str(arguments.out / "reference.tcl")]
+        with open(folder / "reference.log", "w") as log:
+            try:
+                process = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                         stdin=subprocess.DEVNULL, timeout=arguments.timeout)
+                status = f"exit {process.returncode}"
+            except subprocess.TimeoutExpired:
+                status = f"time-out after {arguments.timeout} s"
+        # without it the flat session still runs, so that it reports its own findings too
+        reference = read_reference(folder)
+        environment["FLAT_REFERENCE"] = reference or ""
+        reference_failure = None
+        if status != "exit 0" or reference is None:
+            reference_failure = f"no port reference from the top alone ({status}, {folder / 'reference.log'})"
+        command = ["taskset", "-c", cpu, "sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                   str(arguments.out / "timing.tcl")]
         with open(folder / "session.log", "w") as log:
             try:
                 process = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
@@ -74,7 +95,22 @@ def run_session(arguments, mode, corner, sdc, liberty, cpus):
                 status = f"time-out after {arguments.timeout} s"
     finally:
         cpus.put(cpu)
-    return read_results(folder, status, time.monotonic() - start)
+    session = read_results(folder, status, time.monotonic() - start)
+    if reference_failure:
+        session["fail"].insert(0, reference_failure)
+    return session
+
+
+def read_reference(folder):
+    """The reference register's name from reference.tcl, or None."""
+    found = folder / "reference.txt"
+    if not found.exists():
+        return None
+    for line in found.read_text().splitlines():
+        key, *fields = line.split("\t")
+        if key == "reference" and fields:
+            return fields[0]
+    return None
 
 
 def read_results(folder, status, seconds):
@@ -180,16 +216,20 @@ def main():
     (arguments.out / "summary.txt").unlink(missing_ok=True)
     sdc = split_lists(arguments.sdc)
     liberty = split_lists(arguments.liberty)
+    arguments.slice_views = split_lists(arguments.slice_view)
     for mode in arguments.modes:
         if mode not in sdc:
             sys.exit(f"no constraints given for mode {mode}")
     for corner in arguments.corners:
         if corner not in liberty:
             sys.exit(f"no Liberty given for corner {corner}")
+        if corner not in arguments.slice_views:
+            sys.exit(f"no slice view given for corner {corner}")
     if len(arguments.cpus) < arguments.jobs:
         sys.exit(f"{arguments.jobs} sessions at once need as many CPUs, got {' '.join(arguments.cpus)}")
     # sta reads its script as it goes, so the sessions run a copy that later edits can't reach
-    shutil.copyfile(Path(__file__).with_name("timing.tcl"), arguments.out / "timing.tcl")
+    for script in ("reference.tcl", "timing.tcl"):
+        shutil.copyfile(Path(__file__).with_name(script), arguments.out / script)
     cpus = queue.Queue()
     for cpu in arguments.cpus[:arguments.jobs]:
         cpus.put(cpu)

@@ -194,11 +194,43 @@ record unannotated $unannotated
 # constraints of the mode, with the clock propagated through the built tree
 step "constraints"
 set ::clock_tree_built 1
+# The top's port budgets refer to the register that its constraints choose on the top alone, as in
+# the top's own sign-off (reference.tcl): at_mean_arrival over the flat netlist would take the
+# register nearest the mean of every flop, most of them the slices', which the tree clocks about
+# 50 ps ahead of the top's at the slow corner. The call is replaced by that register in a copy of
+# the constraint file, once in all.
+set reference $::env(FLAT_REFERENCE)
+proc flat_port_reference {clock} {
+  # at_mean_arrival also propagates the built tree's clocks
+  set_propagated_clock [all_clocks]
+  return [list -clock $clock -reference_pin [get_pins $::reference]]
+}
+if {$reference eq ""} {
+  fail "no reference register from the top alone"
+}
+set replaced 0
 foreach file $::env(FLAT_SDC) {
   record input sdc $file
-  if {[present $file]} {
-    read_checked "SDC $file" [list read_sdc $file]
+  if {![present $file]} {
+    continue
   }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {\[at_mean_arrival clk\]} $text {[flat_port_reference clk]} text]
+  if {!$count || $reference eq ""} {
+    read_checked "SDC $file" [list read_sdc $file]
+    continue
+  }
+  incr replaced $count
+  set copy $out/[file rootname [file tail $file]]_reference.sdc
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  read_checked "SDC $file (port reference $reference)" [list read_sdc $copy]
+}
+if {$reference ne "" && $replaced != 1} {
+  fail "the constraints call at_mean_arrival clk $replaced times, expected once"
 }
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
@@ -208,7 +240,14 @@ foreach clock [all_clocks] {
 set references {}
 if {[info exists ::clock_arrival::chosen]} {
   foreach {key pin} [array get ::clock_arrival::chosen] {
-    lappend references [lindex [split $key ,] 1]
+    fail "the constraints chose a reference register over the flat netlist: [lindex [split $key ,] 1]"
+  }
+}
+if {$reference ne ""} {
+  if {[llength [get_pins -quiet $reference]] == 1} {
+    lappend references $reference
+  } else {
+    fail "the top's reference register $reference is [llength [get_pins -quiet $reference]] pins in the flat netlist"
   }
 }
 
@@ -466,8 +505,8 @@ foreach key $keys {
   record latency $key {*}$figures
 }
 
-# The port budgets refer to the register nearest the mean arrival over every register, which
-# here are mostly the slices' flops, and in the top's own sign-off are the top's flops alone.
+# The port budgets refer to the top's register nearest the mean arrival over the top's flops, as in
+# the top's own sign-off; its latency here is read on the flat netlist.
 foreach name $references {
   set pin [get_pins $name]
   set figures [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]

@@ -1,16 +1,17 @@
 source flow/top/load.tcl
 source flow/report.tcl
 source flow/timing.tcl
+source flow/top/names.tcl
 read_db $::env(TOP_BUILD)/5_route.odb
 set reports $::env(TOP_BUILD)/logs
 set block [ord::get_db_block]
+rename_nets_apart_from_instances
 
 # Input hold paths that repair_timing leaves, on the routed top. As repair_input_hold (load.tcl),
 # a delay cell goes in front of the gate pin nearest the endpoint whose setup slack covers about
 # twice the cell's delay, for that pin alone, with scan_en at 0 and at 1; but where no pin takes
 # the cell that the whole miss needs, the largest cell that a pin can take goes in, and the next
-# round goes on from there. The parasitics stay those of the extraction, and the new nets are
-# timed without wire until the stage extracts again.
+# round goes on from there. The new nets are timed without wire until the next estimate.
 proc repair_routed_input_hold {margin prefix} {
   set cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 31}
   set ratio 2.2
@@ -147,6 +148,50 @@ proc trim_obstructions_at_pins {} {
   utl::info FLW 13 "$trimmed obstructions trimmed to the rule's spacing from a port pin"
 }
 
+# A clock leaf whose sinks lie on both sides of its driver, far apart, reaches its far sinks with a
+# slow edge: in top-route-4, spine stage 7's wave_out_slice[2:0] and bist_address[2:0] sat 82 to
+# 86 um from their leaf drivers, at 106 ps (slow corner, flow) and 101.9 ps (typical, sign-off)
+# against a limit of 60 ps, while the same leaves' near sinks saw 33 to 38 ps. The sinks over the
+# limit on each such leaf get a buffer of the tree's own type, placed half way between the leaf's
+# driver and their centre, so that neither wire is more than half the old length.
+proc split_far_clock_sinks {limit buffer prefix} {
+  set groups {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    dict lappend groups [get_nets -of_objects $pin] $pin
+  }
+  set count 0
+  dict for {net pins} $groups {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "clock net [get_full_name $net] has [llength $driver] drivers"
+    }
+    set box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round(($dx + $sx / [llength $pins]) / 2)}]
+    set y [expr {round(($dy + $sy / [llength $pins]) / 2)}]
+    set name "${prefix}_$count"
+    # insert_buffer appends a number to the names
+    set instance [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name $name]]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+    utl::info FLW 15 "clock leaf [get_full_name $net]: [llength $pins] sinks over $limit ps moved behind [$instance getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+    incr count
+  }
+  utl::info FLW 16 "$count clock leaves split at their far sinks"
+}
+
 trim_obstructions_at_pins
 
 set ::clock_tree_built 1
@@ -157,12 +202,17 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $::env(TOP_DONT_USE)
 # Delay cells only for hold: in top-route-4's ECO, with them free, repair_design put 83 HB1xp67
-# on the long spine nets as repeaters, and setup fell from +6.3 to -391.2 ps.
+# on the long spine nets as repeaters, and setup fell from +6.3 to -391.2 ps. The SLVT ones are
+# barred with TOP_DONT_USE.
 set_dont_use $::env(TOP_HOLD_CELLS)
 
-# extracted parasitics of the routed top, with scan_en free so that the shift nets count too
+# extracted parasitics of the routed top under the renamed nets, with scan_en free so that the
+# shift nets count too
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(TOP_ASAP7)/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/5_2_eco_before.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_BUILD)/5_route.spef
+  read_spef -corner $scene $::env(TOP_BUILD)/5_2_eco_before.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical_before.rpt
 set_case_analysis 0 [get_ports scan_en]
@@ -177,14 +227,36 @@ foreach instance [$block getInsts] {
   dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
-# Slew and capacitance first, with a margin for the longer wires of the nets routed again, then
-# hold below its margin with scan_en free.
-global_route -start_incremental
+# The far sinks of long clock leaves first, since their clock arrival changes.
+split_far_clock_sinks $::env(TOP_CLOCK_SLEW_SPLIT) $::env(TOP_CLOCK_BUFFER) eco_clock_split
+
+# The repairs work on global-route parasitics, so every wire is taken up and the top is routed
+# globally again, as in grt.tcl. On the extraction, repair_design saw no wire on the nets that it
+# split: top-route-4's ECO left one repeater at the driver of each long spine net, and last_beat
+# still saw 542 ps of slew.
+set taken 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+utl::info FLW 17 "$taken nets' wires taken up"
+foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_grt_electrical_before.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing eco-grt-before $reports/5_2_eco_grt_timing_before.rpt
+unset_case_analysis [get_ports scan_en]
+
+# Slew and capacitance, with a margin for the global route's estimate, then setup and hold.
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 
-# Setup in functional mode, to a margin that covers the change of routing on the nets routed
-# again. top-eval-6 left one spine path 14.8 ps short at global route, behind a wire whose
-# slew (522 ps) only repair_design mends.
+# Setup in functional mode. The global route's estimate reads below the extraction here
+# (top-eval-6's -14.8 ps at global route came out at +6.3 ps after top-route-4's detailed route).
 set setup_margin 5
 set_case_analysis 0 [get_ports scan_en]
 if {[scene_slack slow max] < $setup_margin} {
@@ -229,44 +301,28 @@ foreach instance [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+utl::info FLW 4 "[dict size $touched] nets touched by the edits"
+
+# The edited top is routed globally again and then in detail in a session of its own
+# (eco_route.tcl), as top-route-4 was. Kept wires gave DRT-1231 on an untouched pin in top-route-4's
+# ECO, and an incremental global route left one of the two new clock nets without guides. That
+# ECO's routes, partial and full, also stalled near 640 markers, most of them M1 and M2 spacing
+# between clock pins and the rails, which the first route of the same nets had not left; their
+# cause is not found.
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_eco_congestion.rpt -verbose
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![llength [$net getGuides]]} {
+    error "clock net [$net getName] has no route guides"
   }
-}
-utl::info FLW 4 "[dict size $touched] nets routed again after the edits"
-global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-# The slice's ECO route stopped on DRT-1231 (a pin without access point) on untouched pins among
-# kept wires (slice-route-3 and slice-route-5). Should the top's stop there, every wire is taken
-# up and the top is routed again on its guides.
-if {[catch {detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1} message]} {
-  if {![string match "*DRT-1231*" $message] && ![string match "*access point*" $message]} {
-    error $message
-  }
-  utl::warn FLW 10 "detailed route stopped on a pin without access point; every wire is taken up"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 }
 check_placement -verbose
 # buffers added here get their supply pins too
 global_connect
-write_db $::env(TOP_BUILD)/5_2_eco.odb
-
-# timing on extracted parasitics; the database is written first, since extraction drops the
-# router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TOP_ASAP7)/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/5_2_eco.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_BUILD)/5_2_eco.spef
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical.rpt
-set_case_analysis 0 [get_ports scan_en]
-report_stage_timing eco $reports/5_2_eco_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_2_eco_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_2_eco_hold_fast.rpt
+write_db $::env(TOP_BUILD)/5_2_eco_grt.odb
 report_cell_counts $reports/5_2_eco_cells.rpt
+
+# the edited top on global-route parasitics, to judge it before the detailed route
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_grt_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing eco-grt $reports/5_2_eco_grt_timing.rpt

@@ -3,24 +3,8 @@ read_db $::env(TOP_BUILD)/5_2_eco.odb
 set reports $::env(TOP_BUILD)/logs
 set block [ord::get_db_block]
 
-# A net that bears an instance's name makes the netlist illegal Verilog, where both share the
-# module's names. split_input_registers (load.tcl) names each split net after its buffer, and
-# sign-off read those 13 nets of top-route-4 as having no parasitics. Such a net gets the suffix
-# _net; its wires stay as they are.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  set new "${name}_net"
-  while {[$block findNet $new] ne "NULL"} {
-    append new _
-  }
-  $net rename $new
-  incr renamed
-}
-utl::info FLW 14 "$renamed nets renamed apart from instances of the same name"
+source flow/top/names.tcl
+rename_nets_apart_from_instances
 
 report_cell_counts $reports/6_final_cells.rpt
 

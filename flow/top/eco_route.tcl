@@ -1,0 +1,34 @@
+# Detailed route of the edited top (eco.tcl) on its guides, every wire new, and timing on its
+# extracted parasitics
+source flow/top/load.tcl
+source flow/report.tcl
+source flow/timing.tcl
+read_db $::env(TOP_BUILD)/5_2_eco_grt.odb
+set reports $::env(TOP_BUILD)/logs
+
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+source $::env(TOP_ASAP7)/setRC.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) \
+  -verbose 1
+check_placement -verbose
+write_db $::env(TOP_BUILD)/5_2_eco.odb
+
+# timing on extracted parasitics; the database is written first, since extraction drops the
+# router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(TOP_ASAP7)/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/5_2_eco.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(TOP_BUILD)/5_2_eco.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing eco $reports/5_2_eco_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/5_2_eco_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_2_eco_hold_fast.rpt
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_2_eco_hold_fast_shift.rpt
+report_design_area
