@@ -2,7 +2,8 @@ source flow/top/load.tcl
 source flow/report.tcl
 source flow/timing.tcl
 source flow/top/names.tcl
-read_db $::env(TOP_BUILD)/5_route.odb
+set stage $::env(TOP_ECO_STAGE)
+read_db $::env(TOP_BUILD)/$::env(TOP_ECO_INPUT).odb
 set reports $::env(TOP_BUILD)/logs
 set block [ord::get_db_block]
 rename_nets_apart_from_instances
@@ -192,6 +193,70 @@ proc split_far_clock_sinks {limit buffer prefix} {
   utl::info FLW 16 "$count clock leaves split at their far sinks"
 }
 
+proc take_up_wires {} {
+  set taken 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  utl::info FLW 17 "$taken nets' wires taken up"
+}
+
+proc global_route_top {report} {
+  foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+}
+
+# A short that the router leaves between two pins of one cell comes back at the same place from
+# the same placement: top-route-4 and its ECO both ended on an M2 short between the A1 and B1 pins
+# of the OAI221xp5 at (705.9, 7.8) um. Each such cell of the last route's report is moved by a few
+# sites, and legalization gives it a place of its own.
+proc move_cells_at_shorts {report sites} {
+  set block [ord::get_db_block]
+  set moved {}
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![string match "violation type: Short*" [lindex $lines $index]]} {
+      continue
+    }
+    if {![regexp {srcs: net:(\S+) net:(\S+)} [lindex $lines [expr {$index + 1}]] -> first second]
+        || ![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $lines [expr {$index + 2}]] -> x1 y1 x2 y2]} {
+      error "unparsed short in $report near line [expr {$index + 1}]"
+    }
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {round(($x1 + $x2) / 2 * $units)}]
+    set y [expr {round(($y1 + $y2) / 2 * $units)}]
+    set first [$block findNet $first]
+    set second [$block findNet $second]
+    if {$first eq "NULL" || $second eq "NULL"} {
+      error "a net of the short at ($x1, $y1) is not in the database"
+    }
+    foreach terminal [$first getITerms] {
+      set instance [$terminal getInst]
+      set box [$instance getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      foreach other [$instance getITerms] {
+        if {[$other getNet] eq $second} {
+          lassign [$instance getLocation] cell_x cell_y
+          set site [[$instance getMaster] getSite]
+          $instance setLocation [expr {$cell_x + $sites * [$site getWidth]}] $cell_y
+          dict set moved [$instance getName] $instance
+          utl::info FLW 19 "[$instance getName] moved by $sites sites from the short between [$first getName] and [$second getName]"
+        }
+      }
+    }
+  }
+  return $moved
+}
+
 trim_obstructions_at_pins
 
 set ::clock_tree_built 1
@@ -210,13 +275,13 @@ set_dont_use $::env(TOP_HOLD_CELLS)
 # shift nets count too
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TOP_ASAP7)/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/5_2_eco_before.spef
+write_spef $::env(TOP_BUILD)/${stage}_before.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_BUILD)/5_2_eco_before.spef
+  read_spef -corner $scene $::env(TOP_BUILD)/${stage}_before.spef
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_before.rpt
 set_case_analysis 0 [get_ports scan_en]
-report_stage_timing eco-before $reports/5_2_eco_timing_before.rpt
+report_stage_timing eco-before $reports/${stage}_timing_before.rpt
 unset_case_analysis [get_ports scan_en]
 
 # Placement before the edits, so that every net whose pins the edits add or move is routed again.
@@ -230,29 +295,21 @@ foreach instance [$block getInsts] {
 # The far sinks of long clock leaves first, since their clock arrival changes.
 split_far_clock_sinks $::env(TOP_CLOCK_SLEW_SPLIT) $::env(TOP_CLOCK_BUFFER) eco_clock_split
 
-# The repairs work on global-route parasitics, so every wire is taken up and the top is routed
-# globally again, as in grt.tcl. On the extraction, repair_design saw no wire on the nets that it
-# split: top-route-4's ECO left one repeater at the driver of each long spine net, and last_beat
-# still saw 542 ps of slew.
-set taken 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
-  }
+# The first round repairs on global-route parasitics, so every wire is taken up and the top is
+# routed globally again, as in grt.tcl. On the extraction, repair_design saw no wire on the nets
+# that it split: top-route-4's ECO left one repeater at the driver of each long spine net, and
+# last_beat still saw 542 ps of slew. The second round mends what the first left on the extraction.
+if {$::env(TOP_ECO_REPAIR_ON) eq "global_route"} {
+  take_up_wires
+  global_route_top $reports/${stage}_congestion_before.rpt
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_grt_electrical_before.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  report_stage_timing eco-grt-before $reports/${stage}_grt_timing_before.rpt
+  unset_case_analysis [get_ports scan_en]
 }
-utl::info FLW 17 "$taken nets' wires taken up"
-foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -verbose
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_grt_electrical_before.rpt
-set_case_analysis 0 [get_ports scan_en]
-report_stage_timing eco-grt-before $reports/5_2_eco_grt_timing_before.rpt
-unset_case_analysis [get_ports scan_en]
 
-# Slew and capacitance, with a margin for the global route's estimate, then setup and hold.
+# Slew and capacitance, with a margin for the parasitics' estimate, then setup and hold.
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 
 # Setup in functional mode. The global route's estimate reads below the extraction here
@@ -272,13 +329,16 @@ if {[worst_hold] < $::env(TOP_HOLD_MARGIN)} {
   set_dont_use $::env(TOP_HOLD_CELLS)
   repair_routed_input_hold $::env(TOP_HOLD_MARGIN) eco_input_hold
 }
-# Unchanged cells are locked while the new and resized ones are legalized. Left free, every one of
-# the top's 21,020 cells moved by 0.2 um on average, and 12,142 nets had to be routed again.
+
+set moved [move_cells_at_shorts $::env(TOP_ECO_PREVIOUS_DRC) $::env(TOP_SHORT_SHIFT)]
+
+# Unchanged cells are locked while the new, resized and moved ones are legalized. Left free, every
+# one of the top's 21,020 cells moved by 0.2 um on average, and 12,142 nets had to be routed again.
 set locked {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
-      && [$instance getPlacementStatus] eq "PLACED"} {
+      && [$instance getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
   }
@@ -309,7 +369,10 @@ utl::info FLW 4 "[dict size $touched] nets touched by the edits"
 # ECO's routes, partial and full, also stalled near 640 markers, most of them M1 and M2 spacing
 # between clock pins and the rails, which the first route of the same nets had not left; their
 # cause is not found.
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_eco_congestion.rpt -verbose
+if {$::env(TOP_ECO_REPAIR_ON) ne "global_route"} {
+  take_up_wires
+}
+global_route_top $reports/${stage}_congestion.rpt
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![llength [$net getGuides]]} {
     error "clock net [$net getName] has no route guides"
@@ -318,11 +381,11 @@ foreach net [$block getNets] {
 check_placement -verbose
 # buffers added here get their supply pins too
 global_connect
-write_db $::env(TOP_BUILD)/5_2_eco_grt.odb
-report_cell_counts $reports/5_2_eco_cells.rpt
+write_db $::env(TOP_BUILD)/${stage}_grt.odb
+report_cell_counts $reports/${stage}_cells.rpt
 
 # the edited top on global-route parasitics, to judge it before the detailed route
 estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_eco_grt_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_grt_electrical.rpt
 set_case_analysis 0 [get_ports scan_en]
-report_stage_timing eco-grt $reports/5_2_eco_grt_timing.rpt
+report_stage_timing eco-grt $reports/${stage}_grt_timing.rpt

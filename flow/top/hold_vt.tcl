@@ -4,17 +4,18 @@
 source flow/top/load.tcl
 source flow/report.tcl
 source flow/timing.tcl
-read_db $::env(TOP_BUILD)/5_2_eco.odb
+set stage $::env(TOP_VT_STAGE)
+read_db $::env(TOP_BUILD)/$::env(TOP_VT_INPUT).odb
 set reports $::env(TOP_BUILD)/logs
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(TOP_BUILD)/5_2_eco.spef
+  read_spef -corner $scene $::env(TOP_BUILD)/$::env(TOP_VT_INPUT).spef
 }
 set_case_analysis 0 [get_ports scan_en]
-report_stage_timing vt-before $reports/5_3_vt_timing_before.rpt
+report_stage_timing vt-before $reports/${stage}_timing_before.rpt
 unset_case_analysis [get_ports scan_en]
 
 proc lvt_twin {master} {
@@ -89,7 +90,7 @@ foreach value {0 1} {
 }
 unset_case_analysis [get_ports scan_en]
 
-set channel [open $reports/5_3_vt_swaps.rpt w]
+set channel [open $reports/${stage}_swaps.rpt w]
 dict for {name swap} $swapped {
   puts $channel "$name [join $swap { }]"
 }
@@ -97,9 +98,9 @@ close $channel
 utl::info FLW 18 "[dict size $swapped] cells swapped for their LVT twins on hold paths"
 
 set_case_analysis 0 [get_ports scan_en]
-report_stage_timing vt $reports/5_3_vt_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_3_vt_hold_fast.rpt
+report_stage_timing vt $reports/${stage}_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/${stage}_hold_fast.rpt
 unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/5_3_vt_hold_fast_shift.rpt
-report_cell_counts $reports/5_3_vt_cells.rpt
-write_db $::env(TOP_BUILD)/5_3_vt.odb
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/${stage}_hold_fast_shift.rpt
+report_cell_counts $reports/${stage}_cells.rpt
+write_db $::env(TOP_BUILD)/${stage}.odb
