@@ -213,8 +213,9 @@ proc global_route_top {report} {
 
 # A short that the router leaves between two pins of one cell comes back at the same place from
 # the same placement: top-route-4 and its ECO both ended on an M2 short between the A1 and B1 pins
-# of the OAI221xp5 at (705.9, 7.8) um. Each such cell of the last route's report is moved by a few
-# sites, and legalization gives it a place of its own.
+# of the OAI221xp5 at (705.9, 7.8) um. Each such cell of the last route's report gets free sites on
+# both sides, so that legalization moves it to a place with room for its pins. Moved by a few
+# sites alone, the cell went straight back to its old place (top-eco-3).
 proc move_cells_at_shorts {report sites} {
   set block [ord::get_db_block]
   set moved {}
@@ -245,11 +246,9 @@ proc move_cells_at_shorts {report sites} {
       }
       foreach other [$instance getITerms] {
         if {[$other getNet] eq $second} {
-          lassign [$instance getLocation] cell_x cell_y
-          set site [[$instance getMaster] getSite]
-          $instance setLocation [expr {$cell_x + $sites * [$site getWidth]}] $cell_y
-          dict set moved [$instance getName] $instance
-          utl::info FLW 19 "[$instance getName] moved by $sites sites from the short between [$first getName] and [$second getName]"
+          dpl::set_padding_inst $instance $sites $sites
+          dict set moved [$instance getName] [list $instance [$instance getLocation]]
+          utl::info FLW 19 "[$instance getName] gets $sites free sites on each side, at the short between [$first getName] and [$second getName]"
         }
       }
     }
@@ -348,6 +347,13 @@ foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
 utl::info FLW 7 "[llength $locked] unchanged cells held in place"
+dict for {name move} $moved {
+  lassign $move instance location
+  if {[$instance getLocation] eq $location} {
+    error "$name stayed at its place beside the short"
+  }
+  utl::info FLW 20 "$name moved from $location to [$instance getLocation]"
+}
 set touched {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
