@@ -359,8 +359,11 @@ pipeline, so it was reviewed again with the same method.
        balance the 568 flops behind it. The output register now has a gate for
        each lane and one for the tag, and the skid entries' gates no longer
        depend on ``core_halo_ready`` (row 33).
-     - *open*: ``signoff run signoff/hlu_top.toml`` slack and ``make flat``
-       on a top built with the rebuilt slice
+     - ``signoff run signoff/hlu_top.toml`` slack on the routed top with the
+       rebuilt slice: ``core_halo_ready`` meets, setup +14.7 ps and hold
+       +1.1 ps in every mode (top-signoff-3); ``make flat`` on it meets hold in
+       every mode and misses setup by 5.7 ps only on the scan inputs in
+       ``func`` and ``mbist``
 
 Findings of the second review of the plan
 -----------------------------------------

@@ -228,9 +228,8 @@ levels, since their drops add. Both levels read the drop at the typical corner
      - 0.690% on VSS and 0.683% on VDD in slice-signoff-5 *(estimate)*
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
-     - sign-off on the routed top of the current design before its ECO,
-       each slice at 42.56 mW: 0.858% VDD, 0.832% VSS *(estimate)*
-       (top-signoff-2)
+     - sign-off on the routed top of the current design, each slice at
+       42.56 mW: 0.858% VDD, 0.832% VSS *(estimate)* (top-signoff-3)
 
 The top's analyses count each slice at 42.56 mW, about 61 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
@@ -240,8 +239,8 @@ configuration holds this figure under ``[power]``, and the early IR run
 slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
 its drop at 67.43 mW, 48.86 mW of it in the banks and 18.56 mW in the other
-cells, above the figure that the top uses. The top's own cells draw 9.7 mW on
-the workload, 350.2 mW with the slices (top-signoff-2). The two drops add to
+cells, above the figure that the top uses. The top draws 350.2 mW on the
+workload with the slices (top-signoff-3). The two drops add to
 1.541% on VDD and 1.522% on VSS against the specification's 3%.
 
 The slice figures here are those of slice-signoff-5, the sign-off of the
@@ -337,10 +336,10 @@ at 1 in ``shift``. Every minimum delay is 0 ps, so the far side may change its
 data at the mean clock edge. Every input is driven by a ``BUFx4_ASAP7_75t_L``,
 ``clk`` included.
 
-The top's slack is the flow's own timing of the routed top of top-signoff-2
-(top-route-4 before its ECO) with its extracted SPEF, in functional mode,
-setup at the slow corner and hold at the fast one. It is not a sign-off
-figure: sign-off read the same database's worst hold 2.7 ps lower.
+The top's slack is the flow's own timing of the routed top of top-signoff-3
+(top-eco-3) with its extracted SPEF, in functional mode, setup at the slow
+corner and hold at the fast one. It is not a sign-off figure; sign-off read
+the same database's worst setup at +14.7 ps and worst hold at +1.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +350,7 @@ figure: sign-off read the same database's worst hold 2.7 ps lower.
      - func, mbist (max / min)
      - shift (max / min)
      - load
-     - top slack, top-signoff-2's database
+     - top slack, top-signoff-3's database
    * - slice
      - core-link inputs: ``core_halo_ready``, ``core_wr_valid``,
        ``core_wr_quad``, ``core_wr_mask``, ``core_wr_data``
@@ -385,73 +384,73 @@ figure: sign-off read the same database's worst hold 2.7 ps lower.
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +22.1 ps into the slices; hold +37.2 ps
+     - setup +28.4 ps into the slices; hold +24.5 ps
    * - top
      - ``coreN_wr_valid``, ``coreN_wr_quad``, ``coreN_wr_mask``,
        ``coreN_wr_data``
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +20.3 ps, hold +33.4 ps
+     - setup +25.9 ps, hold +35.3 ps
    * - top
      - ``coreN_halo_*`` outputs, ``coreN_wr_ready``
      - 364 / 0 ps
      - 4,000 / 0 ps
      - 4 fF (10 fF in shift)
-     - setup +321.0 ps, hold +15.9 ps
+     - setup +321.2 ps, hold +20.9 ps
    * - top
      - ``disp_req_valid``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +19.7 ps, hold +0.1 ps
+     - setup +23.6 ps, hold +15.1 ps
    * - top
      - ``disp_req_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +18.3 ps, hold -0.6 ps (miss)
+     - setup +17.7 ps, hold +14.1 ps
    * - top
      - ``disp_rsp_ready``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +35.5 ps, hold +20.5 ps
+     - setup +51.9 ps, hold +8.6 ps
    * - top
      - ``disp_req_ready``, ``disp_rsp_valid``, ``disp_rsp_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +136.1 ps, hold +35.6 ps
+     - setup +134.6 ps, hold +37.8 ps
    * - top
      - ``rst_n``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +63.8 ps, hold +26.0 ps
+     - setup +42.5 ps, hold +34.6 ps
    * - top
      - ``scan_en``, ``scan_in``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - ``scan_in`` setup +6.3 ps, hold -10.4 ps (miss, ``scan_in[142]``)
+     - ``scan_in`` setup +13.6 ps, hold +14.4 ps
    * - top
      - ``scan_out``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +155.1 ps, hold +31.7 ps
+     - setup +154.9 ps, hold +36.7 ps
 
 Commit 5201230 registers the dispatch request at the port, and in the slice
 ``core_halo_ready`` reaches the halo output's clock gates through one gate,
 with the slice's own constraints including the top's share of the core link
 (*Giewont-HLU design plan*, sections Halo output and skid buffer, and Dispatch
 decoder and configuration registers). On the routed top every port group
-meets setup: ``core_halo_ready`` +22.1 ps where top-eval-3 missed by 84.7 ps,
-and ``disp_req_valid`` +19.7 ps where it missed by 66.7 ps. The hold misses
-left are the scan inputs into spine stage 7 and ``disp_req_data`` into
-``disp_req_ready`` (-0.6 ps), which the top's ECO stage repairs once it routes
-clean (*Giewont-HLU runs*, sections top-route-4 and top-signoff-2).
+meets setup and hold: ``core_halo_ready`` +28.4 ps where top-eval-3 missed by
+84.7 ps, and ``disp_req_valid`` +23.6 ps where it missed by 66.7 ps. The hold
+misses of top-route-4 at the scan inputs and at ``disp_req_data`` were
+repaired by the two ECO rounds (*Giewont-HLU runs*, sections top-eco-2 and
+top-eco-3).
 
 Where the levels differ
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,9 +478,14 @@ that binds:
   slice's position, and the top's run times those paths through the slice
   view's arcs. The 40% is therefore a promise that the top must keep, not a
   budget that the top's run checks against. The budget that the top actually
-  leaves at the slice pins is to be read from flat timing on the final top,
-  which has not been run on the current design. The last flat run, on
-  top-route-1, failed in every mode.
+  leaves at the slice pins is read from flat timing on the routed top
+  (top-signoff-3's database): every spine path into and out of the slices
+  meets setup and hold, except the scan inputs in ``func`` and ``mbist``.
+  There the top gives ``scan_in`` the dispatch link's 500 ps outside, the
+  top's port buffer adds 22 ps, and the slice, which assumes 363.6 ps, takes
+  two hold buffers before its first scan flop; flat timing misses by up to
+  5.7 ps (slow). Flat timing refers the top's budgets to the register that
+  the top's own constraints choose on the top alone.
 * Shift. The slice keeps its functional 494 ps on the core link in ``shift``,
   while the top gives every port the tester's 4,000 ps. The top's pins are held
   to the 4,000 ps, and the slice's 494 ps binds only the slice's own run.
@@ -489,11 +493,10 @@ that binds:
   top's port buffer drives the abutting core. The dispatch and scan outputs see
   10 fF, for the long way to the cluster scheduler and the tester.
 
-Not measured yet on the current design: slack at the top's outputs, at the
-``coreN_wr_*`` inputs and at the scan ports, the ``mbist`` and ``shift`` modes
-at the top, and every figure after global route (detailed route, extraction and
-sign-off). The slice of the current commit passed in all three modes
-(slice-signoff-5, setup +5.6 ps, hold +5.6 ps).
+The routed top meets setup and hold at sign-off in all three modes
+(top-signoff-3, setup +14.7 ps, hold +1.1 ps), and the slice of the current
+commit passed in all three modes (slice-signoff-5, setup +5.6 ps, hold
++5.6 ps).
 
 Views and corners
 -----------------
@@ -568,32 +571,15 @@ its figure. Its keys at this commit:
 
    * - key
      - open item
-   * - ``hlu_top:slack``
-     - on the routed top before its ECO (top-signoff-2): setup meets in every
-       mode (+11.3 ps); hold misses on ``scan_in[142]`` into spine stage 7,
-       -4.6 ps (slow) to -13.1 ps (fast)
-   * - ``hlu_top:electrical``
-     - 42 slew misses at the slow corner on the spine's long nets, worst
-       469.8 ps against 320 ps
-   * - ``hlu_top:clocks``
-     - clock slew 101.9 ps against 60 ps at the typical corner on 6 pins in
-       spine stage 7, each at the far end of a long leaf wire; port skew
-       passes (23.7 ps)
    * - ``hlu_top:routing``
-     - 2 M5 spacing markers between south-edge port pins and the grid's
-       obstructions, and 1 M2 short in the spine
+     - one M2 short in the spine between two input pins of the cell
+       ``_07318_`` (top-signoff-3), the router's last marker
    * - ``hlu_top:lvs``
-     - the same M2 short between two signal nets
+     - the same short
    * - ``flat-timing``
-     - ``make flat`` on the same top: setup meets; hold -54.1 ps (slow) and
-       -40.5 ps (fast) at the top's inputs, -5.5 ps (fast) into slice 6's
-       write port
-   * - ``hlu_top:record``
-     - ``runs/signoff.csv`` has no row for the top; neither full run of the
-       top was recorded
-   * - ``top-rebuild``
-     - the top's ECO stage did not route clean on top-route-4 (644 markers,
-       setup -391.2 ps); it has been changed and not run again
+     - ``make flat`` on the same top: hold meets in every mode; setup misses
+       by up to 5.7 ps in ``func`` and ``mbist`` at the slow corner, from
+       ``scan_in`` into the first scan flop of slices 1 and 3
    * - ``limits-sram-power``
      - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
        Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where

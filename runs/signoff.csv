@@ -13,3 +13,18 @@ hlu_slice,setup_slack_ns,0.005611
 hlu_slice,synth_cells,25716
 hlu_slice,timed_endpoints,36976
 hlu_slice,wire_length_um,247623
+hlu_top,bench_halo_latency_cycles,18
+hlu_top,bench_mbist_cycles,1463
+hlu_top,bench_window_cycles,9
+hlu_top,cell_area_um2,2353.9
+hlu_top,core_area_um2,142864
+hlu_top,die_area_um2,143544
+hlu_top,excepted_endpoints,0
+hlu_top,exceptions,4
+hlu_top,hold_slack_ns,0.001096
+hlu_top,period_ns,0.909
+hlu_top,power_mw,350.158
+hlu_top,setup_slack_ns,0.014652
+hlu_top,synth_cells,6838
+hlu_top,timed_endpoints,42832
+hlu_top,wire_length_um,161540

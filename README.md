@@ -12,8 +12,8 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 The slice of run slice-signoff-5: banks in two columns facing the centre, the
 core link along the north edge, the spine pins in the middle of the south
-edge. The routed top of run top-route-4 (current design, before its ECO) is
-in `runs/hlu_top_routed.png`, and its floorplan with the eight slices in
+edge. The routed top after its two ECO rounds (run top-eco-3) is in
+`runs/hlu_top_routed.png`, and its floorplan with the eight slices in
 `runs/hlu_top_floorplan.png`.
 
 ## Status
@@ -21,17 +21,15 @@ in `runs/hlu_top_routed.png`, and its floorplan with the eight slices in
 The slice is signed off at the current RTL: `signoff run
 signoff/hlu_slice.toml --record` gives SIGNOFF PASS in every mode (run slice-signoff-5,
 commit 26916f0), and `make targets-slice` passes on the same database. The
-top is not signed off. The current top is routed on this slice's sign-off
-views (top-route-4: 3 router markers, setup +6.3 ps in the flow's extracted
-report), but its ECO stage did not route clean, so the top has no ECO'd
-database. A full `signoff run` on the routed top without its ECO, finished
-and streamed by hand (top-signoff-2, not recorded), passes 23 checks, DRC
-and the top's IR drop among them. It misses hold at the top's scan inputs
-(up to 13.1 ps, 10 endpoints at the fast corner), slew on the spine's long
-nets, clock slew on 6 pins, and three router markers, one of them a short
-that LVS finds too; `ir` failed only on a pending row that its pass made
-stale, and `record` because the run was not recorded. Every miss is listed
-in `signoff/pending`, and "What is open" below says what comes next.
+top is not signed off, by one router marker. After two ECO rounds on its
+route (top-eco-3), `signoff run signoff/hlu_top.toml --record` (top-signoff-3,
+rows in `runs/signoff.csv`) passes setup (+14.7 ps) and hold (+1.1 ps) in
+every mode, slew, clocks, DRC, the top's IR drop and 20 more checks. Its only
+misses are one M2 short in the spine, which the routing and LVS checks report
+and `signoff/pending` lists; the run also failed on four pending rows that its
+passes made stale, which are now removed. Flat timing meets hold in every mode
+and misses setup by 5.7 ps on the scan inputs in functional and MBIST modes.
+"What is open" below says what comes next.
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
 commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
@@ -43,27 +41,27 @@ Figures come from the runs named in the last column, described in
 | target | specification | measured | from |
 |---|---|---|---|
 | clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-signoff-5 |
-| clock period, top | as above | routed, before the ECO: setup +11.3 ps (slow), hold -4.6 ps (slow), -13.1 ps (fast) on `scan_in[142]`, all modes, sign-off checks | top-signoff-2 (top-route-4, not signed off) |
-| port skew, slice | 45.45 ps | 42.3 ps | slice-signoff-5 |
+| clock period, top | as above | setup +14.7 ps (slow), hold +1.1 ps (fast), all modes, sign-off | top-signoff-3 (top-eco-3, not signed off: one short) |
+| port skew | 45.45 ps | slice 42.3 ps; top 20.7 ps | slice-signoff-5, top-signoff-3 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
 | slice cells | 26,000 planned | 25,716 synthesized, 31,801 routed | slice-signoff-5 |
-| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,028 routed | top-signoff-2 |
+| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,274 routed | top-signoff-3 |
 | slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
-| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-2 |
+| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-3 |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
 | channels between slices | at most 10 um | 5.184 um | `make targets` on top-signoff-2's database |
-| SLVT share | at most 35% | slice 2.1%, top 0.8% | `make targets` on slice-signoff-5 and top-signoff-2's database |
-| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS), routed top before its ECO; sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-2, `make targets` |
-| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW, 9.7 mW of it in the top's own cells *(estimate)* | slice-signoff-5, top-signoff-2 |
-| clocks across the levels | | top: port skew 23.7 ps against 45.45 ps, latency 621 ps (slow); flat: slice registers 56.0 ps (slow) and 30.9 ps (fast) ahead of the top's on average, range -197.7 to +130.6 ps (slow) | top-signoff-2, `make flat` on its database |
+| SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` on slice-signoff-5 and top-signoff-3's database |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-3, `make targets` |
+| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-signoff-5, top-signoff-3 |
+| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.6 ps against 60 ps (typical); flat: slice registers 54.7 ps (slow) and 29.9 ps (fast) ahead of the top's on average, range -198.1 to +124.7 ps (slow) | top-signoff-3, `make flat` on its database |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top) |
-| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-2's database, `make scan-sim-slice scan-sim-top` |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-signoff-3) |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-3's database, `make scan-sim-slice scan-sim-top` |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
-| flat timing | no violation in any mode | setup +7.9 ps in every mode; hold -54.1 ps (slow) and -40.5 ps (fast) at the top's inputs, -5.5 ps (fast) from `core6_wr_data` into slice 6 | `make flat` on top-signoff-2's database (before the ECO) |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-2 |
+| flat timing | no violation in any mode | hold met in every mode (+21.9 ps slow, +1.1 ps fast); setup -5.7 ps in `func` and `mbist` (slow) from `scan_in` into the slices' first scan flops, `shift` met | `make flat` on top-signoff-3's database |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-3 |
 
 What is closed:
 
@@ -95,40 +93,49 @@ What is closed:
 - Test inputs in `tests/cases/`; scan chain descriptions traced from the routed
   database, which the shift simulation reads; the MBIST description
   (`doc/mbist.rst`) and the integration notes (`doc/integration.rst`).
-- The current top routes: top-route-4 took 1 h 43 min at 8 threads to 3
-  markers, and the routed top meets setup in every mode at sign-off (+11.3 ps)
-  and in flat timing (+7.9 ps). On it, sign-off passes DRC, the top's IR drop
-  (0.858% VDD, 0.832% VSS against 2.2%, estimates), port skew (23.7 ps), the
-  levels check against slice-signoff-5, gate-level simulation, equivalence,
-  the netlist's match with the RTL, mutants and coverage (top-signoff-2).
+- The top's ECO: two rounds on the routed top, each routed again from a new
+  global route in a session of its own (about 1 h 40 min at 8 threads), then
+  a stage that swaps cells for their SLVT or LVT twins on the last misses.
+  The first round repairs slew, setup and hold on the global route's
+  parasitics and gives the far registers of two long clock leaves a buffer of
+  their own; the second repairs on the first route's extraction. The delay
+  cells of both threshold flavours are barred outside hold repair. On the
+  routed top, sign-off now passes timing in every mode (setup +14.7 ps, hold
+  +1.1 ps), slew, clock slew (28.6 ps against 60 ps), port skew (20.7 ps),
+  DRC, the top's IR drop (0.858% VDD, 0.832% VSS against 2.2%, estimates), the
+  levels check, gate-level simulation, equivalence, mutants and coverage
+  (top-signoff-3). `make targets` passes on it.
+- Flat timing refers the port budgets to the register that the top's own
+  constraints choose on the top alone, as the top's sign-off does; over the
+  flat netlist they had chosen a slice register 56 ps earlier. Hold now meets
+  in every mode in flat timing (-54.1 ps before).
 
 What is open:
 
-- The top is not signed off. Its ECO stage on top-route-4 stopped on
-  DRT-1231 at an untouched pin, routed the whole top again and ended at 644
-  markers, 494 of them M1 and M2 spacing between clock nets and the rails,
-  whose cause is not found; its slew repair used delay cells as repeaters and
-  took setup to -391.2 ps. The stage now bars those cells and has not been run
-  again. Until it routes clean, the top keeps the misses of top-signoff-2:
-  hold on `scan_in[142]` (-13.1 ps fast), slew on the spine's long reset and
-  `last_beat` nets (42 pins, up to 469.8 ps against 320 ps), clock slew on 6
-  pins in spine stage 7 (101.9 ps against 60 ps at the typical corner, one
-  long leaf wire each, which needs a buffer of their own), two M5 spacing
-  markers at south-edge pins (which the ECO's obstruction trim removes) and
-  one M2 short, also the only LVS miss. The top's hand-off views and release
-  1.0 wait for it.
-- Flat timing on the same top misses hold at the top's inputs by up to
-  54.1 ps (slow), more than the top's own check (4.6 ps), since the flat run
-  refers the port budgets to a slice register that is clocked earlier than the
-  top's reference, and by 5.5 ps (fast) from `core6_wr_data` into slice 6.
-- Route effort: the route's first iteration left 5,330 markers in 25 minutes
-  (top-route-4); the route then converged in 13 iterations, 1 h 43 min at 8
-  threads, in line with the top's earlier routes.
+- The top is not signed off. top-signoff-3 has one M2 short in the spine,
+  between two input pins of one cell (`_07318_`, OAI221xp5), the router's
+  last marker at the same place in top-route-4, top-eco-2 and top-eco-3; the
+  routing and LVS checks report it. The ECO stage now gives that cell free
+  sites on both sides, so that legalization moves it (the earlier nudge of
+  four sites let it return to its place); a run of the second round with that
+  change was under way when this was written. The top's hand-off views and
+  release 1.0 wait for the top's SIGNOFF PASS.
+- Flat timing misses setup by up to 5.7 ps in `func` and `mbist` at the slow
+  corner, on 11 paths from `scan_in` into the first scan flop of slices 1 and
+  3. The top gives the scan ports the dispatch link's 500 ps outside in every
+  mode but shift, while the slice assumes its spine share (363.6 ps), and
+  flat timing derates the slice's own clock path, which the slice view's arc
+  leaves out. `scan_en` holds SI unused in those modes, but the paths are
+  timed. The budget of the scan ports in those modes is to be settled.
+- Both top ECO routes cost a full route, since every wire is taken up; routes
+  that kept wires had stopped on DRT-1231 or stalled near 640 markers at
+  clock pins (top-route-4), whose cause is not found.
 - slice-route-5 placed, built its tree and routed with the core link at
   464 ps outside; its ECO, SLVT stage and sign-off used the final 494 ps. A
-  clean `make` redoes those stages with 494 ps: such a rebuild reached
-  detailed route with 0 markers and setup -11.2 ps before its ECO, and was
-  killed for memory during the ECO (slice-rebuild-494).
+  clean `make` redoes those stages with 494 ps: such a rebuild
+  (slice-rebuild-494) routed clean through its ECO with setup +0.2 ps and hold
+  +6.6 ps, but its port registers spread to +59.5 ps from the mean, so it would
+  likely miss port skew; it was not run through sign-off.
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
