@@ -229,7 +229,7 @@ levels, since their drops add. Both levels read the drop at the typical corner
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
      - sign-off on the routed top of the current design, each slice at
-       42.56 mW: 0.858% VDD, 0.832% VSS *(estimate)* (top-signoff-3)
+       42.56 mW: 0.858% VDD, 0.832% VSS *(estimate)* (top-signoff-4)
 
 The top's analyses count each slice at 42.56 mW, about 61 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
@@ -240,7 +240,7 @@ slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
 its drop at 67.43 mW, 48.86 mW of it in the banks and 18.56 mW in the other
 cells, above the figure that the top uses. The top draws 350.2 mW on the
-workload with the slices (top-signoff-3). The two drops add to
+workload with the slices (top-signoff-4). The two drops add to
 1.541% on VDD and 1.522% on VSS against the specification's 3%.
 
 The slice figures here are those of slice-signoff-5, the sign-off of the
@@ -479,12 +479,12 @@ that binds:
   view's arcs. The 40% is therefore a promise that the top must keep, not a
   budget that the top's run checks against. The budget that the top actually
   leaves at the slice pins is read from flat timing on the routed top
-  (top-signoff-3's database): every spine path into and out of the slices
+  (top-signoff-4's database): every spine path into and out of the slices
   meets setup and hold, except the scan inputs in ``func`` and ``mbist``.
   There the top gives ``scan_in`` the dispatch link's 500 ps outside, the
   top's port buffer adds 22 ps, and the slice, which assumes 363.6 ps, takes
   two hold buffers before its first scan flop; flat timing misses by up to
-  5.7 ps (slow). Flat timing refers the top's budgets to the register that
+  6.4 ps (slow). Flat timing refers the top's budgets to the register that
   the top's own constraints choose on the top alone.
 * Shift. The slice keeps its functional 494 ps on the core link in ``shift``,
   while the top gives every port the tester's 4,000 ps. The top's pins are held
@@ -494,7 +494,7 @@ that binds:
   10 fF, for the long way to the cluster scheduler and the tester.
 
 The routed top meets setup and hold at sign-off in all three modes
-(top-signoff-3, setup +14.7 ps, hold +1.1 ps), and the slice of the current
+(top-signoff-4, setup +14.5 ps, hold +0.3 ps), and the slice of the current
 commit passed in all three modes (slice-signoff-5, setup +5.6 ps, hold
 +5.6 ps).
 
@@ -543,9 +543,8 @@ the fast corner the kit's FF corner.
      - the scan chain descriptions are traced from the routed databases into
        ``doc/``
 
-The slice's views are those of slice-signoff-5 (``make handoff-slice``). The
-top is not signed off, so ``make handoff-top``, and with it ``make handoff``,
-stops with the reason. top-eval-3 used a preliminary abstract and slow and
+The slice's views are those of slice-signoff-5 and the top's those of
+top-signoff-4 (``make handoff``). top-eval-3 used a preliminary abstract and slow and
 fast Liberty, written from the global-route database of slice-route-4 with
 placement parasitics.
 
@@ -571,15 +570,11 @@ its figure. Its keys at this commit:
 
    * - key
      - open item
-   * - ``hlu_top:routing``
-     - one M2 short in the spine between two input pins of the cell
-       ``_07318_`` (top-signoff-3), the router's last marker
-   * - ``hlu_top:lvs``
-     - the same short
    * - ``flat-timing``
-     - ``make flat`` on the same top: hold meets in every mode; setup misses
-       by up to 5.7 ps in ``func`` and ``mbist`` at the slow corner, from
-       ``scan_in`` into the first scan flop of slices 1 and 3
+     - ``make flat`` on the signed-off top (top-signoff-4): hold meets in
+       every mode; setup misses by up to 6.4 ps in ``func`` and ``mbist`` at
+       the slow corner, from ``scan_in`` into the first scan flop of slices 1
+       and 3
    * - ``limits-sram-power``
      - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
        Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where

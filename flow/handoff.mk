@@ -1,7 +1,7 @@
 # Hand-off views of the signed-off levels, into build/handoff with MANIFEST.txt
 
 HANDOFF_SLICE_RUN ?= slice-signoff-5
-HANDOFF_TOP_RUN ?=
+HANDOFF_TOP_RUN ?= top-signoff-4
 HANDOFF_WRITE = python3 scripts/handoff.py --out build/handoff
 
 .PHONY: handoff handoff-slice handoff-top
@@ -14,8 +14,7 @@ handoff-slice:
 handoff-top:
 	$(HANDOFF_WRITE) hlu_top --run "$(HANDOFF_TOP_RUN)"
 
-# Both levels, one after the other since they share the manifest. This fails on the top until
-# the top is signed off: runs/signoff.csv has no hlu_top rows yet.
+# Both levels, one after the other since they share the manifest.
 handoff:
 	$(MAKE) handoff-slice
 	$(MAKE) handoff-top

@@ -12,24 +12,24 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 The slice of run slice-signoff-5: banks in two columns facing the centre, the
 core link along the north edge, the spine pins in the middle of the south
-edge. The routed top after its two ECO rounds (run top-eco-3) is in
+edge. The routed top after its two ECO rounds (run top-eco-4) is in
 `runs/hlu_top_routed.png`, and its floorplan with the eight slices in
 `runs/hlu_top_floorplan.png`.
 
 ## Status
 
-The slice is signed off at the current RTL: `signoff run
-signoff/hlu_slice.toml --record` gives SIGNOFF PASS in every mode (run slice-signoff-5,
-commit 26916f0), and `make targets-slice` passes on the same database. The
-top is not signed off, by one router marker. After two ECO rounds on its
-route (top-eco-3), `signoff run signoff/hlu_top.toml --record` (top-signoff-3,
-rows in `runs/signoff.csv`) passes setup (+14.7 ps) and hold (+1.1 ps) in
-every mode, slew, clocks, DRC, the top's IR drop and 20 more checks. Its only
-misses are one M2 short in the spine, which the routing and LVS checks report
-and `signoff/pending` lists; the run also failed on four pending rows that its
-passes made stale, which are now removed. Flat timing meets hold in every mode
-and misses setup by 5.7 ps on the scan inputs in functional and MBIST modes.
-"What is open" below says what comes next.
+Both levels are signed off. The slice: `signoff run signoff/hlu_slice.toml
+--record` gives SIGNOFF PASS in every mode (run slice-signoff-5, commit
+26916f0, whose slice inputs are those of the current commit), and `make
+targets-slice` passes on the same database. The top: after two ECO rounds on
+its route (top-eco-4), `signoff run signoff/hlu_top.toml --record` gives
+SIGNOFF PASS in every mode (run top-signoff-4, commit da447b4, rows in
+`runs/signoff.csv`), with setup +14.5 ps and hold +0.3 ps, and `make
+targets` passes across the levels. The two runs are at different commits,
+and the slice was not run again at the top's. Flat timing meets hold in every
+mode and misses setup by 6.4 ps on the scan inputs in functional and MBIST
+modes (`flat-timing` in `signoff/pending`). "What is open" below says what
+comes next.
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
 commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
@@ -41,27 +41,27 @@ Figures come from the runs named in the last column, described in
 | target | specification | measured | from |
 |---|---|---|---|
 | clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-signoff-5 |
-| clock period, top | as above | setup +14.7 ps (slow), hold +1.1 ps (fast), all modes, sign-off | top-signoff-3 (top-eco-3, not signed off: one short) |
-| port skew | 45.45 ps | slice 42.3 ps; top 20.7 ps | slice-signoff-5, top-signoff-3 |
+| clock period, top | as above | setup +14.5 ps (slow), hold +0.3 ps (fast), all modes, sign-off | top-signoff-4 |
+| port skew | 45.45 ps | slice 42.3 ps; top 21.3 ps | slice-signoff-5, top-signoff-4 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
 | slice cells | 26,000 planned | 25,716 synthesized, 31,801 routed | slice-signoff-5 |
-| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,274 routed | top-signoff-3 |
+| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,274 routed | top-signoff-4 |
 | slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
-| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-3 |
+| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-4 |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
 | channels between slices | at most 10 um | 5.184 um | `make targets` on top-signoff-2's database |
-| SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` on slice-signoff-5 and top-signoff-3's database |
-| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-3, `make targets` |
-| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-signoff-5, top-signoff-3 |
-| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.6 ps against 60 ps (typical); flat: slice registers 54.7 ps (slow) and 29.9 ps (fast) ahead of the top's on average, range -198.1 to +124.7 ps (slow) | top-signoff-3, `make flat` on its database |
+| SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` on slice-signoff-5 and top-signoff-4's database |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-4, `make targets` |
+| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-signoff-5, top-signoff-4 |
+| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.5 ps against 60 ps (typical); flat: slice registers 54.7 ps (slow) and 29.9 ps (fast) ahead of the top's on average, range -198.1 to +124.7 ps (slow) | top-signoff-4, `make flat` on its database |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-signoff-3) |
-| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-3's database, `make scan-sim-slice scan-sim-top` |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-signoff-4) |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-4's database, `make scan-sim-slice scan-sim-top` |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
-| flat timing | no violation in any mode | hold met in every mode (+21.9 ps slow, +1.1 ps fast); setup -5.7 ps in `func` and `mbist` (slow) from `scan_in` into the slices' first scan flops, `shift` met | `make flat` on top-signoff-3's database |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-3 |
+| flat timing | no violation in any mode | hold met in every mode (+21.9 ps slow, +0.3 ps fast); setup -6.4 ps in `func` and `mbist` (slow) from `scan_in` into the slices' first scan flops, `shift` met | `make flat` on top-signoff-4's database |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-4 |
 
 What is closed:
 
@@ -102,9 +102,11 @@ What is closed:
   cells of both threshold flavours are barred outside hold repair. On the
   routed top, sign-off now passes timing in every mode (setup +14.7 ps, hold
   +1.1 ps), slew, clock slew (28.6 ps against 60 ps), port skew (20.7 ps),
-  DRC, the top's IR drop (0.858% VDD, 0.832% VSS against 2.2%, estimates), the
-  levels check, gate-level simulation, equivalence, mutants and coverage
-  (top-signoff-3). `make targets` passes on it.
+  DRC, the top's IR drop, the levels check, gate-level simulation,
+  equivalence, mutants and coverage (top-signoff-3). The one short that was
+  left, between two input pins of one cell, came back at the same place after
+  every route until the second round gave that cell free sites on both sides;
+  the top then routed to 0 markers and signed off (top-eco-4, top-signoff-4).
 - Flat timing refers the port budgets to the register that the top's own
   constraints choose on the top alone, as the top's sign-off does; over the
   flat netlist they had chosen a slice register 56 ps earlier. Hold now meets
@@ -112,16 +114,11 @@ What is closed:
 
 What is open:
 
-- The top is not signed off. top-signoff-3 has one M2 short in the spine,
-  between two input pins of one cell (`_07318_`, OAI221xp5), the router's
-  last marker at the same place in top-route-4, top-eco-2 and top-eco-3; the
-  routing and LVS checks report it. The ECO stage now gives that cell free
-  sites on both sides, so that legalization moves it (the earlier nudge of
-  four sites let it return to its place); a run of the second round with that
-  change was under way when this was written. The top's hand-off views and
-  release 1.0 wait for the top's SIGNOFF PASS.
-- Flat timing misses setup by up to 5.7 ps in `func` and `mbist` at the slow
-  corner, on 11 paths from `scan_in` into the first scan flop of slices 1 and
+- Release 1.0: `make handoff` writes the views of both signed-off levels
+  (slice-signoff-5, top-signoff-4), but no `signoff run --release` of both
+  levels at one commit has been made.
+- Flat timing misses setup by up to 6.4 ps in `func` and `mbist` at the slow
+  corner, on 15 paths from `scan_in` into the first scan flop of slices 1 and
   3. The top gives the scan ports the dispatch link's 500 ps outside in every
   mode but shift, while the slice assumes its spine share (363.6 ps), and
   flat timing derates the slice's own clock path, which the slice view's arc
@@ -197,8 +194,7 @@ hours and runs outside CI.
 
 `make handoff` collects the hand-off views of both levels from their signed-off
 databases into `build/handoff/`, with a manifest of every file's size,
-checksum, commit and run. Today only `make handoff-slice` completes; the top's
-part stops because the top is not signed off.
+checksum, commit and run: slice-signoff-5 and top-signoff-4.
 
 Stage targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
 `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`,
