@@ -1,5 +1,11 @@
-"""Writes the scan chain description of a routed hlu_slice or hlu_top, traced through its netlist as stitched."""
+"""Writes the scan chain description of a routed hlu_slice or hlu_top, traced through its netlist as stitched.
+
+It also proves what the setup false path from scan_in in the top's func and mbist constraints rests on:
+every scan_in port reaches nothing but its chain's first scan input (a scan flop's SI or a slice's
+scan_in, whose inside the slice's own trace covers), every SE is driven by scan_en uninverted, and each
+scan flop's next state, read from its Liberty, does not depend on SI while SE is 0."""
 import argparse
+import gzip
 import os
 import re
 import sys
@@ -11,8 +17,10 @@ parser.add_argument("database", help="routed database, such as build/hlu_slice/6
 parser.add_argument("--shift-constraints", required=True, help="the level's scan shift constraints")
 parser.add_argument("--slice-database", help="routed hlu_slice database, for a top that holds slices")
 parser.add_argument("--output", required=True)
-parser.add_argument("--alter", choices=["break", "ring"],
-                    help="trace a copy altered in memory, which must fail: one chain cut at a flop, or 101 of its flops closed into a ring")
+parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files that hold the scan flops' functions")
+parser.add_argument("--alter", choices=["break", "ring", "tap"],
+                    help="trace a copy altered in memory, which must fail: one chain cut at a flop, 101 of its flops closed "
+                         "into a ring, or a flop's D input moved onto the chain's scan_in")
 parser.add_argument("--alter-chain", type=int, default=5)
 parser.add_argument("--alter-position", type=int, default=100)
 arguments = parser.parse_args()
@@ -88,8 +96,9 @@ class Level:
             raise SystemExit(f"SCAN CHAINS FAIL: {instance.getMaster().getName()} {instance.getName()} is not a one-input buffer")
         return outputs[0].getNet()
 
-    def reached(self, net):
-        """Scan inputs and scan_out ports driven by a net through buffers and inverters, with the inversions on the way."""
+    def reached(self, net, others=None):
+        """Scan inputs and scan_out ports driven by a net through buffers and inverters, with the inversions on the way.
+        Any other load goes into others, if given."""
         found = []
         frontier = [(net, 0)]
         seen = set()
@@ -101,6 +110,8 @@ class Level:
             for terminal in net.getBTerms():
                 if terminal.getIoType() == "OUTPUT" and port_index(terminal.getName(), "scan_out") is not None:
                     found.append((("port", terminal.getName()), inversions))
+                elif terminal.getIoType() != "INPUT" and others is not None:
+                    others.append(f"port {terminal.getName()}")
             for terminal in net.getITerms():
                 if not terminal.isInputSignal():
                     continue
@@ -113,6 +124,8 @@ class Level:
                     found.append((("flop", instance), inversions))
                 elif kind == "slice" and port_index(pin, "scan_in") is not None:
                     found.append((("slice", instance, port_index(pin, "scan_in")), inversions))
+                elif others is not None:
+                    others.append(f"{instance.getName()}/{pin}")
         return found
 
     def source(self, net):
@@ -155,8 +168,12 @@ class Level:
             elements = []
             inversions = 0
             length = 0
+            others = []
             while True:
-                found = self.reached(net)
+                found = self.reached(net, others if length == 0 and not elements else None)
+                if others:
+                    fail(f"{self.name} chain {chain}: scan_in[{chain}] reaches {', '.join(others[:5])} besides the chain")
+                    others = []
                 if len(found) != 1:
                     names = ", ".join(" ".join(str(part) if isinstance(part, (str, int)) else part.getName() for part in what)
                                       for what, _ in found) or "nothing"
@@ -237,6 +254,54 @@ class Level:
         self.gate_count = gates
 
 
+def liberty_functions(paths):
+    """next_state of every flop cell in the Liberty files, by cell name"""
+    functions = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise SystemExit(f"SCAN CHAINS FAIL: no Liberty {path}")
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as file:
+            text = file.read()
+        for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)(.*?)(?=\bcell\s*\(|\Z)', text, re.S):
+            state = re.search(r'next_state\s*:\s*"([^"]+)"', match.group(2))
+            if state:
+                functions[match.group(1)] = state.group(1)
+    return functions
+
+
+def evaluate(expression, values):
+    """a Liberty function of !, *, + and brackets on the given pin values"""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+()]|\S", expression)
+    words = []
+    for token in tokens:
+        if token in values:
+            words.append(str(bool(values[token])))
+        elif token in ("!", "*", "+", "(", ")"):
+            words.append({"!": " not ", "*": " and ", "+": " or ", "(": "(", ")": ")"}[token])
+        else:
+            raise ValueError(f"pin or operator {token!r}")
+    return eval("".join(words), {"__builtins__": {}})
+
+
+def check_functions(level, functions):
+    """A scan flop ignores SI while SE is 0 and D while SE is 1."""
+    for name in sorted({instance.getMaster().getName() for instance in level.block.getInsts()
+                        if level.kind(instance) == "scan flop"}):
+        expression = functions.get(name)
+        if expression is None:
+            fail(f"{level.name}: no next_state for {name} in the Liberty files given")
+            continue
+        try:
+            for enable, other in ((0, "SI"), (1, "D")):
+                for kept in (0, 1):
+                    values = {"SE": enable, ("D" if other == "SI" else "SI"): kept}
+                    if evaluate(expression, {**values, other: 0}) != evaluate(expression, {**values, other: 1}):
+                        fail(f"{level.name}: {name} next_state \"{expression}\" depends on {other} with SE at {enable}")
+        except ValueError as error:
+            fail(f"{level.name}: {name} next_state \"{expression}\" does not parse: {error}")
+
+
 # shift mode settings, from the level's constraints
 if not os.path.exists(arguments.shift_constraints):
     raise SystemExit(f"SCAN CHAINS FAIL: no shift constraints {arguments.shift_constraints}")
@@ -252,12 +317,15 @@ clock_port = clocks[0][2]
 period = float(clocks[0][1]) / 1000
 enable_value, enable = cases[0]
 
+functions = liberty_functions(arguments.liberty)
+
 # slice first, so that the top can count through its chains
 slices = None
 if arguments.slice_database:
     slices = Level(arguments.slice_database)
     slices.trace()
     slices.check_enables(enable)
+    check_functions(slices, functions)
     stop_on_failures(f"{arguments.slice_database} does not trace, no description written")
 level = Level(arguments.database, slices)
 if slices is not None:
@@ -268,7 +336,8 @@ if slices is not None:
 level.trace()
 
 # The copy is cut at the flop at the position, or the flops from there to 100 places on are closed
-# into a ring, by moving the nets at their scan inputs. Nothing is written back.
+# into a ring, by moving the nets at their scan inputs, or the flop's D input is moved onto the
+# chain's scan_in. Nothing is written back.
 if arguments.alter:
     stop_on_failures(f"{arguments.database} does not trace as it is, so altering it shows nothing")
     flops = [level.block.findInst(element["name"]) for element in level.chains[arguments.alter_chain]["elements"]
@@ -277,16 +346,22 @@ if arguments.alter:
     after = flops[arguments.alter_position + 101].findITerm("SI")
     first_net = first.getNet()
     after_net = after.getNet()
-    first.disconnect()
+    if arguments.alter == "tap":
+        data = flops[arguments.alter_position].findITerm("D")
+        data.disconnect()
+        data.connect(level.block.findBTerm(f"scan_in[{arguments.alter_chain}]").getNet())
+    else:
+        first.disconnect()
     if arguments.alter == "ring":
         after.disconnect()
         first.connect(after_net)
         after.connect(first_net)
-    print(f"altered: chain {arguments.alter_chain} {'cut' if arguments.alter == 'break' else 'closed into a ring'} "
-          f"at {flops[arguments.alter_position].getName()}")
+    done = {"break": "cut", "ring": "closed into a ring", "tap": "given a D input on its scan_in"}[arguments.alter]
+    print(f"altered: chain {arguments.alter_chain} {done} at {flops[arguments.alter_position].getName()}")
     level.trace()
 
 level.check_enables(enable)
+check_functions(level, functions)
 for port in (clock_port, enable):
     if level.block.findBTerm(port) is None:
         fail(f"{level.name} has no port {port} of the shift constraints")
