@@ -336,10 +336,11 @@ at 1 in ``shift``. Every minimum delay is 0 ps, so the far side may change its
 data at the mean clock edge. Every input is driven by a ``BUFx4_ASAP7_75t_L``,
 ``clk`` included.
 
-The top's slack is the flow's own timing of the routed top of top-signoff-3
-(top-eco-3) with its extracted SPEF, in functional mode, setup at the slow
-corner and hold at the fast one. It is not a sign-off figure; sign-off read
-the same database's worst setup at +14.7 ps and worst hold at +1.1 ps.
+The top's slack is the flow's own timing of the routed top of top-signoff-4
+(top-eco-4) with its extracted SPEF and the constraints of commit f7b00c7, in
+functional mode, setup at the slow corner and hold at the fast one. It is not
+a sign-off figure; sign-off read the same database's worst setup at +14.5 ps
+and worst hold at +0.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +351,7 @@ the same database's worst setup at +14.7 ps and worst hold at +1.1 ps.
      - func, mbist (max / min)
      - shift (max / min)
      - load
-     - top slack, top-signoff-3's database
+     - top slack, top-signoff-4's database
    * - slice
      - core-link inputs: ``core_halo_ready``, ``core_wr_valid``,
        ``core_wr_quad``, ``core_wr_mask``, ``core_wr_data``
@@ -384,70 +385,70 @@ the same database's worst setup at +14.7 ps and worst hold at +1.1 ps.
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +28.4 ps into the slices; hold +24.5 ps
+     - setup +27.8 ps into the slices; hold +25.1 ps
    * - top
      - ``coreN_wr_valid``, ``coreN_wr_quad``, ``coreN_wr_mask``,
        ``coreN_wr_data``
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +25.9 ps, hold +35.3 ps
+     - setup +25.3 ps, hold +35.4 ps
    * - top
      - ``coreN_halo_*`` outputs, ``coreN_wr_ready``
      - 364 / 0 ps
      - 4,000 / 0 ps
      - 4 fF (10 fF in shift)
-     - setup +321.2 ps, hold +20.9 ps
+     - setup +321.1 ps, hold +20.3 ps
    * - top
      - ``disp_req_valid``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +23.6 ps, hold +15.1 ps
+     - setup +22.7 ps, hold +16.5 ps
    * - top
      - ``disp_req_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +17.7 ps, hold +14.1 ps
+     - setup +19.1 ps, hold +12.5 ps
    * - top
      - ``disp_rsp_ready``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +51.9 ps, hold +8.6 ps
+     - setup +51.5 ps, hold +8.7 ps
    * - top
      - ``disp_req_ready``, ``disp_rsp_valid``, ``disp_rsp_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +134.6 ps, hold +37.8 ps
+     - setup +134.6 ps, hold +37.4 ps
    * - top
      - ``rst_n``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +42.5 ps, hold +34.6 ps
+     - setup +41.1 ps, hold +35.4 ps
    * - top
      - ``scan_en``, ``scan_in``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - ``scan_in`` setup +13.6 ps, hold +14.4 ps
+     - ``scan_in`` hold +15.1 ps; its setup is timed in shift only
    * - top
      - ``scan_out``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +154.9 ps, hold +36.7 ps
+     - setup +154.6 ps, hold +36.2 ps
 
 Commit 5201230 registers the dispatch request at the port, and in the slice
 ``core_halo_ready`` reaches the halo output's clock gates through one gate,
 with the slice's own constraints including the top's share of the core link
 (*Giewont-HLU design plan*, sections Halo output and skid buffer, and Dispatch
 decoder and configuration registers). On the routed top every port group
-meets setup and hold: ``core_halo_ready`` +28.4 ps where top-eval-3 missed by
-84.7 ps, and ``disp_req_valid`` +23.6 ps where it missed by 66.7 ps. The hold
+meets setup and hold: ``core_halo_ready`` +27.8 ps where top-eval-3 missed by
+84.7 ps, and ``disp_req_valid`` +22.7 ps where it missed by 66.7 ps. The hold
 misses of top-route-4 at the scan inputs and at ``disp_req_data`` were
 repaired by the two ECO rounds (*Giewont-HLU runs*, sections top-eco-2 and
 top-eco-3).
@@ -479,13 +480,24 @@ that binds:
   view's arcs. The 40% is therefore a promise that the top must keep, not a
   budget that the top's run checks against. The budget that the top actually
   leaves at the slice pins is read from flat timing on the routed top
-  (top-signoff-4's database): every spine path into and out of the slices
-  meets setup and hold, except the scan inputs in ``func`` and ``mbist``.
-  There the top gives ``scan_in`` the dispatch link's 500 ps outside, the
-  top's port buffer adds 22 ps, and the slice, which assumes 363.6 ps, takes
-  two hold buffers before its first scan flop; flat timing misses by up to
-  6.4 ps (slow). Flat timing refers the top's budgets to the register that
-  the top's own constraints choose on the top alone.
+  (top-signoff-4's database, run flat-7): every spine path into and out of
+  the slices meets setup and hold in every mode. Flat timing refers the top's
+  budgets to the register that the top's own constraints choose on the top
+  alone.
+* Scan inputs in ``func`` and ``mbist``. The top gives ``scan_in`` the
+  500 ps that the specification sets for every port but the core link, and
+  its port buffer adds about 22 ps; the slice assumes 363.6 ps and has two
+  hold buffers before its first scan flop. Flat timing missed setup there by
+  6.4 ps (top-signoff-4's database, before commit f7b00c7). With ``scan_en``
+  at 0 no scan flop takes SI, so since commit f7b00c7 the top's ``func`` and
+  ``mbist`` constraints hold a setup false path from ``scan_in``, and hold
+  from it stays timed. ``make scan-chains`` proves what the exception rests
+  on from the routed databases: each ``scan_in`` reaches nothing but its
+  chain's first scan input, every SE and every slice's ``scan_en`` is driven
+  by ``scan_en`` uninverted, and the scan flops' Liberty functions ignore SI
+  while SE is 0 (``make scan-chains-altered`` shows it failing on a tapped
+  ``scan_in`` and on an altered function). Setup from ``scan_in`` is timed
+  in ``shift``, at both levels.
 * Shift. The slice keeps its functional 494 ps on the core link in ``shift``,
   while the top gives every port the tester's 4,000 ps. The top's pins are held
   to the 4,000 ps, and the slice's 494 ps binds only the slice's own run.
@@ -570,11 +582,6 @@ its figure. Its keys at this commit:
 
    * - key
      - open item
-   * - ``flat-timing``
-     - ``make flat`` on the signed-off top (top-signoff-4): hold meets in
-       every mode; setup misses by up to 6.4 ps in ``func`` and ``mbist`` at
-       the slow corner, from ``scan_in`` into the first scan flop of slices 1
-       and 3
    * - ``limits-sram-power``
      - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
        Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where

@@ -19,12 +19,12 @@ hlu_top,bench_window_cycles,9
 hlu_top,cell_area_um2,2353.9
 hlu_top,core_area_um2,142864
 hlu_top,die_area_um2,143544
-hlu_top,excepted_endpoints,0
-hlu_top,exceptions,4
+hlu_top,excepted_endpoints,288
+hlu_top,exceptions,6
 hlu_top,hold_slack_ns,0.000257
 hlu_top,period_ns,0.909
 hlu_top,power_mw,350.157
-hlu_top,setup_slack_ns,0.014495
+hlu_top,setup_slack_ns,0.020613
 hlu_top,synth_cells,6838
-hlu_top,timed_endpoints,42832
+hlu_top,timed_endpoints,42544
 hlu_top,wire_length_um,161568

@@ -55,12 +55,12 @@ Figures come from the runs named in the last column, described in
 | SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` on slice-signoff-5 and top-signoff-4's database |
 | static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-4, `make targets` |
 | power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-signoff-5, top-signoff-4 |
-| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.5 ps against 60 ps (typical); flat: slice registers 54.7 ps (slow) and 29.9 ps (fast) ahead of the top's on average, range -198.1 to +124.7 ps (slow) | top-signoff-4, `make flat` on its database |
+| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.5 ps against 60 ps (typical); flat: slice registers 54.8 ps (slow) and 30.1 ps (fast) ahead of the top's on average, range -198.9 to +125.4 ps (slow) | top-signoff-4, flat-7 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-signoff-4) |
 | scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-4's database, `make scan-sim-slice scan-sim-top` |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
-| flat timing | no violation in any mode | hold met in every mode (+21.9 ps slow, +0.3 ps fast); setup -6.4 ps in `func` and `mbist` (slow) from `scan_in` into the slices' first scan flops, `shift` met | `make flat` on top-signoff-4's database |
+| flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +7.6 ps (slow), hold +0.3 ps (fast) | flat-7: `make flat` on top-signoff-4's database at f7b00c7 |
 | routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-4 |
 
 What is closed:
@@ -111,19 +111,19 @@ What is closed:
   constraints choose on the top alone, as the top's sign-off does; over the
   flat netlist they had chosen a slice register 56 ps earlier. Hold now meets
   in every mode in flat timing (-54.1 ps before).
+- Flat timing is clean in all three modes at both corners (flat-7). Its last
+  misses were the scan inputs in `func` and `mbist` (-6.4 ps), where the kit's
+  scan flops check SI unconditionally while `scan_en` holds them on D. The
+  top's `func` and `mbist` constraints now hold a setup false path from
+  `scan_in` (commit f7b00c7), which `make scan-chains` proves from the routed
+  databases and the scan flops' Liberty functions; hold from `scan_in` stays
+  timed, and `shift` times the paths in full.
 
 What is open:
 
 - Release 1.0: `make handoff` writes the views of both signed-off levels
   (slice-signoff-5, top-signoff-4), but no `signoff run --release` of both
   levels at one commit has been made.
-- Flat timing misses setup by up to 6.4 ps in `func` and `mbist` at the slow
-  corner, on 15 paths from `scan_in` into the first scan flop of slices 1 and
-  3. The top gives the scan ports the dispatch link's 500 ps outside in every
-  mode but shift, while the slice assumes its spine share (363.6 ps), and
-  flat timing derates the slice's own clock path, which the slice view's arc
-  leaves out. `scan_en` holds SI unused in those modes, but the paths are
-  timed. The budget of the scan ports in those modes is to be settled.
 - Both top ECO routes cost a full route, since every wire is taken up; routes
   that kept wires had stopped on DRT-1231 or stalled near 640 markers at
   clock pins (top-route-4), whose cause is not found.
