@@ -659,7 +659,10 @@ mode       period  what it times
 =========  ======  ========================================================
 ``func``   909 ps  functional paths, with ``scan_en`` at 0. The rise and
                    fall of ``bist_cmd_hold`` (the handover of the banks)
-                   are timed here.
+                   are timed here. At the top, setup from ``scan_in`` is a
+                   false path here and in ``mbist``, since no flop takes SI
+                   while ``scan_en`` is 0 (``make scan-chains`` proves it);
+                   hold from ``scan_in`` stays timed.
 ``mbist``  909 ps  the same clock with ``bist_cmd_hold`` held at 1 by case
                    analysis at every slice, so the banks stay with MBIST
 ``shift``  10 ns   scan shift with ``scan_en`` at 1, hold checked as in

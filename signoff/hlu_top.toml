@@ -47,6 +47,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
+# The setup false path from scan_in in func and mbist makes scan_in an asynchronous input there.
+# Each scan_in[N] below 128 reaches only a slice's scan_in pin and through it the first SI of that
+# slice chain, and scan_en at 0 keeps every scan flop on D, so nothing is captured from it in these
+# modes. make scan-chains proves this from the routed databases and the scan flops' Liberty
+# functions; shift times the same paths in full.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["gen_slice[*].u_slice.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in reaches only the first scan input (SI) of each chain, which scan_en at 0 deselects in func and mbist; proved by make scan-chains, and timed in shift"
+
 # Request bits 43:1 carry no field of any packet kind: the only writable register takes bit 0,
 # and the interface ignores fields it does not list (Giewont-HLU interface, Request packets).
 [[allow]]
