@@ -506,9 +506,9 @@ that binds:
   10 fF, for the long way to the cluster scheduler and the tester.
 
 The routed top meets setup and hold at sign-off in all three modes
-(top-signoff-4, setup +14.5 ps, hold +0.3 ps), and the slice of the current
-commit passed in all three modes (slice-signoff-5, setup +5.6 ps, hold
-+5.6 ps).
+(top-release-2, setup +20.6 ps, hold +0.3 ps), and so does the slice
+(slice-release-2, setup +5.6 ps, hold +5.6 ps), both in ``signoff run
+--release`` at commit f7471d8.
 
 Views and corners
 -----------------
@@ -555,8 +555,9 @@ the fast corner the kit's FF corner.
      - the scan chain descriptions are traced from the routed databases into
        ``doc/``
 
-The slice's views are those of slice-signoff-5 and the top's those of
-top-signoff-4 (``make handoff``). top-eval-3 used a preliminary abstract and slow and
+The views are written from the databases that the release runs signed off,
+slice-signoff-5's and top-eco-4's, and the manifest names the release runs
+(slice-release-2, top-release-2). top-eval-3 used a preliminary abstract and slow and
 fast Liberty, written from the global-route database of slice-route-4 with
 placement parasitics.
 
@@ -588,3 +589,7 @@ its figure. Its keys at this commit:
        the specification says 3 mW. The slice's drop still passes (0.690%
        against 0.8% in slice-signoff-5), and the top counts each slice at
        3 mW per SRAM plus its measured logic
+
+Outside that list, release 1.0 waits for ``make signoff`` from a clean
+checkout, which has not been run to its end; the README's open items say why
+the signed-off databases are not exactly what a clean ``make`` builds.

@@ -18,18 +18,15 @@ edge. The routed top after its two ECO rounds (run top-eco-4) is in
 
 ## Status
 
-Both levels are signed off. The slice: `signoff run signoff/hlu_slice.toml
---record` gives SIGNOFF PASS in every mode (run slice-signoff-5, commit
-26916f0, whose slice inputs are those of the current commit), and `make
-targets-slice` passes on the same database. The top: after two ECO rounds on
-its route (top-eco-4), `signoff run signoff/hlu_top.toml --record` gives
-SIGNOFF PASS in every mode (run top-signoff-4, commit da447b4, rows in
-`runs/signoff.csv`), with setup +14.5 ps and hold +0.3 ps, and `make
-targets` passes across the levels. The two runs are at different commits,
-and the slice was not run again at the top's. Flat timing meets hold in every
-mode and misses setup by 6.4 ps on the scan inputs in functional and MBIST
-modes (`flat-timing` in `signoff/pending`). "What is open" below says what
-comes next.
+Both levels are signed off at one commit. At commit f7471d8, `signoff run
+--release` gives SIGNOFF PASS for `hlu_slice` (run slice-release-2, on the
+database of slice-signoff-5) and for `hlu_top` (run top-release-2, on the
+database of top-eco-4), in every mode. Flat timing over the top and its eight
+slices has no violation in `func`, `mbist` or `shift` at either corner
+(flat-7), and `make targets` passes across the levels. Release 1.0 is not
+declared yet: it also asks that `make signoff` from a clean checkout rebuild
+these figures, and that rebuild has not been run to its end ("What is open"
+below).
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
 commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
@@ -40,9 +37,9 @@ Figures come from the runs named in the last column, described in
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-signoff-5 |
-| clock period, top | as above | setup +14.5 ps (slow), hold +0.3 ps (fast), all modes, sign-off | top-signoff-4 |
-| port skew | 45.45 ps | slice 42.3 ps; top 21.3 ps | slice-signoff-5, top-signoff-4 |
+| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-release-2 |
+| clock period, top | as above | setup +20.6 ps (slow), hold +0.3 ps (fast), all modes, sign-off | top-release-2 |
+| port skew | 45.45 ps | slice 42.3 ps; top 21.3 ps | slice-release-2, top-release-2 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
@@ -51,14 +48,14 @@ Figures come from the runs named in the last column, described in
 | slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
 | top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-4 |
 | slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
-| channels between slices | at most 10 um | 5.184 um | `make targets` on top-signoff-2's database |
-| SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` on slice-signoff-5 and top-signoff-4's database |
-| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-signoff-5, top-signoff-4, `make targets` |
-| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-signoff-5, top-signoff-4 |
-| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.5 ps against 60 ps (typical); flat: slice registers 54.8 ps (slow) and 30.1 ps (fast) ahead of the top's on average, range -198.9 to +125.4 ps (slow) | top-signoff-4, flat-7 |
+| channels between slices | at most 10 um | 5.184 um | `make targets` at f7471d8 on the databases of both release runs |
+| SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` at f7471d8 |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-release-2, top-release-2, `make targets` at f7471d8 |
+| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-release-2, top-release-2 |
+| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.5 ps against 60 ps (typical); flat: slice registers 54.8 ps (slow) and 30.1 ps (fast) ahead of the top's on average, range -198.9 to +125.4 ps (slow) | top-release-2, flat-7 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-signoff-4) |
-| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-4's database, `make scan-sim-slice scan-sim-top` |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-release-2) |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-4's database, `make scan-sim-slice scan-sim-top`; traced again by `make scan-chains` at f7b00c7, unchanged |
 | four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
 | flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +7.6 ps (slow), hold +0.3 ps (fast) | flat-7: `make flat` on top-signoff-4's database at f7b00c7 |
 | routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-4 |
@@ -121,18 +118,22 @@ What is closed:
 
 What is open:
 
-- Release 1.0: `make handoff` writes the views of both signed-off levels
-  (slice-signoff-5, top-signoff-4), but no `signoff run --release` of both
-  levels at one commit has been made.
+- Release 1.0: both levels pass `signoff run --release` at f7471d8, and
+  `make handoff` writes their views, but `make signoff` from a clean checkout
+  has not been run to its end. Neither signed-off database is exactly what a
+  clean `make` builds: the slice's early stages ran with the core link at
+  464 ps (next item), and the top's two ECO rounds ran on stage scripts that
+  changed between them. A clean top build takes about seven hours at 8
+  threads (route and two ECO routes of about 1.5 h each).
 - Both top ECO routes cost a full route, since every wire is taken up; routes
   that kept wires had stopped on DRT-1231 or stalled near 640 markers at
   clock pins (top-route-4), whose cause is not found.
 - slice-route-5 placed, built its tree and routed with the core link at
   464 ps outside; its ECO, SLVT stage and sign-off used the final 494 ps. A
   clean `make` redoes those stages with 494 ps: such a rebuild
-  (slice-rebuild-494) routed clean through its ECO with setup +0.2 ps and hold
-  +6.6 ps, but its port registers spread to +59.5 ps from the mean, so it would
-  likely miss port skew; it was not run through sign-off.
+  (slice-rebuild-494) routed clean through its ECO, and sign-off's clocks and
+  slack checks pass on it (port skew 38.4 ps, setup +0.2 ps, hold +6.6 ps).
+  Its other checks were not run, and the top was not built on its views.
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
@@ -194,7 +195,8 @@ hours and runs outside CI.
 
 `make handoff` collects the hand-off views of both levels from their signed-off
 databases into `build/handoff/`, with a manifest of every file's size,
-checksum, commit and run: slice-signoff-5 and top-signoff-4.
+checksum, commit and run: slice-release-2 and top-release-2, the release runs
+on the databases of slice-signoff-5 and top-eco-4.
 
 Stage targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
 `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`,
