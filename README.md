@@ -60,61 +60,34 @@ Figures come from the runs named in the last column, described in
 | flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +7.6 ps (slow), hold +0.3 ps (fast) | flat-7: `make flat` on top-signoff-4's database at f7b00c7 |
 | routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-4 |
 
-What is closed:
+What is closed (each item's runs are in `runs/runs.rst`):
 
-- The slice at the current RTL, to SIGNOFF PASS, on an outline derived from
-  its measured routed area (`doc/plan.rst`, Floorplan).
-- `core_halo_ready` inside the slice: the halo output's load terms are
-  registered a cycle ahead, so the port reaches the output clock gates through
-  one gate, and the slice is timed with the top's measured share of the core
-  link (494 ps outside). The slice view's setup arc for the port fell from
-  189.1 ps (slice-signoff-4) to 100.6 ps at the slow corner.
-- The dispatch link is registered at the port (commit 5201230); at global
-  route its inputs meet setup and all but one hold path (-7.9 ps) with the
-  top's new input hold pass (top-eval-6), where hold repair had cost them
-  -66.7 and -37.2 ps of setup (top-eval-3). `core_halo_ready` meets at the
-  top with +3.7 ps at global route (top-eval-6), against -84.7 ps in
-  top-eval-3.
-- The slice ECO: its router stop (DRT-1231) came with the old wires kept
-  around the pin, and since commit 88f1be6 the stage had counted the nets to
-  route again without taking up their wires. It now takes up every wire, and
-  slice-route-5's ECO routed clean from 13,395 markers.
-- The top's clock trunk: one buffer type from the clock port to every region
-  and every slice, so that the corners track (within 10 ps at global route,
-  against up to 166 ps on the earlier tree).
-- The surviving mutants: `make proofs` proves that none changes any port
-  (k-induction on the slice's scheduler, ABC equivalence on spine stage 0,
-  ABC PDR on the bank-4 collar's read_pending), and `make proofs-bad` shows
-  each proof failing on a bad input. The top's dispatch survivor of the new
-  draw is caught by a new bench case (launch behind a held wave).
-- Test inputs in `tests/cases/`; scan chain descriptions traced from the routed
-  database, which the shift simulation reads; the MBIST description
-  (`doc/mbist.rst`) and the integration notes (`doc/integration.rst`).
-- The top's ECO: two rounds on the routed top, each routed again from a new
-  global route in a session of its own (about 1 h 40 min at 8 threads), then
-  a stage that swaps cells for their SLVT or LVT twins on the last misses.
-  The first round repairs slew, setup and hold on the global route's
-  parasitics and gives the far registers of two long clock leaves a buffer of
-  their own; the second repairs on the first route's extraction. The delay
-  cells of both threshold flavours are barred outside hold repair. On the
-  routed top, sign-off now passes timing in every mode (setup +14.7 ps, hold
-  +1.1 ps), slew, clock slew (28.6 ps against 60 ps), port skew (20.7 ps),
-  DRC, the top's IR drop, the levels check, gate-level simulation,
-  equivalence, mutants and coverage (top-signoff-3). The one short that was
-  left, between two input pins of one cell, came back at the same place after
-  every route until the second round gave that cell free sites on both sides;
-  the top then routed to 0 markers and signed off (top-eco-4, top-signoff-4).
+- Sign-off: both levels pass `signoff run --release` in every mode at
+  f7471d8 (slice-release-2, top-release-2), flat timing is clean in all three
+  modes at both corners (flat-7), and `make targets` passes across the levels.
+- The slice: an outline derived from its measured routed area (`doc/plan.rst`,
+  Floorplan); `core_halo_ready` reaches the halo output's clock gates through
+  one gate, with the top's measured share of the core link (494 ps outside);
+  the ECO takes up every wire and routes the slice again, which ended its
+  router stops (DRT-1231).
+- The top: the dispatch link registered at the port; a clock trunk of one
+  buffer type from the clock port to every region and slice, so that the
+  corners track; two ECO rounds on the routed top, each routed again from a
+  new global route, then a stage that swaps cells for their SLVT or LVT twins
+  on the last misses; a cell under a recurring short given free sites on both
+  sides, after which the top routed to 0 markers (top-eco-4).
 - Flat timing refers the port budgets to the register that the top's own
-  constraints choose on the top alone, as the top's sign-off does; over the
-  flat netlist they had chosen a slice register 56 ps earlier. Hold now meets
-  in every mode in flat timing (-54.1 ps before).
-- Flat timing is clean in all three modes at both corners (flat-7). Its last
-  misses were the scan inputs in `func` and `mbist` (-6.4 ps), where the kit's
-  scan flops check SI unconditionally while `scan_en` holds them on D. The
-  top's `func` and `mbist` constraints now hold a setup false path from
-  `scan_in` (commit f7b00c7), which `make scan-chains` proves from the routed
-  databases and the scan flops' Liberty functions; hold from `scan_in` stays
-  timed, and `shift` times the paths in full.
+  constraints choose on the top alone, as the top's sign-off does. The scan
+  inputs in `func` and `mbist` carry a setup false path (commit f7b00c7),
+  since the kit's scan flops check SI unconditionally while `scan_en` holds
+  them on D; `make scan-chains` proves what it rests on, and `shift` times
+  the paths in full.
+- The surviving mutants: `make proofs` proves that none changes any port, and
+  `make proofs-bad` shows each proof failing on a bad input.
+- Deliverables: test inputs in `tests/cases/`, scan chain descriptions traced
+  from the routed databases (which the shift simulation reads), the MBIST
+  description (`doc/mbist.rst`), the integration notes with port budgets
+  (`doc/integration.rst`) and the hand-off views (`make handoff`).
 
 What is open:
 
