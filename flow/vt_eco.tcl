@@ -118,6 +118,71 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast 
   }
 }
 
+# Last setup misses, in functional mode (scan_en at 0, as the constraints hold it) at the slow
+# corner: each endpoint below the target has the
+# LVT cells of its worst path swapped for SLVT twins, from the endpoint back, while the hold slack
+# through the cell stays above the hold margin at both corners, with scan_en at 0 and at 1. A
+# rebuild from the checkout came out of the ECO 2.2 ps short on one endpoint (clean-1), and the
+# sign-off of slice-signoff-5 read setup 2.3 ps below the flow's extraction, hence a target above 0.
+proc hold_through {cell} {
+  set worst 1e9
+  foreach value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  # back to the functional constraints' value
+  set_case_analysis 0 [get_ports scan_en]
+  return $worst
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  # path objects do not outlive a swap, so only the endpoint pins are kept
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(SLICE_VT_SETUP_TARGET) \
+      -group_path_count 200 -endpoint_path_count 1] {
+    lappend endpoints [$end pin]
+  }
+  set changed 0
+  foreach endpoint $endpoints {
+    set end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+    foreach pin [lreverse [[$end path] pins]] {
+      set path [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+      if {[$path slack] * 1e12 >= $::env(SLICE_VT_SETUP_TARGET)} {
+        break
+      }
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set instance [sta::sta_to_db_inst $cell]
+      set master [$instance getMaster]
+      if {[$master isBlock] || [dict exists $swapped [$instance getName]]
+          || ![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster $twin_name]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $instance swapMaster $twin
+      if {[hold_through $cell] < $::env(SLICE_VT_HOLD_MARGIN)} {
+        $instance swapMaster $master
+        continue
+      }
+      dict set swapped [$instance getName] "data path to [get_full_name $endpoint], setup at the slow corner"
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
 set channel [open $reports/5_3_vt_swaps.rpt w]
 dict for {name reason} $swapped {
   puts $channel "$name: $reason"
