@@ -96,17 +96,20 @@ What is open:
   has not been run to its end. Neither signed-off database is exactly what a
   clean `make` builds: the slice's early stages ran with the core link at
   464 ps (next item), and the top's two ECO rounds ran on stage scripts that
-  changed between them. A clean top build takes about seven hours at 8
-  threads (route and two ECO routes of about 1.5 h each).
+  changed between them. From a clean checkout, the slice first missed setup
+  by 2.2 ps (clean-1); with the SLVT stage's new setup pass (commit 5543de4)
+  it passes every sign-off check but `lock`, which the clone could not run,
+  with its figures within the record (clean-2). The top's clean build on
+  that slice, about seven hours at 8 threads, has no result yet.
 - Both top ECO routes cost a full route, since every wire is taken up; routes
   that kept wires had stopped on DRT-1231 or stalled near 640 markers at
   clock pins (top-route-4), whose cause is not found.
-- slice-route-5 placed, built its tree and routed with the core link at
-  464 ps outside; its ECO, SLVT stage and sign-off used the final 494 ps. A
-  clean `make` redoes those stages with 494 ps: such a rebuild
-  (slice-rebuild-494) routed clean through its ECO, and sign-off's clocks and
-  slack checks pass on it (port skew 38.4 ps, setup +0.2 ps, hold +6.6 ps).
-  Its other checks were not run, and the top was not built on its views.
+- The signed-off slice (slice-route-5) placed, built its tree and routed with
+  the core link at 464 ps outside, and took the final 494 ps from its ECO on.
+  A clean `make` uses 494 ps throughout and the current SLVT stage, and gives
+  a different slice (clean-2), which passes sign-off as above. The top is
+  signed off on slice-signoff-5's views; it has not yet been built and signed
+  off on clean-2's.
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
