@@ -17,8 +17,10 @@ early: slice-place top-synth
 	signoff run signoff/hlu_top.toml --early build/hlu_top/1_synth.v --out build/signoff/hlu_top.early
 
 # Every level from the checkout to GDS, both sign-off runs and the project's own checks. Each
-# step runs even when an earlier one failed; the target fails if any did.
-SIGNOFF_CHECKS = flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered bench-altered proofs proofs-bad targets targets-altered
+# step runs even when an earlier one failed; the target fails if any did. The scan chains are
+# traced first, since the shift simulation reads their descriptions and the top's scan_in
+# exception rests on the tracer's proof.
+SIGNOFF_CHECKS = scan-chains scan-chains-altered flat flat-bad scan-sim-slice scan-sim-slice-altered scan-sim-top reset-sim reset-sim-altered bench-altered proofs proofs-bad targets targets-altered
 signoff:
 	$(MAKE) slice-views slice-final slice-image-final
 	$(MAKE) top-final top-image-final

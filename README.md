@@ -157,17 +157,18 @@ on the placed slice together with a deliberately altered copy that the check
 must reject. It takes about 20 minutes on 15 cores.
 
 `make signoff` builds both levels from the checkout to GDS (the slice's ECO
-and SLVT stages included), runs `signoff run` on the slice and then the top, and then the
-project's own checks: flat timing (`make flat`, with `flat-bad`), the scan
-shift simulation through every chain (`scan-sim-slice`, `scan-sim-top`, with
-`scan-sim-slice-altered`), which reads the chain descriptions that `make
-scan-chains` traces from the routed databases into `doc/`, the four-state reset simulation (`reset-sim`, with
-`reset-sim-altered`), the top bench on four deliberately broken copies of
-the RTL (`bench-altered`), the mutant proofs (`proofs`, with
-`proofs-bad`) and the targets that `signoff` does not measure
-(`targets`, with `targets-altered`). Each `-altered` or `-bad` target runs its
-check on a deliberately broken input and must see it fail. It takes several
-hours and runs outside CI.
+and SLVT stages included), runs `signoff run` on the slice and then the top,
+and then the project's own checks: the scan chain trace, which writes the
+chain descriptions into `doc/` and proves what the top's `scan_in` exception
+rests on (`make scan-chains`, with `scan-chains-altered`), flat timing (`make
+flat`, with `flat-bad`), the scan shift simulation through every chain
+(`scan-sim-slice`, `scan-sim-top`, with `scan-sim-slice-altered`), which reads
+those descriptions, the four-state reset simulation (`reset-sim`, with
+`reset-sim-altered`), the top bench on four deliberately broken copies of the
+RTL (`bench-altered`), the mutant proofs (`proofs`, with `proofs-bad`) and the
+targets that `signoff` does not measure (`targets`, with `targets-altered`).
+Each `-altered` or `-bad` target runs its check on a deliberately broken input
+and must see it fail. It takes several hours and runs outside CI.
 
 `make handoff` collects the hand-off views of both levels from their signed-off
 databases into `build/handoff/`, with a manifest of every file's size,
