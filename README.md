@@ -21,7 +21,8 @@ edge. The routed top after its two ECO rounds (run top-eco-4) is in
 Both levels are signed off at one commit. At commit f7471d8, `signoff run
 --release` gives SIGNOFF PASS for `hlu_slice` (run slice-release-2, on the
 database of slice-signoff-5) and for `hlu_top` (run top-release-2, on the
-database of top-eco-4), in every mode. Flat timing over the top and its eight
+database of top-eco-4), in every mode, and whole runs of both levels pass
+again at 5c78db7. Flat timing over the top and its eight
 slices has no violation in `func`, `mbist` or `shift` at either corner
 (flat-7), and `make targets` passes across the levels. Release 1.0 is not
 declared yet: it also asks that `make signoff` from a clean checkout rebuild
