@@ -1,5 +1,5 @@
 source flow/report.tcl
-read_db $::env(TOP_BUILD)/5_5_vt.odb
+read_db $::env(TOP_BUILD)/5_6_clock_vt.odb
 set reports $::env(TOP_BUILD)/logs
 set block [ord::get_db_block]
 
