@@ -496,7 +496,9 @@ plan and the RTL. The reviewed cases that held are listed after the table.
        last result has been seen), a launch there starts the next test, and
        bit 1 of ``MBIST_STATUS`` reads the finish as it happens.
      - ``hlu_top_tb +test=mbist``, a status read and a launch aligned to the
-       last result's edge; both fail on the design before the fix
+       last result's edge and to the edge before it. Since the port register
+       of row 37, the pair at the edge before is the one that fails on the
+       design before the fix (``make bench-altered``)
    * - 35
      - The slice was signed off at the RTL freeze, and its RTL has since
        changed, so the recorded sign-off no longer describes the design that

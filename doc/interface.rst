@@ -503,10 +503,13 @@ the launch, bit 2 of ``MBIST_STATUS`` and both fail registers are cleared. Each
 fail bit is set as its result packet is offered, and bit 2 is the OR of the
 fail bits, so a read during the test shows the results sent so far. Bit 1 is
 set when the last result packet has left, and stays set until a reset. A
-packet taken at the edge at which the last result packet is transferred already
-finds the test over: a read of ``MBIST_STATUS`` shows bit 1 set and bit 0
-clear, and a launch starts the next test. The last
-is sent within 6,000 cycles of the launch packet's transfer, provided that the
+packet taken at the edge at which the last result packet is transferred, or at
+the edge before it, already finds the test over: a read of ``MBIST_STATUS``
+shows bit 1 set and bit 0 clear, and a launch starts the next test. A packet
+taken at an earlier edge of the test finds it still running, unless a packet
+ahead of it still waits for its register data or error response. In that case
+either outcome is allowed. The last result packet is sent within 6,000 cycles
+of the launch packet's transfer, provided that the
 cores accept their halo beats and ``disp_rsp_ready`` stays high, with no
 register reads or errors competing for the response channel. After the last
 result packet the slices take waves and writes again, with their write trackers
@@ -588,7 +591,8 @@ Where requests meet
    * - wave packet during MBIST
      - waits on ``disp_req_*`` until the test ends
    * - second launch during MBIST
-     - ignored
+     - ignored, but one taken at the edge of the last result packet's transfer
+       or the edge before starts the next test
    * - MBIST launched mid-traffic
      - accepted waves and writes complete first; afterwards the tile is
        undefined

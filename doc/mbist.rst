@@ -278,11 +278,13 @@ the first in test order. A stuck-at-1 bit at word 100 with a stuck-at-0 bit at
 word 5 would report word 100, because M1 reads word 100 before M2 reads
 word 5.
 
-``+test=mbist`` runs six tests back to back: plans 0, 1 and 2, plan 1 with a
+``+test=mbist`` runs nine tests back to back: plans 0, 1 and 2, plan 1 with a
 status read taken at the edge of the last result's transfer, plan 2 with a
-launch taken at that edge, and the test so launched, which has no faults. All
-384 result packets matched, and ``MBIST_FAIL_LOW`` and ``MBIST_FAIL_HIGH``
-read back each plan's fail map. Plans 1 and 2 follow plan 0 and plan 1
+launch taken at that edge, and the test so launched. Then plan 2 with a status
+read taken at the edge before the last result's transfer, plan 1 with a launch
+taken at that edge, and the test so launched. The two launched tests have no
+faults. All 576 result packets matched, and ``MBIST_FAIL_LOW`` and
+``MBIST_FAIL_HIGH`` read back each plan's fail map. Plans 1 and 2 follow plan 0 and plan 1
 directly, so a macro that failed in one test and passes in the next shows that
 the clear works. ``+test=mbist_review`` checks the 512 result packets of its
 eight tests, which have no faults, and that every window accepted before the

@@ -194,6 +194,9 @@ module hlu_top_tb;
   int                    packet_gap_left;
   longint                packet_last_accept_edge;
   longint                packets_accepted;
+  bit                    packet_held;
+  longint                packet_held_edge;
+  logic [63:0]           packet_held_data;
 
   response_expectation_t expected_responses [$];
   logic [63:0]           expected_results [$];
@@ -260,6 +263,9 @@ module hlu_top_tb;
     packet_gap_left = 0;
     packet_last_accept_edge = -1;
     packets_accepted = 0;
+    packet_held = 0;
+    packet_held_edge = -1;
+    packet_held_data = '0;
     response_ready_percent = 100;
     response_holding = 0;
     response_held_data = '0;
@@ -446,6 +452,7 @@ module hlu_top_tb;
         expected_responses.delete();
         expected_results.delete();
         response_holding = 0;
+        packet_held = 0;
         mbist_running = 0;
         mbist_finished = 0;
         mbist_failed = 0;
@@ -520,6 +527,13 @@ module hlu_top_tb;
 
     sample_response(current);
 
+    // While one result is left, a packet is modeled at the next edge after that edge's response, because
+    // it finds the test over if the last result is transferred there
+    if (packet_held) begin
+      packet_held = 0;
+      packet_accepted(packet_held_edge, packet_held_data);
+    end
+
     // The macro faults go in once every window accepted before the launch has been delivered, since
     // the model's faults act on functional reads too
     if (plan_faults_due && mbist_running && total_outstanding() == 0) begin
@@ -547,7 +561,13 @@ module hlu_top_tb;
       packet_offering = 0;
       packet_last_accept_edge = current;
       packets_accepted++;
-      packet_accepted(current, disp_req_data);
+      if (mbist_running && expected_results.size() == 1) begin
+        packet_held = 1;
+        packet_held_edge = current;
+        packet_held_data = disp_req_data;
+      end else begin
+        packet_accepted(current, disp_req_data);
+      end
     end
 
     // Waves accepted before a reset carry tags 128 to 255 in the reset tests
@@ -1163,39 +1183,111 @@ module hlu_top_tb;
     tick();
   endtask
 
-  // The packet must be taken at the edge at which the running test's last result is transferred. During a
-  // test the port decides from an offer that has stood for a cycle, so the offer goes up a cycle before that
-  // edge, which is predicted from the spacing of the two results before it.
-  task automatic offer_at_last_result(logic [63:0] packet, output bit aligned);
+  // The packet must be taken at the edge at which the running test's last result is transferred, or with
+  // early set at the edge before. During a test the port decides from an offer that has stood for a cycle,
+  // so the offer goes up a cycle before that edge, which is predicted from the spacing of the results before
+  // it. Results leave every other cycle at best, so the early offer is queued at the 62nd result already.
+  task automatic offer_at_last_result(logic [63:0] packet, bit early, output bit aligned);
     longint start;
     longint previous_edge;
     longint spacing;
     longint tests_before;
+    longint target_edge;
     start = sampled_edge;
     tests_before = mbist_tests_finished;
-    if (!mbist_running || expected_results.size() < 3 || packet_offering || packet_queue.size() > 0 || response_ready_percent < 100) begin
+    if (!mbist_running || expected_results.size() < 4 || packet_offering || packet_queue.size() > 0 || response_ready_percent < 100) begin
       report_error($sformatf("edge %0d: no room to align packet %h with the last MBIST result", sampled_edge, packet));
     end
 
+    while (expected_results.size() > 3) begin
+      tick_within(start, 7000, "61st MBIST result");
+    end
+    previous_edge = sampled_edge;
     while (expected_results.size() > 2) begin
       tick_within(start, 7000, "62nd MBIST result");
+    end
+    spacing = sampled_edge - previous_edge;
+    if (early) begin
+      push_packet(packet, (spacing > 1) ? 2 * int'(spacing) - 3 : 0);
     end
     previous_edge = sampled_edge;
     while (expected_results.size() > 1) begin
       tick_within(start, 7000, "63rd MBIST result");
     end
-    spacing = sampled_edge - previous_edge;
-    push_packet(packet, (spacing > 2) ? int'(spacing) - 2 : 0);
+    if (!early) begin
+      spacing = sampled_edge - previous_edge;
+      push_packet(packet, (spacing > 2) ? int'(spacing) - 2 : 0);
+    end
 
     while (packet_offering || packet_queue.size() > 0 || mbist_tests_finished == tests_before) begin
       tick_within(start, 7000, "last MBIST result and the aligned packet");
     end
-    aligned = (packet_last_accept_edge == mbist_last_result_edge);
-    if (aligned) begin
+    target_edge = mbist_last_result_edge - longint'(early);
+    aligned = (packet_last_accept_edge == target_edge);
+    if (aligned && early) begin
+      $display("edge %0d: packet %h taken an edge before the last MBIST result", packet_last_accept_edge, packet);
+    end else if (aligned) begin
       $display("edge %0d: packet %h taken with the last MBIST result", packet_last_accept_edge, packet);
     end else begin
-      report_error($sformatf("packet %h taken at edge %0d, last MBIST result transferred at edge %0d (results %0d cycles apart before it)",
-                             packet, packet_last_accept_edge, mbist_last_result_edge, spacing), "alignment missed");
+      report_error($sformatf("packet %h taken at edge %0d, aimed at edge %0d, last MBIST result transferred at edge %0d (results %0d cycles apart before it)",
+                             packet, packet_last_accept_edge, target_edge, mbist_last_result_edge, spacing), "alignment missed");
+    end
+  endtask
+
+  // A status read taken at the last result's edge or the one before finds the test finished and not running
+  task automatic aligned_status_read(int plan, bit early, inout int count);
+    logic [63:0] packet;
+    bit aligned;
+    armed_plan = plan;
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    wait_launch(200);
+    packet = register_read_packet(REGISTER_MBIST_STATUS);
+    packet[51:0] = {20'($urandom), 32'($urandom)};
+    offer_at_last_result(packet, early, aligned);
+    if (aligned) begin
+      count++;
+      if (expected_responses.size() == 0 || expected_responses[$].mask[2:0] != 3'b111 || expected_responses[$].value[2:0] != 3'b110) begin
+        report_error($sformatf("edge %0d: the bench's expectation for the status read taken there (last result at edge %0d) is not finished, idle and failed",
+                               packet_last_accept_edge, mbist_last_result_edge));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // A launch taken at the last result's edge or the one before starts a new test with 64 results
+  task automatic aligned_launch(int plan, bit early, inout int count);
+    logic [63:0] packet;
+    bit aligned;
+    longint results_at_launch;
+    armed_plan = plan;
+    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
+    wait_launch(200);
+    packet = register_write_packet(REGISTER_MBIST_CONTROL, 32'h1);
+    packet[51:32] = 20'($urandom);
+    offer_at_last_result(packet, early, aligned);
+    results_at_launch = results_received;
+    if (aligned) begin
+      count++;
+      if (!mbist_running || mbist_launch_edge != packet_last_accept_edge) begin
+        report_error($sformatf("edge %0d: bench did not launch a test for the write taken there (last result at edge %0d)",
+                               packet_last_accept_edge, mbist_last_result_edge));
+      end
+    end
+    wait_mbist_end(7000);
+    if (results_received - results_at_launch != 64) begin
+      report_error($sformatf("test launched at edge %0d gave %0d results, expected 64", packet_last_accept_edge,
+                             results_received - results_at_launch));
+    end
+    if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
+      report_error($sformatf("test launched with the last result: last MBIST result %0d cycles after the launch, limit 6000",
+                             mbist_last_result_edge - mbist_launch_edge));
+    end
+    read_register_now(REGISTER_MBIST_STATUS);
+    read_register_now(REGISTER_MBIST_FAIL_LOW);
+    read_register_now(REGISTER_MBIST_FAIL_HIGH);
+    wait_quiet();
+    if (mbist_fail_map != 0) begin
+      report_error($sformatf("bench fail map %h after a test without faults", mbist_fail_map));
     end
   endtask
 
@@ -1203,14 +1295,15 @@ module hlu_top_tb;
     int waves_behind_launch;
     int aligned_status_reads;
     int aligned_launches;
-    bit aligned;
-    logic [63:0] packet;
-    longint results_at_launch;
+    int early_status_reads;
+    int early_launches;
     apply_reset(40, 0);
     tick(30);
     waves_behind_launch = 0;
     aligned_status_reads = 0;
     aligned_launches = 0;
+    early_status_reads = 0;
+    early_launches = 0;
 
     // plan 0: every macro fails
     armed_plan = 0;
@@ -1270,64 +1363,25 @@ module hlu_top_tb;
       end
     end
 
-    // status read taken at the edge of the last result's transfer: finished, not running
-    armed_plan = 1;
-    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
-    wait_launch(200);
-    packet = register_read_packet(REGISTER_MBIST_STATUS);
-    packet[51:0] = {20'($urandom), 32'($urandom)};
-    offer_at_last_result(packet, aligned);
-    if (aligned) begin
-      aligned_status_reads++;
-      if (expected_responses.size() == 0 || expected_responses[$].mask[2:0] != 3'b111 || expected_responses[$].value[2:0] != 3'b110) begin
-        report_error($sformatf("edge %0d: the bench's expectation for the status read taken with the last result is not finished, idle and failed",
-                               packet_last_accept_edge));
-      end
-    end
-    wait_quiet();
-
-    // launch taken at the edge of the last result's transfer: a new test with 64 results
-    armed_plan = 2;
-    push_register_write(REGISTER_MBIST_CONTROL, 32'h1);
-    wait_launch(200);
-    packet = register_write_packet(REGISTER_MBIST_CONTROL, 32'h1);
-    packet[51:32] = 20'($urandom);
-    offer_at_last_result(packet, aligned);
-    results_at_launch = results_received;
-    if (aligned) begin
-      aligned_launches++;
-      if (!mbist_running || mbist_launch_edge != packet_last_accept_edge) begin
-        report_error($sformatf("edge %0d: bench did not launch a test for the write taken with the last result", packet_last_accept_edge));
-      end
-    end
-    wait_mbist_end(7000);
-    if (results_received - results_at_launch != 64) begin
-      report_error($sformatf("test launched at edge %0d gave %0d results, expected 64", packet_last_accept_edge,
-                             results_received - results_at_launch));
-    end
-    if (mbist_last_result_edge - mbist_launch_edge > 6000) begin
-      report_error($sformatf("test launched with the last result: last MBIST result %0d cycles after the launch, limit 6000",
-                             mbist_last_result_edge - mbist_launch_edge));
-    end
-    read_register_now(REGISTER_MBIST_STATUS);
-    read_register_now(REGISTER_MBIST_FAIL_LOW);
-    read_register_now(REGISTER_MBIST_FAIL_HIGH);
-    wait_quiet();
-    if (mbist_fail_map != 0) begin
-      report_error($sformatf("bench fail map %h after a test without faults", mbist_fail_map));
-    end
+    // packets taken at the edge of the last result's transfer and at the edge before
+    aligned_status_read(1, 0, aligned_status_reads);
+    aligned_launch(2, 0, aligned_launches);
+    aligned_status_read(2, 1, early_status_reads);
+    aligned_launch(1, 1, early_launches);
     reopen_writes();
 
     // traffic again
     fill_all_tiles();
     random_traffic(40, 20, 1, 2);
     wait_quiet();
-    expect_at_least("MBIST tests finished", mbist_tests_finished, 6);
+    expect_at_least("MBIST tests finished", mbist_tests_finished, 9);
     expect_at_least("wave packets offered at the edge after the launch's transfer", waves_behind_launch, 2);
     expect_at_least("packets taken during a test, checked for waves and standing offers", packets_in_test_checked, 6);
     expect_at_least("status reads taken at the edge of the last result's transfer", aligned_status_reads, 1);
     expect_at_least("launch writes taken at the edge of the last result's transfer", aligned_launches, 1);
-    expect_totals(40, 17, 1, 384);
+    expect_at_least("status reads taken at the edge before the last result's transfer", early_status_reads, 1);
+    expect_at_least("launch writes taken at the edge before the last result's transfer", early_launches, 1);
+    expect_totals(40, 21, 1, 576);
   endtask
 
   task automatic test_mbist_traffic();
