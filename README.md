@@ -10,24 +10,31 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 ![routed slice](runs/hlu_slice_routed.png)
 
-The slice of run slice-signoff-5: banks in two columns facing the centre, the
-core link along the north edge, the spine pins in the middle of the south
-edge. The routed top after its two ECO rounds (run top-eco-4) is in
+The slice of run clean-4 (built from a clean checkout): banks in two columns
+facing the centre, the core link along the north edge, the spine pins in the
+middle of the south edge. The routed top of the same run is in
 `runs/hlu_top_routed.png`, and its floorplan with the eight slices in
 `runs/hlu_top_floorplan.png`.
 
 ## Status
 
-Both levels are signed off at one commit. At commit f7471d8, `signoff run
---release` gives SIGNOFF PASS for `hlu_slice` (run slice-release-2, on the
-database of slice-signoff-5) and for `hlu_top` (run top-release-2, on the
-database of top-eco-4), in every mode, and whole runs of both levels pass
-again at 5c78db7. Flat timing over the top and its eight
-slices has no violation in `func`, `mbist` or `shift` at either corner
-(flat-7), and `make targets` passes across the levels. Release 1.0 is not
-declared yet: it also asks that `make signoff` from a clean checkout rebuild
-these figures, and that rebuild has not been run to its end ("What is open"
-below).
+Both levels sign off from a clean checkout. In a clone that began with an
+empty `build/`, `make signoff` at commit 7ce3b9e (resumed from the stages
+saved since 5543de4, whose inputs did not change) builds both levels to GDS,
+`signoff run` gives SIGNOFF PASS for `hlu_slice` (29 checks) and `hlu_top`
+(30 checks) in every mode, and flat timing is clean in all three modes (run
+clean-4). The top needed one flow change for this: a stage that clocks a
+capture flop earlier by SLVT twins on its clock branch (commit 9e5f0b7),
+since the clean top had missed hold by 1.8 ps on one spine path (clean-3).
+Before that, at commit f7471d8, `signoff run --release` had passed both
+levels on the databases of slice-signoff-5 and top-eco-4, which a clean
+`make` does not rebuild exactly.
+
+Release 1.0 is not declared yet. At 7ce3b9e one of the four altered copies
+that `make bench-altered` runs passed the top bench; commit 58d55c3 adds the
+bench case that catches it again. The release needs `make signoff` run to
+its end at one commit and `signoff run --release` at both levels at that
+commit ("What is open" below).
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
 commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
@@ -38,51 +45,58 @@ Figures come from the runs named in the last column, described in
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.6 ps (slow), hold +5.6 ps (fast), all modes, sign-off | slice-release-2 |
-| clock period, top | as above | setup +20.6 ps (slow), hold +0.3 ps (fast), all modes, sign-off | top-release-2 |
-| port skew | 45.45 ps | slice 42.3 ps; top 21.3 ps | slice-release-2, top-release-2 |
+| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.3 ps (slow), hold +6.1 ps (fast), all modes, sign-off | clean-4 |
+| clock period, top | as above | setup +3.3 ps (slow), hold +3.4 ps (fast), all modes, sign-off | clean-4 |
+| port skew | 45.45 ps | slice 42.5 ps; top 24.3 ps | clean-4 |
 | halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
 | cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
 | MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
-| slice cells | 26,000 planned | 25,716 synthesized, 31,801 routed | slice-signoff-5 |
-| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,274 routed | top-signoff-4 |
-| slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-signoff-5 |
-| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-signoff-4 |
-| slice utilization (cells, taps, macros over the core) | 56% | 56.25%, reads 56% | `make targets-slice` on slice-signoff-5 |
-| channels between slices | at most 10 um | 5.184 um | `make targets` at f7471d8 on the databases of both release runs |
-| SLVT share | at most 35% | slice 2.1%, top 0.9% | `make targets` at f7471d8 |
-| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690% (VSS), 0.683% (VDD); top 0.858% (VDD), 0.832% (VSS); sum 1.541% (VDD), 1.522% (VSS) *(estimates)* | slice-release-2, top-release-2, `make targets` at f7471d8 |
-| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.2 mW *(estimate)* | slice-release-2, top-release-2 |
-| clocks across the levels | | top: latency 603 ps (slow), clock slew 28.5 ps against 60 ps (typical); flat: slice registers 54.8 ps (slow) and 30.1 ps (fast) ahead of the top's on average, range -198.9 to +125.4 ps (slow) | top-release-2, flat-7 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and bea23b1 (top) |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.1% | CI at bea23b1 (slice), top-signoff-2 (top; coverage passes again in top-release-2) |
-| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | slice-signoff-5, top-signoff-4's database, `make scan-sim-slice scan-sim-top`; traced again by `make scan-chains` at f7b00c7, unchanged |
-| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` on the RTL of 5201230 |
-| flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +7.6 ps (slow), hold +0.3 ps (fast) | flat-7: `make flat` on top-signoff-4's database at f7b00c7 |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-signoff-5, top-signoff-4 |
+| slice cells | 26,000 planned | 25,716 synthesized, 31,680 routed | clean-4 |
+| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,113 routed | clean-4 |
+| slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | clean-4 |
+| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | clean-4 |
+| slice utilization (cells, taps, macros over the core) | 56% | 56.16%, reads 56% | `make targets` at e7cf579 on the clean build (clean-3) |
+| channels between slices | at most 10 um | 5.184 um | `make targets` at e7cf579 (clean-3) |
+| SLVT share | at most 35% | slice 2.4%, top 0.9% | `make targets` at e7cf579 (clean-3) |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690%, top 0.937%, on the worse rail of each; sum 1.627% *(estimates)* | clean-4 |
+| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.1 mW *(estimate)* | clean-4 |
+| clocks across the levels | | top: latency 612 ps (slow), clock slew 43.2 ps against 60 ps (typical); flat: slice registers 58.1 ps (slow) and 29.8 ps (fast) ahead of the top's on average, range -223.2 to +125.2 ps (slow) | clean-4 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and on the bench of 58d55c3 (top) |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.6% | CI at bea23b1 (slice), `signoff run --only coverage,mutants` on the bench of 58d55c3 (top) |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | traced from the clean build by `make scan-chains` (7ce3b9e); `make scan-sim-slice scan-sim-top` at e7cf579 on the same chains (clean-3) |
+| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` at e7cf579 (clean-3), RTL of 5201230 |
+| flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +3.5 ps (slow), hold +3.4 ps (fast) | `make flat` at 7ce3b9e on the clean build (clean-4) |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | clean-4 |
 
 What is closed (each item's runs are in `runs/runs.rst`):
 
-- Sign-off: both levels pass `signoff run --release` in every mode at
-  f7471d8 (slice-release-2, top-release-2), flat timing is clean in all three
-  modes at both corners (flat-7), and `make targets` passes across the levels.
+- Sign-off from a clean checkout: `make signoff` at 7ce3b9e builds both levels
+  and both pass `signoff run` in every mode, and flat timing is clean in all
+  three modes at both corners (clean-4). On the earlier
+  databases, both levels passed `signoff run --release` at f7471d8
+  (slice-release-2, top-release-2), flat timing was clean in all three modes
+  at both corners (flat-7), and `make targets` passed across the levels.
 - The slice: an outline derived from its measured routed area (`doc/plan.rst`,
   Floorplan); `core_halo_ready` reaches the halo output's clock gates through
   one gate, with the top's measured share of the core link (494 ps outside);
   the ECO takes up every wire and routes the slice again, which ended its
-  router stops (DRT-1231).
+  router stops (DRT-1231); the SLVT stage also mends the last setup paths.
 - The top: the dispatch link registered at the port; a clock trunk of one
   buffer type from the clock port to every region and slice, so that the
   corners track; two ECO rounds on the routed top, each routed again from a
   new global route, then a stage that swaps cells for their SLVT or LVT twins
-  on the last misses; a cell under a recurring short given free sites on both
-  sides, after which the top routed to 0 markers (top-eco-4).
+  on the last misses, and one that clocks a capture flop earlier by SLVT twins
+  on its clock branch where no data path twin mends hold (commit 9e5f0b7).
 - Flat timing refers the port budgets to the register that the top's own
   constraints choose on the top alone, as the top's sign-off does. The scan
   inputs in `func` and `mbist` carry a setup false path (commit f7b00c7),
   since the kit's scan flops check SI unconditionally while `scan_en` holds
   them on D; `make scan-chains` proves what it rests on, and `shift` times
   the paths in full.
+- The bench's MBIST run takes a status read and a launch both at the edge of
+  the last result's transfer and at the edge before it (commit 58d55c3),
+  where the interface now states the outcome; `make bench-altered` rejects
+  all four altered copies again.
 - The surviving mutants: `make proofs` proves that none changes any port, and
   `make proofs-bad` shows each proof failing on a bad input.
 - Deliverables: test inputs in `tests/cases/`, scan chain descriptions traced
@@ -92,25 +106,21 @@ What is closed (each item's runs are in `runs/runs.rst`):
 
 What is open:
 
-- Release 1.0: both levels pass `signoff run --release` at f7471d8, and
-  `make handoff` writes their views, but `make signoff` from a clean checkout
-  has not been run to its end. Neither signed-off database is exactly what a
-  clean `make` builds: the slice's early stages ran with the core link at
-  464 ps (next item), and the top's two ECO rounds ran on stage scripts that
-  changed between them. From a clean checkout, the slice first missed setup
-  by 2.2 ps (clean-1); with the SLVT stage's new setup pass (commit 5543de4)
-  it passes every sign-off check but `lock`, which the clone could not run,
-  with its figures within the record (clean-2). The top's clean build on
-  that slice, about seven hours at 8 threads, has no result yet.
+- Release 1.0. `make signoff` at 7ce3b9e passed both sign-off runs, the
+  scan chain trace and flat timing; the checks after those were still
+  running when this was written and have no result at that commit (at
+  e7cf579 they passed but for flat timing and `bench-altered`, clean-3). The bench change of 58d55c3
+  came after it, so the release needs one more `make signoff` at a single
+  commit (the saved stages stand, so it reruns the sign-off runs and the
+  checks, about two hours), then `signoff run --release` at both levels and
+  `make handoff` on the clean databases. The hand-off views and the
+  integration notes' port slacks still come from the earlier databases
+  (slice-signoff-5, top-eco-4).
 - Both top ECO routes cost a full route, since every wire is taken up; routes
   that kept wires had stopped on DRT-1231 or stalled near 640 markers at
-  clock pins (top-route-4), whose cause is not found.
-- The signed-off slice (slice-route-5) placed, built its tree and routed with
-  the core link at 464 ps outside, and took the final 494 ps from its ECO on.
-  A clean `make` uses 494 ps throughout and the current SLVT stage, and gives
-  a different slice (clean-2), which passes sign-off as above. The top is
-  signed off on slice-signoff-5's views; it has not yet been built and signed
-  off on clean-2's.
+  clock pins (top-route-4), whose cause is not found. Because the second
+  round routes the clock nets again, hold can move by several ps after its
+  repair (clean-3), which the clock twin stage now absorbs.
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
