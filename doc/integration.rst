@@ -225,11 +225,11 @@ levels, since their drops add. Both levels read the drop at the typical corner
      - last reading
    * - slice
      - 0.8%, 5.6 mV
-     - 0.690% on VSS and 0.683% on VDD in slice-signoff-5 *(estimate)*
+     - 0.690% on VSS and 0.683% on VDD in clean-4 *(estimate)*
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
-     - sign-off on the routed top of the current design, each slice at
-       42.56 mW: 0.858% VDD, 0.832% VSS *(estimate)* (top-signoff-4)
+     - sign-off on the routed top, each slice at 42.56 mW: 0.858% VDD,
+       0.937% VSS *(estimate)* (clean-4)
 
 The top's analyses count each slice at 42.56 mW, about 61 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
@@ -239,12 +239,14 @@ configuration holds this figure under ``[power]``, and the early IR run
 slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
 its drop at 67.43 mW, 48.86 mW of it in the banks and 18.56 mW in the other
-cells, above the figure that the top uses. The top draws 350.2 mW on the
-workload with the slices (top-signoff-4). The two drops add to
-1.541% on VDD and 1.522% on VSS against the specification's 3%.
+cells, above the figure that the top uses. The slice built from a clean
+checkout reads 67.35 mW, 18.49 mW of it in the other cells (clean-4), so the
+top's figure per slice is 0.2% above what that run gives. The top draws
+350.1 mW on the workload with the slices (clean-4). The two drops add to
+1.541% on VDD and 1.627% on VSS against the specification's 3%.
 
-The slice figures here are those of slice-signoff-5, the sign-off of the
-current slice.
+The drops here are those of clean-4, the sign-off of both levels built from a
+clean checkout.
 
 Clocking
 --------
@@ -336,11 +338,15 @@ at 1 in ``shift``. Every minimum delay is 0 ps, so the far side may change its
 data at the mean clock edge. Every input is driven by a ``BUFx4_ASAP7_75t_L``,
 ``clk`` included.
 
-The top's slack is the flow's own timing of the routed top of top-signoff-4
-(top-eco-4) with its extracted SPEF and the constraints of commit f7b00c7, in
-functional mode, setup at the slow corner and hold at the fast one. It is not
-a sign-off figure; sign-off read the same database's worst setup at +14.5 ps
-and worst hold at +0.3 ps.
+The top's slack is the flow's own timing of the routed top of clean-4, built
+from a clean checkout, with its final SPEF and the constraints of commit
+5082533 (unchanged since f7b00c7), in functional mode, setup at the slow
+corner and hold at the fast one. It is not a sign-off figure. Sign-off read
+the same database's worst setup at +3.3 ps on a path of the table, from
+``disp_req_data[61]`` into the port register ``disp_req_ready`` (the flow reads
++5.5 ps there), and its worst hold at +3.4 ps on a spine queue path inside the
+top. In ``shift`` every group has over 5 ns of setup slack
+and at least 16.5 ps of hold slack (``core4_halo_data[150]``).
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +357,7 @@ and worst hold at +0.3 ps.
      - func, mbist (max / min)
      - shift (max / min)
      - load
-     - top slack, top-signoff-4's database
+     - top slack, clean-4's database
    * - slice
      - core-link inputs: ``core_halo_ready``, ``core_wr_valid``,
        ``core_wr_quad``, ``core_wr_mask``, ``core_wr_data``
@@ -385,73 +391,75 @@ and worst hold at +0.3 ps.
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +27.8 ps into the slices; hold +25.1 ps
+     - setup +45.5 ps into the slices; hold +33.7 ps
    * - top
      - ``coreN_wr_valid``, ``coreN_wr_quad``, ``coreN_wr_mask``,
        ``coreN_wr_data``
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +25.3 ps, hold +35.4 ps
+     - setup +54.4 ps, hold +25.4 ps
    * - top
      - ``coreN_halo_*`` outputs, ``coreN_wr_ready``
      - 364 / 0 ps
      - 4,000 / 0 ps
      - 4 fF (10 fF in shift)
-     - setup +321.1 ps, hold +20.3 ps
+     - setup +327.5 ps, hold +23.5 ps
    * - top
      - ``disp_req_valid``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +22.7 ps, hold +16.5 ps
+     - setup +11.0 ps, hold +3.7 ps
    * - top
      - ``disp_req_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +19.1 ps, hold +12.5 ps
+     - setup +5.5 ps, hold +3.4 ps
    * - top
      - ``disp_rsp_ready``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +51.5 ps, hold +8.7 ps
+     - setup +57.9 ps, hold +14.1 ps
    * - top
      - ``disp_req_ready``, ``disp_rsp_valid``, ``disp_rsp_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +134.6 ps, hold +37.4 ps
+     - setup +141.8 ps, hold +45.5 ps
    * - top
      - ``rst_n``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +41.1 ps, hold +35.4 ps
+     - setup +6.6 ps, hold +40.9 ps
    * - top
      - ``scan_en``, ``scan_in``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - ``scan_in`` hold +15.1 ps; its setup is timed in shift only
+     - ``scan_in`` hold +18.5 ps; its setup is timed in shift only
    * - top
      - ``scan_out``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +154.6 ps, hold +36.2 ps
+     - setup +123.1 ps, hold +39.9 ps
 
 Commit 5201230 registers the dispatch request at the port, and in the slice
 ``core_halo_ready`` reaches the halo output's clock gates through one gate,
 with the slice's own constraints including the top's share of the core link
 (*Giewont-HLU design plan*, sections Halo output and skid buffer, and Dispatch
 decoder and configuration registers). On the routed top every port group
-meets setup and hold: ``core_halo_ready`` +27.8 ps where top-eval-3 missed by
-84.7 ps, and ``disp_req_valid`` +22.7 ps where it missed by 66.7 ps. The hold
-misses of top-route-4 at the scan inputs and at ``disp_req_data`` were
-repaired by the two ECO rounds (*Giewont-HLU runs*, sections top-eco-2 and
-top-eco-3).
+meets setup and hold: ``core_halo_ready`` +45.5 ps where top-eval-3 missed by
+84.7 ps, and ``disp_req_valid`` +11.0 ps where it missed by 66.7 ps. The
+closest groups are the dispatch request into the port register
+``disp_req_ready`` (setup +5.5 ps, hold +3.4 ps) and ``rst_n`` into its
+port register (setup +6.6 ps). The hold misses of top-route-4 at the scan
+inputs and at ``disp_req_data`` were repaired by the two ECO rounds
+(*Giewont-HLU runs*, sections top-eco-2 and top-eco-3).
 
 Where the levels differ
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,7 +488,7 @@ that binds:
   view's arcs. The 40% is therefore a promise that the top must keep, not a
   budget that the top's run checks against. The budget that the top actually
   leaves at the slice pins is read from flat timing on the routed top
-  (top-signoff-4's database, run flat-7): every spine path into and out of
+  (clean-4's database, ``make flat`` at 7ce3b9e): every spine path into and out of
   the slices meets setup and hold in every mode. Flat timing refers the top's
   budgets to the register that the top's own constraints choose on the top
   alone.
@@ -505,10 +513,10 @@ that binds:
   top's port buffer drives the abutting core. The dispatch and scan outputs see
   10 fF, for the long way to the cluster scheduler and the tester.
 
-The routed top meets setup and hold at sign-off in all three modes
-(top-release-2, setup +20.6 ps, hold +0.3 ps), and so does the slice
-(slice-release-2, setup +5.6 ps, hold +5.6 ps), both in ``signoff run
---release`` at commit f7471d8.
+The top built from a clean checkout meets setup and hold at sign-off in all
+three modes (setup +3.3 ps, hold +3.4 ps), and so does its slice (setup
++5.3 ps, hold +6.1 ps), both in ``make signoff`` at commit 7ce3b9e
+(clean-4).
 
 Views and corners
 -----------------
@@ -543,9 +551,10 @@ the fast corner the kit's FF corner.
      - final stage of each level
      - ``6_final.v``
    * - slice and top SPEF
-     - ECO stage of each level
-     - ``5_2_eco.spef``; ASAP7 has one RC set, so one file serves every corner,
-       and sign-off extracts again on its own
+     - the slice's ECO stage, the top's final stage
+     - ``5_2_eco.spef`` of the slice, ``6_final.spef`` of the top; ASAP7 has
+       one RC set, so one file serves every corner, and sign-off extracts
+       again on its own
    * - SDC by mode
      - ``constraints/``
      - ``func``, ``mbist`` and ``shift`` for each level, each read before the
@@ -555,9 +564,9 @@ the fast corner the kit's FF corner.
      - the scan chain descriptions are traced from the routed databases into
        ``doc/``
 
-The views are written from the databases that the release runs signed off,
-slice-signoff-5's and top-eco-4's, and the manifest names the release runs
-(slice-release-2, top-release-2). top-eval-3 used a preliminary abstract and slow and
+The views are written from the databases built from a clean checkout
+(clean-4), which the release runs sign off, and the manifest names those runs
+(slice-release-4, top-release-4). top-eval-3 used a preliminary abstract and slow and
 fast Liberty, written from the global-route database of slice-route-4 with
 placement parasitics.
 
@@ -587,9 +596,8 @@ its figure. Its keys at this commit:
      - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
        Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where
        the specification says 3 mW. The slice's drop still passes (0.690%
-       against 0.8% in slice-signoff-5), and the top counts each slice at
+       against 0.8% in clean-4), and the top counts each slice at
        3 mW per SRAM plus its measured logic
 
-Outside that list, release 1.0 waits for ``make signoff`` from a clean
-checkout, which has not been run to its end; the README's open items say why
-the signed-off databases are not exactly what a clean ``make`` builds.
+Outside that list, the README's open items give the known weaknesses of the
+flow and of the proofs.

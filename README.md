@@ -183,8 +183,9 @@ and must see it fail. It takes several hours and runs outside CI.
 
 `make handoff` collects the hand-off views of both levels from their signed-off
 databases into `build/handoff/`, with a manifest of every file's size,
-checksum, commit and run: slice-release-2 and top-release-2, the release runs
-on the databases of slice-signoff-5 and top-eco-4.
+checksum, commit and run. It names the runs set in `flow/handoff.mk`,
+slice-release-4 and top-release-4, the release runs on the databases of
+clean-4.
 
 Stage targets: `make slice-synth`, `slice-floorplan`, `slice-place`,
 `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final`,
