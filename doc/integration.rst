@@ -515,8 +515,8 @@ that binds:
 
 The top built from a clean checkout meets setup and hold at sign-off in all
 three modes (setup +3.3 ps, hold +3.4 ps), and so does its slice (setup
-+5.3 ps, hold +6.1 ps), both in ``make signoff`` at commit 7ce3b9e
-(clean-4).
++5.3 ps, hold +6.1 ps), both in ``signoff run --release`` at release 1.0,
+commit b29710b (top-release-4, slice-release-4).
 
 Views and corners
 -----------------

@@ -18,23 +18,15 @@ middle of the south edge. The routed top of the same run is in
 
 ## Status
 
-Both levels sign off from a clean checkout. In a clone that began with an
-empty `build/`, `make signoff` at commit 7ce3b9e (resumed from the stages
-saved since 5543de4, whose inputs did not change) builds both levels to GDS,
-`signoff run` gives SIGNOFF PASS for `hlu_slice` (29 checks) and `hlu_top`
-(30 checks) in every mode, and flat timing is clean in all three modes (run
-clean-4). The top needed one flow change for this: a stage that clocks a
-capture flop earlier by SLVT twins on its clock branch (commit 9e5f0b7),
-since the clean top had missed hold by 1.8 ps on one spine path (clean-3).
-Before that, at commit f7471d8, `signoff run --release` had passed both
-levels on the databases of slice-signoff-5 and top-eco-4, which a clean
-`make` does not rebuild exactly.
-
-Release 1.0 is not declared yet. At 7ce3b9e one of the four altered copies
-that `make bench-altered` runs passed the top bench; commit 58d55c3 adds the
-bench case that catches it again. The release needs `make signoff` run to
-its end at one commit and `signoff run --release` at both levels at that
-commit ("What is open" below).
+Release 1.0 is commit b29710b. At that commit `signoff run --release` gives
+SIGNOFF PASS for `hlu_slice` (29 checks) and `hlu_top` (30 checks) in every
+mode (runs slice-release-4 and top-release-4), on the databases that `make
+signoff` builds from a clean checkout (clean-4). At c28ab02, which differs
+only in the sign-off record that b29710b renews from these databases, `make
+signoff` ran to its end: both sign-off runs pass, flat timing is clean in all
+three modes, and every check of the project passes, each with its bad input
+rejected. `make handoff` at b29710b writes the hand-off views of both levels
+(`runs/runs.rst`, section Release 1.0).
 
 The RTL was frozen at commit dc32e99 (`LOOKAHEAD` 11) and changed after it in
 commits f191ed6, 3938df4 and 5201230, each for a reason named in its commit
@@ -45,37 +37,35 @@ Figures come from the runs named in the last column, described in
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.3 ps (slow), hold +6.1 ps (fast), all modes, sign-off | clean-4 |
-| clock period, top | as above | setup +3.3 ps (slow), hold +3.4 ps (fast), all modes, sign-off | clean-4 |
-| port skew | 45.45 ps | slice 42.5 ps; top 24.3 ps | clean-4 |
-| halo latency, uncontended | at most 8 cycles | 7 | slice bench at 5201230, `+test=workload` |
-| cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches at 5201230, `+test=workload` |
-| MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench at 5201230, `+test=mbist`, `+test=mbist_review` (`doc/mbist.rst`) |
-| slice cells | 26,000 planned | 25,716 synthesized, 31,680 routed | clean-4 |
-| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,113 routed | clean-4 |
-| slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | clean-4 |
-| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | clean-4 |
-| slice utilization (cells, taps, macros over the core) | 56% | 56.16%, reads 56% | `make targets` at e7cf579 on the clean build (clean-3) |
-| channels between slices | at most 10 um | 5.184 um | `make targets` at e7cf579 (clean-3) |
-| SLVT share | at most 35% | slice 2.4%, top 0.9% | `make targets` at e7cf579 (clean-3) |
-| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690%, top 0.937%, on the worse rail of each; sum 1.627% *(estimates)* | clean-4 |
-| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.1 mW *(estimate)* | clean-4 |
-| clocks across the levels | | top: latency 612 ps (slow), clock slew 43.2 ps against 60 ps (typical); flat: slice registers 58.1 ps (slow) and 29.8 ps (fast) ahead of the top's on average, range -223.2 to +125.2 ps (slow) | clean-4 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 18, top 29 and 20; the three survivors are proved to change no port (`make proofs`) | mutant runs at 5201230 (slice) and on the bench of 58d55c3 (top) |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.6% | CI at bea23b1 (slice), `signoff run --only coverage,mutants` on the bench of 58d55c3 (top) |
-| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | traced from the clean build by `make scan-chains` (7ce3b9e); `make scan-sim-slice scan-sim-top` at e7cf579 on the same chains (clean-3) |
-| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` at e7cf579 (clean-3), RTL of 5201230 |
-| flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +3.5 ps (slow), hold +3.4 ps (fast) | `make flat` at 7ce3b9e on the clean build (clean-4) |
-| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | clean-4 |
+| clock period, slice | 909 ps, 27 ps setup uncertainty, 5% OCV | setup +5.3 ps (slow), hold +6.1 ps (fast), all modes, sign-off | slice-release-4 |
+| clock period, top | as above | setup +3.3 ps (slow), hold +3.4 ps (fast), all modes, sign-off | top-release-4 |
+| port skew | 45.45 ps | slice 42.5 ps; top 24.3 ps | slice-release-4, top-release-4 |
+| halo latency, uncontended | at most 8 cycles | 7 | slice bench in slice-release-4, `+test=workload` |
+| cycles per interior window | at most 9.0 | 9.00 (slice), 9.00 (top, all slices busy) | both benches in slice-release-4 and top-release-4, `+test=workload` |
+| MBIST, launch to last result | at most 6,000 cycles | 1,463; 1,533 with a core that takes beats only after its write | top bench in top-release-4, `+test=mbist`; `+test=mbist_review` at 5201230 (`doc/mbist.rst`) |
+| slice cells | 26,000 planned | 25,716 synthesized, 31,680 routed | slice-release-4 |
+| top's own cells | 7,000 planned after synthesis (plan, Top size) | 6,838 synthesized, 19,113 routed | top-release-4 |
+| slice outline | die at most 14,400 um² | 123.984 x 116.1 um, 14,395 um² | slice-release-4 |
+| top outline | die at most 145,000 um² | 1,038.366 x 138.24 um, 143,544 um² | top-release-4 |
+| slice utilization (cells, taps, macros over the core) | 56% | 56.16%, reads 56% | `make targets` in `make signoff` at c28ab02 (release 1.0) |
+| channels between slices | at most 10 um | 5.184 um | `make targets` at c28ab02 (release 1.0) |
+| SLVT share | at most 35% | slice 2.4%, top 0.9% | `make targets` at c28ab02 (release 1.0) |
+| static IR drop | 0.8% slice, 2.2% top, 3% in all | slice 0.690%, top 0.937%, on the worse rail of each; sum 1.627% *(estimates)* | slice-release-4, top-release-4 |
+| power | | slice 67.4 mW on the workload *(estimate)*, 42.6 mW of it counted at the top (3 mW an SRAM); top 350.1 mW *(estimate)* | slice-release-4, top-release-4 |
+| clocks across the levels | | top: latency 612 ps (slow), clock slew 43.2 ps against 60 ps (typical); flat: slice registers 58.1 ps (slow) and 29.8 ps (fast) ahead of the top's on average, range -223.2 to +125.2 ps (slow) | top-release-4; `make flat` at c28ab02 (release 1.0) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 19, top 29 and 20; the two survivors are proved to change no port (`make proofs`) | slice-release-4, top-release-4 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% and 99.6% | slice-release-4, top-release-4 |
+| scan chains | at most 400 flops | slice 16 chains of 338 to 347 (`doc/scan_chains_hlu_slice.txt`); top 144 chains of 137 to 347 through the slices (`doc/scan_chains_hlu_top.txt`); shift simulation passes at both levels | `make scan-chains`, `scan-sim-slice` and `scan-sim-top` at c28ab02 (release 1.0) |
+| four-state reset simulation | no control output unknown | 9 slice and 34 top outputs known for 64 cycles | `make reset-sim` at c28ab02 (release 1.0), RTL of 5201230 |
+| flat timing | no violation in any mode | no violation in `func`, `mbist` or `shift`: setup +3.5 ps (slow), hold +3.4 ps (fast) | `make flat` at c28ab02 (release 1.0) |
+| routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | slice-release-4, top-release-4 |
 
 What is closed (each item's runs are in `runs/runs.rst`):
 
-- Sign-off from a clean checkout: `make signoff` at 7ce3b9e builds both levels
-  and both pass `signoff run` in every mode, and flat timing is clean in all
-  three modes at both corners (clean-4). On the earlier
-  databases, both levels passed `signoff run --release` at f7471d8
-  (slice-release-2, top-release-2), flat timing was clean in all three modes
-  at both corners (flat-7), and `make targets` passed across the levels.
+- Release 1.0 (b29710b): both levels pass `signoff run --release` on the
+  databases of a clean checkout, and `make signoff` ran to its end with every
+  check passing (c28ab02). The hand-off views and the integration notes' port
+  slacks come from these databases.
 - The slice: an outline derived from its measured routed area (`doc/plan.rst`,
   Floorplan); `core_halo_ready` reaches the halo output's clock gates through
   one gate, with the top's measured share of the core link (494 ps outside);
@@ -106,21 +96,17 @@ What is closed (each item's runs are in `runs/runs.rst`):
 
 What is open:
 
-- Release 1.0. `make signoff` at 7ce3b9e passed both sign-off runs, the
-  scan chain trace and flat timing; the checks after those were still
-  running when this was written and have no result at that commit (at
-  e7cf579 they passed but for flat timing and `bench-altered`, clean-3). The bench change of 58d55c3
-  came after it, so the release needs one more `make signoff` at a single
-  commit (the saved stages stand, so it reruns the sign-off runs and the
-  checks, about two hours), then `signoff run --release` at both levels and
-  `make handoff` on the clean databases. The hand-off views and the
-  integration notes' port slacks still come from the earlier databases
-  (slice-signoff-5, top-eco-4).
 - Both top ECO routes cost a full route, since every wire is taken up; routes
   that kept wires had stopped on DRT-1231 or stalled near 640 markers at
   clock pins (top-route-4), whose cause is not found. Because the second
   round routes the clock nets again, hold can move by several ps after its
-  repair (clean-3), which the clock twin stage now absorbs.
+  repair (clean-3), which the clock twin stage now absorbs. Its SLVT swap of
+  the clock trunk's root moves every register's clock; it was kept because
+  it raised setup, and sign-off and flat timing pass with it.
+- The top's hold margin at sign-off is 3.4 ps (fast corner), on a spine
+  queue path in stage 7, and its setup margin 3.3 ps, from `disp_req_data`
+  into its port register. Both pass, with little left for a change of the
+  slice's views.
 - The locked SRAM power of 3 mW is added by `signoff` to the SRAM's own
   3.1 mW, so the slice's power and IR checks count 6.1 mW an SRAM
   (`limits-sram-power` in `signoff/pending`).
