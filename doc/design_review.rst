@@ -11,7 +11,8 @@ The coverage column names the run that shows the case is handled:
 model`` for the Murphi models of the messages (``hlu_messages.m``) and of the
 slice pipeline (``hlu_pipeline.m``, also run with write-path registers added as
 ``hlu_pipeline_delay``), the slice placement run with the project's floorplan
-and scan check, and ``signoff``. A cover marked *open* has no run yet.
+and scan check, ``signoff``, and the runs recorded in *Giewont-HLU runs*,
+by their names there.
 
 Findings on the first plan
 --------------------------
@@ -102,7 +103,9 @@ Findings on the first plan
        shared out as 0.8% in the slice and 2.2% at the top, and the top's
        drop is run early on a placed top.
      - ``signoff`` ir for ``hlu_slice`` and ``hlu_top``; early IR run of the
-       placed top (*open*)
+       placed top in top-place-2, top-route-2 (commit bd9c5d0), where ``make
+       top-ir-early`` read 1.370% on VDD and 1.341% on VSS against the top's
+       2.2% *(estimate)*
    * - 9
      - Utilization left out the macros. A 96 x 106 um slice at 56% of the
        area beside the banks reads 68.5% on the placer's scale, 73% to 84%
@@ -120,7 +123,10 @@ Findings on the first plan
      - The offset is set at the fast corner, about 40 ps there. The area plan
        keeps one hold buffer for each SRAM input.
      - ``signoff`` timing, hold at the fast corner of ``hlu_slice``; flat
-       timing across the levels (*open*)
+       timing across the levels, with no violation in ``func``, ``mbist`` or
+       ``shift`` at either corner in flat-7 (commit f7b00c7, hold +0.3 ps at
+       the fast corner) and in release 1.0's ``make signoff`` (commit c28ab02,
+       hold +3.4 ps at the fast corner)
 
 Findings on the specification
 -----------------------------
@@ -249,8 +255,10 @@ A second pass over the specification, with the same method, found these.
      - The top drives ``rst_n`` from the spine register of the slice's
        position, so the slice's spine ports, ``rst_n`` included, get 40% of
        the period outside. That leaves 518 ps for 116 um of wire and a gate.
-     - ``signoff`` timing of ``hlu_slice``; flat timing across the levels
-       (*open*)
+     - ``signoff`` timing of ``hlu_slice``; flat timing across the levels,
+       with no violation in ``func``, ``mbist`` or ``shift`` at either corner
+       in flat-7 (commit f7b00c7) and in release 1.0's ``make signoff``
+       (commit c28ab02)
 
 Findings on the design as built
 -------------------------------
@@ -323,7 +331,10 @@ pipeline, so it was reviewed again with the same method.
      - low
      - No change to the RTL. The MBIST run needs a fault that fails the last
        operation of the first macro read back.
-     - *open*: ``hlu_top_tb +test=mbist`` with such a fault
+     - ``hlu_top_tb +test=mbist``: fault plan 2 adds a stuck-at-1 bit at
+       word 127 of macro 0, which must report address 127 and 5 failing
+       reads. ``make bench-altered`` rejects the copy with a 3-cycle drain
+       (count 4); a 4-cycle drain passes.
    * - 25
      - The interface promised that two window indices naming one clamped
        pixel carry the same value. The look-ahead and the eight-lane cap can
@@ -554,7 +565,10 @@ global route), after the changes of rows 31 to 34. Both are changed at commit
        slice-signoff-4's views (top-eval-5b).
      - ``hlu_slice_tb`` and ``hlu_top_tb``, every run at commit 5201230,
        for the function; slice-signoff-5 for the slice's side (view arc
-       100.6 ps against 189.1 ps); *open*: the next top run for the top's
+       100.6 ps against 189.1 ps); top-release-4 (commit b29710b) for the
+       top's, SIGNOFF PASS in every mode with setup +3.3 ps and hold +3.4 ps.
+       On the same database the flow's own timing gives ``core_halo_ready``
+       +45.5 ps (*Giewont-HLU integration notes*, section Port budgets)
    * - 37
      - The top's port references get no clock reconvergence credit, so a
        dispatch input path needs at least about 80 ps at the fast corner and
@@ -572,4 +586,6 @@ global route), after the changes of rows 31 to 34. Both are changed at commit
        decode takes one cycle more (MBIST 1,463 cycles, halo latency 18 at
        slice 7, top bench at commit 5201230).
      - ``hlu_top_tb``, every run at commit 5201230, for the function;
-       *open*: the top's timing on the next top run
+       top-release-4 (commit b29710b) for the top's timing, SIGNOFF PASS in
+       every mode, setup +3.3 ps on the worst path from ``disp_req_data[61]``
+       into the port register ``disp_req_ready``, hold +3.4 ps

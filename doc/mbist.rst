@@ -265,13 +265,18 @@ plan  role  fault                                          fail  first address  
 1     2     stuck at 1, words 96 to 127                    1     96             96
 1     4     inverted, every word                           1     0              255
 1     7     stuck at 0, every word                         1     0              255
-2     0     stuck at 0, word 0x4B                          1     75             2
+2     0     stuck at 0 at 0x4B, stuck at 1 at 0x7F           1     127            5
 2     3     stuck at 1, word 0x34                          1     52             3
 2     5     inverted, every word                           1     0              255
 2     6     stuck at 1, every word                         1     0              255
 ====  ====  =============================================  ====  =============  =====
 
-The roles not listed for plans 1 and 2 get no fault and pass. A stuck-at-0 bit
+The roles not listed for plans 1 and 2 get no fault and pass. Plan 2's
+stuck-at-1 bit at word 0x7F of macro 0 fails the last operation of the test,
+M5's read of word 127, on the first macro read back, so a readback that leaves
+before that compare has reached the result reports 4 failing reads where 5 are
+due. With 4 drain cycles the bench passes, and with 3 it fails
+(``short_drain`` in ``make bench-altered``). A stuck-at-0 bit
 fails the two r1 reads of its word (M2 and M4), a stuck-at-1 bit the three r0
 reads (M1, M3 and M5), and an inverted bit all five. The reported address is
 the first in test order. A stuck-at-1 bit at word 100 with a stuck-at-0 bit at
@@ -298,10 +303,6 @@ What is not checked
   to find them on this design.
 * The backgrounds are solid, so faults between bits of one word that need
   opposite values in the word are not targeted.
-* The drain before the readback has no test at its bound. With fewer than 4
-  drain cycles the last compare of macro 0 would be lost, but no planned fault
-  fails that read with a count below 255 (*Giewont-HLU design review*,
-  finding 24, open).
 * The bench checks only that the ports reopen within 200 cycles of the last
   result. The *n* + 4 edges given above are derived from the RTL.
 * The results rest on the behavioural SRAM model, since the kit's macro

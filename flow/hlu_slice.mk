@@ -4,7 +4,6 @@ export SLICE_DESIGN = hlu_slice
 export SLICE_BUILD = build/hlu_slice
 export SLICE_RTL = $(wildcard rtl/hlu_slice*.sv) rtl/hlu_sram_128x64.sv rtl/hlu_clock_gate.sv
 export SLICE_SDC = constraints/hlu_slice_func.sdc constraints/hlu_slice_common.sdc
-export SLICE_THREADS = 8
 
 # kit views, used in place
 export ASAP7 = $(FLOW_HOME)/platforms/asap7

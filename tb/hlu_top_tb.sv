@@ -223,6 +223,7 @@ module hlu_top_tb;
   march_operation_t      march [$];
   int                    armed_plan;
   bit                    plan_faults_due;
+  int                    drain_fault_tests;
   bit                    turn_recording;
   slice_replay           replay [8];
 
@@ -287,6 +288,7 @@ module hlu_top_tb;
     error_count_model = 0;
     armed_plan = -1;
     plan_faults_due = 0;
+    drain_fault_tests = 0;
     turn_recording = 0;
     dependent_core = -1;
     stale_tag_watch = 0;
@@ -657,6 +659,7 @@ module hlu_top_tb;
       result = march_expected(macro, march);
       if (armed_plan >= 0) begin
         check_plan(armed_plan, macro, result);
+        check_drain_fault(armed_plan, macro, result);
       end
       expected_results.push_back(mbist_result_response(macro, result.fail, result.address, result.count));
       mbist_next_fail_map[macro] = result.fail;
@@ -1160,10 +1163,31 @@ module hlu_top_tb;
     expect_totals(40, 40, 40, 0);
   endtask
 
+  // the plan that also fails the last March operation of the first macro read back
+  localparam int DRAIN_FAULT_PLAN = 2;
+
   function automatic void add_plan(int plan);
     hlu_fault_pkg::clear_faults();
     for (int macro = 0; macro < 64; macro++) begin
       add_plan_faults(plan, macro);
+    end
+    if (plan == DRAIN_FAULT_PLAN) begin
+      hlu_fault_pkg::add_fault(0, 127, (3 + 11 * plan) % 64, hlu_fault_pkg::STUCK_AT_1);
+    end
+  endfunction
+
+  // Macro 0 is read back first, and the last operation of March C- is M5's read of word 127 against 0.
+  // A stuck-at-1 bit at word 127 fails the r0 reads of M1, M3 and M5 there, and the plan's stuck-at-0 bit
+  // at word 0x4B fails the r1 reads of M2 and M4. M1 ends before M2 starts, so the macro reports word 127
+  // first and 5 failing reads, or 4 if the readback leaves before the last compare has reached the result.
+  function automatic void check_drain_fault(int plan, int macro, bist_result_t result);
+    if (plan != DRAIN_FAULT_PLAN || macro != 0) begin
+      return;
+    end
+    drain_fault_tests++;
+    if (result.fail != 1 || result.address != 127 || result.count != 5) begin
+      report_error($sformatf("fault plan %0d: macro 0 gives fail %0d address %0d count %0d in the March reference, planned fail 1 address 127 count 5",
+                             plan, result.fail, result.address, result.count));
     end
   endfunction
 
@@ -1381,6 +1405,7 @@ module hlu_top_tb;
     expect_at_least("launch writes taken at the edge of the last result's transfer", aligned_launches, 1);
     expect_at_least("status reads taken at the edge before the last result's transfer", early_status_reads, 1);
     expect_at_least("launch writes taken at the edge before the last result's transfer", early_launches, 1);
+    expect_at_least("tests with a fault on the last operation of macro 0", drain_fault_tests, 3);
     expect_totals(40, 21, 1, 576);
   endtask
 

@@ -2,6 +2,7 @@ source flow/top/load.tcl
 source flow/report.tcl
 source flow/timing.tcl
 source flow/top/names.tcl
+source flow/top/obstructions.tcl
 set stage $::env(TOP_ECO_STAGE)
 read_db $::env(TOP_BUILD)/$::env(TOP_ECO_INPUT).odb
 set reports $::env(TOP_BUILD)/logs
@@ -83,72 +84,6 @@ proc repair_routed_input_hold {margin prefix} {
   utl::info FLW 11 "$count delay cells at gate pins on input hold paths of the routed top"
 }
 
-# The grid's M5 obstructions over the spine cover each M7 strap's width (0.552 um), more than the
-# via stacks' own M5 metal (0.504 um). Two port pins at the south edge stand 0.048 um from such an
-# obstruction, where the rule asks 0.072 um of a shape that wide, and the router marks them,
-# although the stacks' metal stands the full 0.072 um away (scan_out[117] and scan_in[29] in
-# top-route-4). The obstruction's side that faces such a pin is moved back to the rule's spacing,
-# wherever the supply's own metal on that layer still lies inside it.
-proc trim_obstructions_at_pins {} {
-  set block [ord::get_db_block]
-  set trimmed 0
-  foreach port [$block getBTerms] {
-    foreach bpin [$port getBPins] {
-      foreach pin [$bpin getBoxes] {
-        set layer [$pin getTechLayer]
-        foreach obstruction [$block getObstructions] {
-          set box [$obstruction getBBox]
-          if {[$box getTechLayer] ne $layer || [$box yMin] >= [$pin yMax] || [$box yMax] <= [$pin yMin]} {
-            continue
-          }
-          set width [expr {min([$box getDX], [$box getDY])}]
-          set spacing [$layer getSpacing $width 0]
-          set x1 [$box xMin]
-          set x2 [$box xMax]
-          if {$x2 <= [$pin xMin] && [$pin xMin] - $x2 < $spacing} {
-            set x2 [expr {[$pin xMin] - $spacing}]
-          } elseif {$x1 >= [$pin xMax] && $x1 - [$pin xMax] < $spacing} {
-            set x1 [expr {[$pin xMax] + $spacing}]
-          } else {
-            continue
-          }
-          # the supply's metal on this layer inside the old obstruction must stay covered
-          set covered 1
-          foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-              continue
-            }
-            foreach swire [$net getSWires] {
-              foreach shape [$swire getWires] {
-                if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
-                  continue
-                }
-                if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]
-                    || [$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} {
-                  continue
-                }
-                if {[$shape xMin] < $x1 || [$shape xMax] > $x2} {
-                  set covered 0
-                }
-              }
-            }
-          }
-          if {!$covered} {
-            utl::warn FLW 12 "obstruction at [$box xMin] [$box yMin] on [$layer getName] kept: supply metal within the rule's spacing of [$port getName]"
-            continue
-          }
-          set y1 [$box yMin]
-          set y2 [$box yMax]
-          odb::dbObstruction_destroy $obstruction
-          odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-          incr trimmed
-        }
-      }
-    }
-  }
-  utl::info FLW 13 "$trimmed obstructions trimmed to the rule's spacing from a port pin"
-}
-
 # A clock leaf whose sinks lie on both sides of its driver, far apart, reaches its far sinks with a
 # slow edge: in top-route-4, spine stage 7's wave_out_slice[2:0] and bist_address[2:0] sat 82 to
 # 86 um from their leaf drivers, at 106 ps (slow corner, flow) and 101.9 ps (typical, sign-off)
@@ -226,18 +161,35 @@ proc move_cells_at_shorts {report sites} {
     if {![string match "violation type: Short*" [lindex $lines $index]]} {
       continue
     }
-    if {![regexp {srcs: net:(\S+) net:(\S+)} [lindex $lines [expr {$index + 1}]] -> first second]
-        || ![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $lines [expr {$index + 2}]] -> x1 y1 x2 y2]} {
+    set sources [lindex $lines [expr {$index + 1}]]
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $lines [expr {$index + 2}]] -> x1 y1 x2 y2]} {
       error "unparsed short in $report near line [expr {$index + 1}]"
     }
+    # a short of one net to the grid's obstruction has no cell to move, and the net is routed again
+    set nets [regexp -all -inline {net:\S+} $sources]
+    if {![string match "*srcs:*" $sources] || [llength $nets] == 0 || [llength $nets] > 2} {
+      error "unparsed short in $report near line [expr {$index + 1}]"
+    }
+    if {[llength $nets] == 1} {
+      utl::info FLW 23 "short of [string range [lindex $nets 0] 4 end] at ($x1, $y1) with no second net: no cell to move, the net is routed again"
+      continue
+    }
+    lassign [lmap net $nets {string range $net 4 end}] first second
     set units [$block getDbUnitsPerMicron]
     set x [expr {round(($x1 + $x2) / 2 * $units)}]
     set y [expr {round(($y1 + $y2) / 2 * $units)}]
-    set first [$block findNet $first]
-    set second [$block findNet $second]
-    if {$first eq "NULL" || $second eq "NULL"} {
-      error "a net of the short at ($x1, $y1) is not in the database"
+    # the route named the nets before rename_nets_apart_from_instances
+    foreach name {first second} {
+      set net [$block findNet [set $name]]
+      if {$net eq "NULL" && [$block findInst [set $name]] ne "NULL"} {
+        set net [$block findNet "[set $name]_net"]
+      }
+      if {$net eq "NULL"} {
+        error "net [set $name] of the short at ($x1, $y1) is not in the database"
+      }
+      set $name $net
     }
+    set found 0
     foreach terminal [$first getITerms] {
       set instance [$terminal getInst]
       set box [$instance getBBox]
@@ -249,11 +201,100 @@ proc move_cells_at_shorts {report sites} {
           dpl::set_padding_inst $instance $sites $sites
           dict set moved [$instance getName] [list $instance [$instance getLocation]]
           utl::info FLW 19 "[$instance getName] gets $sites free sites on each side, at the short between [$first getName] and [$second getName]"
+          set found 1
         }
       }
     }
+    if {!$found} {
+      utl::info FLW 24 "short between [$first getName] and [$second getName] at ($x1, $y1) lies in no cell of both: no cell to move, the nets are routed again"
+    }
   }
   return $moved
+}
+
+# The cells within the given sites of a cell in its row, on both sides or on one.
+proc room_beside {instance sites} {
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  return [room_beside_side $instance [expr {$sites * $site}] both]
+}
+
+proc room_beside_side {instance reach side} {
+  set block [ord::get_db_block]
+  set box [$instance getBBox]
+  set left [expr {$side eq "east" ? [$box xMax] : [$box xMin] - $reach}]
+  set right [expr {$side eq "west" ? [$box xMin] : [$box xMax] + $reach}]
+  set neighbours {}
+  foreach other [$block getInsts] {
+    if {$other eq $instance || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]
+        || [$other_box xMax] <= $left || [$other_box xMin] >= $right} {
+      continue
+    }
+    lappend neighbours [$other getName]
+  }
+  return $neighbours
+}
+
+# Legalization with every cell held but the given ones.
+proc legalize_only {free} {
+  set locked {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $free $instance] < 0} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+}
+
+# A cell at a short must leave its place or find the padded sites free where it stands. When two
+# cells at shorts abut, legalization moves one and then finds the other's place legal, since its
+# neighbour has gone (a rebuild of commit 6dee629: _06319_ moved and _06334_, 0.57 um away,
+# stayed). A cell that stays without that room is shifted past its padding, to the side with
+# more free sites, and legalized again; one that still has no room stops the stage.
+proc check_cells_at_shorts {moved sites} {
+  set stuck {}
+  dict for {name move} $moved {
+    lassign $move instance location
+    if {[$instance getLocation] ne $location} {
+      utl::info FLW 20 "$name moved from $location to [$instance getLocation]"
+    } elseif {![llength [room_beside $instance $sites]]} {
+      utl::info FLW 21 "$name stays at $location, which has $sites free sites on each side now that its neighbours moved"
+    } else {
+      lappend stuck $instance
+    }
+  }
+  if {![llength $stuck]} {
+    return
+  }
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  foreach instance $stuck {
+    lassign [$instance getLocation] x y
+    set width [[$instance getMaster] getWidth]
+    set step [expr {$width + 2 * $sites * $site}]
+    set shift $step
+    if {[llength [room_beside_side $instance $step east]] > [llength [room_beside_side $instance $step west]]} {
+      set shift [expr {-$step}]
+    }
+    $instance setLocation [expr {$x + $shift}] $y
+    utl::info FLW 22 "[$instance getName] stayed at $x $y beside [join [room_beside $instance $sites] {, }]; shifted by [expr {$shift / 1000.0}] um"
+  }
+  legalize_only $stuck
+  foreach instance $stuck {
+    set location [dict get $moved [$instance getName]]
+    set location [lindex $location 1]
+    set neighbours [room_beside $instance $sites]
+    if {[$instance getLocation] eq $location || [llength $neighbours]} {
+      error "[$instance getName] at [$instance getLocation] has no $sites free sites on each side after a second legalization: [join $neighbours {, }] beside it"
+    }
+    utl::info FLW 20 "[$instance getName] moved from $location to [$instance getLocation]"
+  }
 }
 
 trim_obstructions_at_pins
@@ -291,42 +332,46 @@ foreach instance [$block getInsts] {
   dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
-# The far sinks of long clock leaves first, since their clock arrival changes.
-split_far_clock_sinks $::env(TOP_CLOCK_SLEW_SPLIT) $::env(TOP_CLOCK_BUFFER) eco_clock_split
+# The third round, which runs only on markers that the second left, moves cells and routes again
+# without repair.
+if {$::env(TOP_ECO_REPAIR_ON) ne "none"} {
+  # The far sinks of long clock leaves first, since their clock arrival changes.
+  split_far_clock_sinks $::env(TOP_CLOCK_SLEW_SPLIT) $::env(TOP_CLOCK_BUFFER) eco_clock_split
 
-# The first round repairs on global-route parasitics, so every wire is taken up and the top is
-# routed globally again, as in grt.tcl. On the extraction, repair_design saw no wire on the nets
-# that it split: top-route-4's ECO left one repeater at the driver of each long spine net, and
-# last_beat still saw 542 ps of slew. The second round mends what the first left on the extraction.
-if {$::env(TOP_ECO_REPAIR_ON) eq "global_route"} {
-  take_up_wires
-  global_route_top $reports/${stage}_congestion_before.rpt
-  estimate_parasitics -global_routing
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_grt_electrical_before.rpt
+  # The first round repairs on global-route parasitics, so every wire is taken up and the top is
+  # routed globally again, as in grt.tcl. On the extraction, repair_design saw no wire on the nets
+  # that it split: top-route-4's ECO left one repeater at the driver of each long spine net, and
+  # last_beat still saw 542 ps of slew. The second round mends what the first left on the extraction.
+  if {$::env(TOP_ECO_REPAIR_ON) eq "global_route"} {
+    take_up_wires
+    global_route_top $reports/${stage}_congestion_before.rpt
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_grt_electrical_before.rpt
+    set_case_analysis 0 [get_ports scan_en]
+    report_stage_timing eco-grt-before $reports/${stage}_grt_timing_before.rpt
+    unset_case_analysis [get_ports scan_en]
+  }
+
+  # Slew and capacitance, with a margin for the parasitics' estimate, then setup and hold.
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+
+  # Setup in functional mode. The global route's estimate reads below the extraction here
+  # (top-eval-6's -14.8 ps at global route came out at +6.3 ps after top-route-4's detailed route).
+  set setup_margin 5
   set_case_analysis 0 [get_ports scan_en]
-  report_stage_timing eco-grt-before $reports/${stage}_grt_timing_before.rpt
+  if {[scene_slack slow max] < $setup_margin} {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
+  }
   unset_case_analysis [get_ports scan_en]
-}
 
-# Slew and capacitance, with a margin for the parasitics' estimate, then setup and hold.
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
-
-# Setup in functional mode. The global route's estimate reads below the extraction here
-# (top-eval-6's -14.8 ps at global route came out at +6.3 ps after top-route-4's detailed route).
-set setup_margin 5
-set_case_analysis 0 [get_ports scan_en]
-if {[scene_slack slow max] < $setup_margin} {
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
-}
-unset_case_analysis [get_ports scan_en]
-
-# Hold below its margin in both values of scan_en, then the input paths that repair_timing leaves
-# (RSZ-0064): top-eval-6 kept disp_req_data into disp_req_ready at -7.9 ps, since its buffers
-# would have gone on a net whose other loads are 1.3 ps from setup.
-if {[worst_hold] < $::env(TOP_HOLD_MARGIN)} {
-  repair_hold $::env(TOP_HOLD_MARGIN)
-  set_dont_use $::env(TOP_HOLD_CELLS)
-  repair_routed_input_hold $::env(TOP_HOLD_MARGIN) eco_input_hold
+  # Hold below its margin in both values of scan_en, then the input paths that repair_timing leaves
+  # (RSZ-0064): top-eval-6 kept disp_req_data into disp_req_ready at -7.9 ps, since its buffers
+  # would have gone on a net whose other loads are 1.3 ps from setup.
+  if {[worst_hold] < $::env(TOP_HOLD_MARGIN)} {
+    repair_hold $::env(TOP_HOLD_MARGIN)
+    set_dont_use $::env(TOP_HOLD_CELLS)
+    repair_routed_input_hold $::env(TOP_HOLD_MARGIN) eco_input_hold
+  }
 }
 
 set moved [move_cells_at_shorts $::env(TOP_ECO_PREVIOUS_DRC) $::env(TOP_SHORT_SHIFT)]
@@ -347,13 +392,7 @@ foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
 utl::info FLW 7 "[llength $locked] unchanged cells held in place"
-dict for {name move} $moved {
-  lassign $move instance location
-  if {[$instance getLocation] eq $location} {
-    error "$name stayed at its place beside the short"
-  }
-  utl::info FLW 20 "$name moved from $location to [$instance getLocation]"
-}
+check_cells_at_shorts $moved $::env(TOP_SHORT_SHIFT)
 set touched {}
 foreach instance [$block getInsts] {
   set name [$instance getName]

@@ -257,10 +257,103 @@ foreach net {VDD VSS} {
     lassign $runs($key) x_low y_low x_high y_high
     odb::dbObstruction_create $block $layer [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
       [expr {$x_high + $margin}] [expr {$y_high + $margin}]
+    lappend columns([lindex $key 2]) [list [expr {$x_low - $margin}] [expr {$x_high + $margin}]]
     incr obstructions
   }
 }
 puts "routing obstructions on M3 and M5: $obstructions"
+source flow/top/obstructions.tcl
+trim_obstructions_at_pins
+
+# No cell under a strap's column of stacks, nor within a few sites of it. A cell there reaches its
+# pins on M1 and M2 alone, between the stacks' M2 landings, and every marker that the top's
+# detailed routes left in the rows lay on such a column or within 0.2 um of one: M2 shorts
+# between two pins of one cell, at the west end of the spine where its logic is densest, and M3
+# spacing to the obstructions (clean-3, clean-4, and a rebuild of commit 6dee629 elsewhere).
+# A VSS and VDD column pair, 0.58 um apart, takes one blockage.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach band $bands {
+    if {[$box yMin] >= [lindex $band 0] && [$box yMax] <= [lindex $band 1]} {
+      lappend band_rows([lindex $band 0]) [list [$box yMin] [$box yMax]]
+    }
+  }
+  set row_taps([$box yMin]) {}
+}
+foreach band [array names band_rows] {
+  set band_rows($band) [lsort -unique -integer -index 0 $band_rows($band)]
+}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq $::env(TOP_TAP_CELL)} {
+    set box [$instance getBBox]
+    lappend row_taps([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+set column_margin [expr {$::env(TOP_STACK_KEEPOUT_SITES) * $site_width}]
+set blockages 0
+foreach band $bands {
+  lassign $band band_low band_high
+  if {![info exists columns($band_low)]} {
+    continue
+  }
+  set merged {}
+  foreach column [lsort -integer -index 0 $columns($band_low)] {
+    lassign $column x_low x_high
+    set x_low [expr {$x_low - $column_margin}]
+    set x_high [expr {$x_high + $column_margin}]
+    if {[llength $merged] && $x_low - [lindex $merged end 1] < $column_margin} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x_high)}]
+    } else {
+      lappend merged [list $x_low $x_high]
+    }
+  }
+  # A tap already in a column keeps its sites: its row gets the blockage on either side of it.
+  foreach column $merged {
+    lassign $column x_low x_high
+    set taps {}
+    foreach row $band_rows($band_low) {
+      lassign $row row_low row_high
+      foreach tap $row_taps($row_low) {
+        lassign $tap tap_low tap_high
+        if {$tap_high > $x_low && $tap_low < $x_high} {
+          dict lappend taps $row_low [list $tap_low $tap_high]
+        }
+      }
+    }
+    set y_start {}
+    foreach row [concat $band_rows($band_low) [list [list $band_high $band_high]]] {
+      lassign $row row_low row_high
+      if {$row_low < $band_high && ![dict exists $taps $row_low]} {
+        if {$y_start eq {}} {
+          set y_start $row_low
+        }
+        continue
+      }
+      if {$y_start ne {}} {
+        odb::dbBlockage_create $block $x_low $y_start $x_high $row_low
+        incr blockages
+        set y_start {}
+      }
+      if {$row_low < $band_high} {
+        set start $x_low
+        foreach tap [lsort -integer -index 0 [dict get $taps $row_low]] {
+          lassign $tap tap_low tap_high
+          if {$tap_low > $start} {
+            odb::dbBlockage_create $block $start $row_low [expr {min($tap_low, $x_high)}] $row_high
+            incr blockages
+          }
+          set start [expr {max($start, $tap_high)}]
+        }
+        if {$start < $x_high} {
+          odb::dbBlockage_create $block $start $row_low $x_high $row_high
+          incr blockages
+        }
+      }
+    }
+  }
+}
+puts "placement blockages over the stack columns: $blockages"
 
 # every supply pin on its net
 set unconnected 0
