@@ -198,7 +198,11 @@ M1, M2  rails along the rows of the spine and the north strip, 0.54 um pitch
 
 The M2 rails reach M7 through via stacks, and rails that miss a stack at the
 die's edges or at the slices' keep-outs are tied to the next rail of their net
-on M3.
+on M3. Each strap's run of stacks is covered by an M3 and an M5 obstruction,
+and no cell is placed under a VSS and VDD pair of stacks or within 4 sites of
+it (placement blockages, 2.1 um wide every 10.8 um of the rows). A cell there
+could reach its pins on M1 and M2 only, and every route marker that the top
+had left in its rows lay there.
 
 The mesh expects the cluster's bumps on a 25 um grid from the die's south-west
 corner, the first bump centred at (12.5, 12.5) um, VDD and VSS alternating in

@@ -875,7 +875,10 @@ supply pin (the width of 121.824 um needs no step). The M6 straps are the
 slice's supply pins.
 
 The top has M7 straps that land on the slices' M6 pins and feed the spine, and
-an M8/M9 mesh. The mesh is fed at the cluster's bumps on a 25 um grid, VDD and
+an M8/M9 mesh. In the spine and the north strip the M7 straps are stacked down
+to the rails, and no cell is placed under a stack pair or within 4 sites of it,
+since M3 and M5 are closed over the stacks and a cell there has only M1 and M2
+for its pins. The mesh is fed at the cluster's bumps on a 25 um grid, VDD and
 VSS alternating, so each rail's bumps are 35.4 um apart diagonally. Each bump
 is fed over its pad area on M9.
 

@@ -8,7 +8,13 @@ rename_nets_apart_from_instances
 
 report_cell_counts $reports/6_final_cells.rpt
 
-# Fillers only: decap cells added after routing can break spacing to the wires.
+# Fillers only: decap cells added after routing can break spacing to the wires. The placement
+# blockages over the grid's stack columns go first, so that the fillers close every row's n-well
+# across them: each row segment between two columns holds no tap of its own, and sign-off's LVS
+# found 1,064 n-wells without a tap on top-final-5, one for each blockage.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(TOP_FILL_CELLS)
 check_placement -verbose
 global_connect

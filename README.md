@@ -16,14 +16,28 @@ pins in the middle of the south edge.
 
 ## Status
 
-Release 1.0 is commit b29710b, and both levels are signed off. At that commit
-`signoff run --release` gives SIGNOFF PASS for `hlu_slice` (29 checks) and
-`hlu_top` (30 checks) in every mode (runs slice-release-4 and top-release-4),
-on the databases that `make signoff` built from a clean checkout (clean-4). At
-c28ab02, which differs from b29710b only in the sign-off record, `make
-signoff` ran to its end, and every check of the project passed, each with its
-bad input rejected. The RTL was frozen at dc32e99 and changed after it in
-f191ed6, 3938df4 and 5201230 (*Giewont-HLU design review*, rows 31 to 37).
+Release 1.0 is commit b29710b (tag v1.0), and both levels are signed off. At
+that commit `signoff run --release` gives SIGNOFF PASS for `hlu_slice` (29
+checks) and `hlu_top` (30 checks) in every mode (runs slice-release-4 and
+top-release-4), on the databases that `make signoff` built from a clean
+checkout (clean-4). The table below gives its figures.
+
+Release 1.0.1 is in preparation. Its RTL is release 1.0's, and the flow
+changes:
+
+- No cell is placed under the top grid's stack columns, where every marker
+  of the top's routes lay. The top's route now ends without a marker and each
+  ECO round reaches zero in four iterations (top-route-5, top-final-5).
+- The ECO stages handle two abutting cells at shorts, which stopped a rebuild
+  of release 1.0 elsewhere, and a third round runs on any marker left
+  (`make top-eco-shorts-case`).
+- The Makefile pins the thread counts, stages depend on the content of their
+  inputs and settings, and `make signoff` runs as a graph of steps.
+- The top bench fails the last March operation of the first macro read back.
+
+The one-command build of 1.0.1, `make signoff` from an empty `build/` in a
+clean clone, has not yet run to its end (*Giewont-HLU runs*, sections clean-5
+to top-record-5). Until it has, release 1.0 stands.
 
 Each figure comes from the run named beside it, recorded in *Giewont-HLU
 runs*. Release 1.0's `make signoff` is the run at c28ab02.
