@@ -133,8 +133,8 @@ takes several hours and runs outside CI. `make handoff` then collects the
 hand-off views of both levels into `build/handoff/` with a manifest.
 
 A rebuild from a clean checkout on another machine or at another thread count
-is not bit-exact (a clean rebuild elsewhere at the same thread count gave
-31,866 slice cells against release 1.0's 31,680), so it is held to SIGNOFF
+is not bit-exact (rebuild-6dee629, on another machine at the same thread
+count, gave 31,866 slice cells against release 1.0's 31,680), so it is held to SIGNOFF
 PASS at both levels and to the sign-off record's tolerance of 2% of each
 figure in `runs/signoff.csv`, which for a slack is 2% of the 909 ps period,
 about 18 ps. Only on the same machine and at the same thread count does a run
