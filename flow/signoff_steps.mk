@@ -32,19 +32,19 @@ STEP_targets-altered = targets-altered
 # start at once. The scan descriptions are traced before the shift simulations read them, and
 # before scan-chains-altered, which alters the slice's. Steps that share a work folder or a pinned
 # CPU run one after the other: the reset simulations, the two flat runs, and the scan checks of the
-# slice. Flat timing waits for the top's sign-off run, since the two side by side, with the
-# slice's run and the bench copies, ran out of the machine's 47 GB and the kernel killed the
-# top's run.
+# slice. The top's sign-off run needs up to 8 GB in one process and waits for the slice's, and
+# flat timing (four sessions of 6 GB) and the top's shift simulation wait for it: side by side
+# they ran out of the machine's 47 GB, and the kernel killed the top's run.
 $(SIGNOFF_STEPS)/top-build.done: $(SIGNOFF_STEPS)/slice-build.done
 $(SIGNOFF_STEPS)/slice-signoff.done: $(SIGNOFF_STEPS)/slice-build.done
-$(SIGNOFF_STEPS)/top-signoff.done: $(SIGNOFF_STEPS)/top-build.done
+$(SIGNOFF_STEPS)/top-signoff.done: $(SIGNOFF_STEPS)/top-build.done $(SIGNOFF_STEPS)/slice-signoff.done
 $(SIGNOFF_STEPS)/eco-shorts-case.done: $(SIGNOFF_STEPS)/top-build.done
 $(SIGNOFF_STEPS)/scan-chains-slice.done: $(SIGNOFF_STEPS)/slice-build.done
 $(SIGNOFF_STEPS)/scan-chains-top.done: $(SIGNOFF_STEPS)/top-build.done
 $(SIGNOFF_STEPS)/scan-chains-altered.done: $(SIGNOFF_STEPS)/scan-chains-slice.done
 $(SIGNOFF_STEPS)/scan-sim-slice.done: $(SIGNOFF_STEPS)/scan-chains-slice.done
 $(SIGNOFF_STEPS)/scan-sim-slice-altered.done: $(SIGNOFF_STEPS)/scan-chains-altered.done $(SIGNOFF_STEPS)/scan-sim-slice.done
-$(SIGNOFF_STEPS)/scan-sim-top.done: $(SIGNOFF_STEPS)/scan-chains-top.done
+$(SIGNOFF_STEPS)/scan-sim-top.done: $(SIGNOFF_STEPS)/scan-chains-top.done $(SIGNOFF_STEPS)/top-signoff.done
 $(SIGNOFF_STEPS)/flat.done: $(SIGNOFF_STEPS)/top-build.done $(SIGNOFF_STEPS)/top-signoff.done
 $(SIGNOFF_STEPS)/flat-bad.done: $(SIGNOFF_STEPS)/flat.done
 $(SIGNOFF_STEPS)/reset-sim-altered.done: $(SIGNOFF_STEPS)/reset-sim.done
