@@ -35,9 +35,14 @@ changes:
   inputs and settings, and `make signoff` runs as a graph of steps.
 - The top bench fails the last March operation of the first macro read back.
 
-The one-command build of 1.0.1, `make signoff` from an empty `build/` in a
-clean clone, has not yet run to its end (*Giewont-HLU runs*, sections clean-5
-to top-record-5). Until it has, release 1.0 stands.
+The new top was built with this flow on release 1.0's slice (top-route-5,
+top-final-5), and `make signoff` on those databases passes every step at
+5181b73 (candidate-3): SIGNOFF PASS for both levels, with the top at setup
++15.2 ps and hold +3.3 ps, and the sign-off record now holds that top
+(top-record-5). The one-command build of 1.0.1, `make signoff` from an empty
+`build/` in a clean clone, and its release runs have not yet been run to
+their end, so release 1.0 stands (*Giewont-HLU runs*, sections clean-5 to
+candidate-3).
 
 Each figure comes from the run named beside it, recorded in *Giewont-HLU
 runs*. Release 1.0's `make signoff` is the run at c28ab02.
@@ -88,6 +93,11 @@ runs and commits in *Giewont-HLU runs*, section Closed items up to release 1.0.
 - The top passes with small margins: hold +3.4 ps (fast) on a spine queue
   path in stage 7, and setup +3.3 ps from `disp_req_data` into its port
   register. Little is left for a change of the slice's views.
+- The ECO stage's second move of a cell at a short, for one that legalization
+  leaves without free sites beside it, has not run on any database; the
+  shorts case exercises the neighbour's move only.
+- The stack blockages keep the spine's cells out of 19% of its rows, and the
+  top's wire length grew by 4.7% (top-record-5).
 - `limits-sram-power` stands in `signoff/pending`. `signoff` adds the locked
   3 mW to the SRAM's own 3.1 mW, so the slice's power and IR checks count
   6.1 mW an SRAM.
@@ -106,44 +116,31 @@ runs and commits in *Giewont-HLU runs*, section Closed items up to release 1.0.
 
 ## Building and testing
 
-The test command, which CI runs:
+The test command, which CI runs in about 20 minutes on 15 cores:
 
     make ci
 
-It runs the reference model's tests, the mutant proofs with their bad inputs
-(`make proofs proofs-bad`), `signoff run --only
+It runs the reference model's tests, the mutant proofs, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice flow through
-global placement (`make slice-place`), `signoff run --early` on the placed
-slice and on the top's synthesized netlist, and the floorplan and scan check
-on the placed slice and on an altered copy that it must reject. It takes about
-20 minutes on 15 cores.
+global placement with its floorplan check, and `signoff run --early` at both
+levels.
 
-`make signoff` builds everything from a clean checkout to GDS, both levels and
-their ECO and twin stages, and needs nothing added on the command line, since
-the Makefile sets the thread counts (`SLICE_THREADS = 8`, `TOP_THREADS =
-12`). It then runs `signoff run` on the slice and the top and the project's
-own checks (`scan-chains`, `flat`, `scan-sim-slice`, `scan-sim-top`,
-`reset-sim`, `bench-altered`, `proofs`, `targets`, and the ECO stage on two
-abutting cells at shorts), each with an `-altered` or `-bad` twin that must
-see its check fail on a broken input. The checks run as a graph beside the
-builds, four at a time, and each writes its log and verdict to
-`build/signoff_steps/`. A stage is redone only when the content of its inputs
-or the value of a setting that its scripts read has changed. The whole run
-takes several hours and runs outside CI. `make handoff` then collects the
-hand-off views of both levels into `build/handoff/` with a manifest.
+`make signoff` builds both levels from a clean checkout to GDS, ECO and twin
+stages included, and needs nothing added on the command line: the Makefile
+sets the thread counts (`SLICE_THREADS = 8`, `TOP_THREADS = 12`). It then runs
+`signoff run` at both levels and the project's own checks (`scan-chains`,
+`flat`, `scan-sim-slice`, `scan-sim-top`, `reset-sim`, `bench-altered`,
+`proofs`, `targets`, `top-eco-shorts-case`), each with a twin that must see
+its check fail on a broken input. The steps run as a graph, four at a time,
+with their logs and verdicts in `build/signoff_steps/`. A stage is redone only
+when the content of its inputs, or a setting that its scripts read, changes.
+`make handoff` then writes the hand-off views into `build/handoff/`.
 
-A rebuild from a clean checkout on another machine or at another thread count
-is not bit-exact (rebuild-6dee629, on another machine at the same thread
-count, gave 31,866 slice cells against release 1.0's 31,680), so it is held to SIGNOFF
-PASS at both levels and to the sign-off record's tolerance of 2% of each
-figure in `runs/signoff.csv`, which for a slack is 2% of the 909 ps period,
-about 18 ps. Only on the same machine and at the same thread count does a run
-repeat exactly.
-
-Each flow stage has a target of its own (`make slice-synth` to `slice-final`
-and `slice-views`, `top-synth` to `top-final`). `make model` runs the Murphi
-models (outside CI, about 3.5 minutes) and `make model-bad` the variants that
-must fail. Results go to `build/`.
+A rebuild on another machine or at another thread count is not bit-exact
+(rebuild-6dee629 gave 31,866 slice cells against release 1.0's 31,680). It is
+held to SIGNOFF PASS at both levels and to the record's tolerance of 2% of
+each figure in `runs/signoff.csv` (for a slack, 2% of the 909 ps period). Only
+on the same machine at the same thread count does a run repeat exactly.
 
 ## Tools
 
