@@ -37,12 +37,18 @@ changes:
 
 The new top was built with this flow on release 1.0's slice (top-route-5,
 top-final-5), and `make signoff` on those databases passes every step at
-5181b73 (candidate-3): SIGNOFF PASS for both levels, with the top at setup
-+15.2 ps and hold +3.3 ps, and the sign-off record now holds that top
-(top-record-5). The one-command build of 1.0.1, `make signoff` from an empty
-`build/` in a clean clone, and its release runs have not yet been run to
-their end, so release 1.0 stands (*Giewont-HLU runs*, sections clean-5 to
-candidate-3).
+5181b73 (candidate-3).
+
+The one-command build of 1.0.1, `make signoff` from an empty `build/` in a
+clean clone of 6fd2233 (clean-6), has built the slice and signed it off:
+SIGNOFF PASS with setup +9.5 ps and hold +7.5 ps, record 16 of 16, also with
+the release bars (slice-release-5), and the record now holds that slice
+(slice-record-6). Its clock tree stage did not repeat clean-4's, for the
+reason given under Open. The top routed without a marker (setup +25.9 ps after
+the route), and the build was stopped in its first ECO round. The top's later
+stages, its sign-off runs, flat timing, the release runs and the hand-off are
+still to run, so release 1.0 stands (*Giewont-HLU runs*, sections cts-order
+and clean-6).
 
 Each figure comes from the run named beside it, recorded in *Giewont-HLU
 runs*. Release 1.0's `make signoff` is the run at c28ab02.
@@ -93,6 +99,13 @@ runs and commits in *Giewont-HLU runs*, section Closed items up to release 1.0.
 - The top passes with small margins: hold +3.4 ps (fast) on a spine queue
   path in stage 7, and setup +3.3 ps from `disp_req_data` into its port
   register. Little is left for a change of the slice's views.
+- The slice's clock tree stage picks each bank's clock net from the first
+  register that drives the bank, and sorts those registers by their OpenDB
+  handles, whose text is a memory address. A build therefore repeats only
+  through placement (clean-6 against clean-4, section cts-order). Sorting by
+  name gave identical databases in two runs of the stage, and the top's clock
+  stage the same, in trial runs. The flow keeps the old order until release
+  1.0.1 is out, because that release's databases come from it.
 - The ECO stage's second move of a cell at a short, for one that legalization
   leaves without free sites beside it, has not run on any database; the
   shorts case exercises the neighbour's move only.
@@ -136,11 +149,12 @@ with their logs and verdicts in `build/signoff_steps/`. A stage is redone only
 when the content of its inputs, or a setting that its scripts read, changes.
 `make handoff` then writes the hand-off views into `build/handoff/`.
 
-A rebuild on another machine or at another thread count is not bit-exact
-(rebuild-6dee629 gave 31,866 slice cells against release 1.0's 31,680). It is
-held to SIGNOFF PASS at both levels and to the record's tolerance of 2% of
-each figure in `runs/signoff.csv` (for a slack, 2% of the 909 ps period). Only
-on the same machine at the same thread count does a run repeat exactly.
+A rebuild is not bit-exact (rebuild-6dee629 on another machine gave 31,866
+slice cells against release 1.0's 31,680, and clean-6 on this machine
+31,669). It is held to SIGNOFF PASS at both levels and to the record's
+tolerance of 2% of each figure in `runs/signoff.csv` (for a slack, 2% of the
+909 ps period). On the same machine at the same thread count, a build repeats
+exactly through placement.
 
 ## Tools
 
