@@ -45,10 +45,10 @@ SIGNOFF PASS with setup +9.5 ps and hold +7.5 ps, record 16 of 16, also with
 the release bars (slice-release-5), and the record now holds that slice
 (slice-record-6). Its clock tree stage did not repeat clean-4's, for the
 reason given under Open. The top routed without a marker (setup +25.9 ps after
-the route), and the build was stopped in its first ECO round. The top's later
-stages, its sign-off runs, flat timing, the release runs and the hand-off are
-still to run, so release 1.0 stands (*Giewont-HLU runs*, sections cts-order
-and clean-6).
+the route) and after its first ECO round, and the build was stopped there. The
+top's later stages, its sign-off runs, flat timing, the release runs and the
+hand-off are still to run, so release 1.0 stands (*Giewont-HLU runs*, sections
+cts-order and clean-6).
 
 Each figure comes from the run named beside it, recorded in *Giewont-HLU
 runs*. Release 1.0's `make signoff` is the run at c28ab02.
