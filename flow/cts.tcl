@@ -35,6 +35,11 @@ clock_tree_synthesis -root_buf $::env(SLICE_CTS_ROOT_BUFFER) -buf_list $::env(SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Handles print as addresses, which change from run to run, so objects are ordered by name.
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 # bank branches
 proc register_drivers {bank} {
   set flops {}
@@ -60,7 +65,7 @@ proc register_drivers {bank} {
       set net [$input getNet]
     }
   }
-  return [lsort -unique $flops]
+  return [lsort -unique -command by_name $flops]
 }
 
 # capture clock latency in ps at the fast corner, as a hold check sees it

@@ -109,6 +109,11 @@ foreach instance [$block getInsts] {
   }
 }
 
+# Handles print as addresses, which change from run to run, so objects are ordered by name.
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 # each slice on the trunk leaf nearest its clock pin
 proc driver_x {net} {
   foreach terminal [$net getITerms] {
@@ -123,7 +128,7 @@ foreach slice [slices] {
   set pin_box [$clock_pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set nearest ""
-  foreach leaf [lsort -unique [dict values $taps]] {
+  foreach leaf [lsort -unique -command by_name [dict values $taps]] {
     set distance [expr {abs([driver_x $leaf] - $pin_x)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf
