@@ -24,7 +24,9 @@ not been accepted. The design's ``*_ready`` may depend on anything, and may be
 low for any number of cycles unless a bound is given below.
 
 A latency of *n* cycles from a transfer at edge *t* means that the answer is
-first transferred at edge *t + n*, with the receiver ready.
+first transferred at edge *t + n*, with the receiver ready. A bound of *n*
+cycles after an offer or input change that is first sampled at edge *e* is met
+at edge *e + n*.
 
 Tile layout
 -----------
@@ -249,8 +251,8 @@ by the other. Without such a write they carry the same value.
 
 To keep this order, a slice holds a load whose window touches a region with
 writes in flight (accepted and not yet written to the banks) until those writes
-have landed. Such a load is delayed by at most two drains of the write path,
-and is not held by writes accepted after it beyond one more drain.
+have landed. Such a load is held for at most 6 cycles, whatever writes are
+accepted after it. Bank contention, below, comes on top.
 
 At the top, the same rule holds with the load taken at the edge where its
 wave packet is accepted on ``disp_req_*``, and writes counted at
@@ -282,7 +284,8 @@ The top raises ``bist_cmd_hold`` to test the banks. The slice then lowers
 waves or writes. Transfers accepted before that are completed: every accepted
 write lands and every accepted window is delivered in full. The slice then
 raises ``bist_result_idle``, and the banks belong to MBIST until
-``bist_cmd_hold`` falls.
+``bist_cmd_hold`` falls. The hold may fall before ``bist_result_idle`` rises.
+Transfers accepted before the hold still complete.
 
 The hold closes the write port together with the wave port. A core may hold
 ``core_halo_ready`` low until one of its writes is accepted, and a window still
@@ -307,11 +310,14 @@ does. A read sampled in the same cycle as a clear loses its result, so the top
 never sends one there. ``bist_result_fail``, ``bist_result_addr`` and
 ``bist_result_count`` give the result of the bank named by ``bist_cmd_select``
 two cycles earlier, as it stood after every operation sampled at least 7 cycles
-before. Operations sampled while ``bist_result_idle`` is low are ignored.
+before. Operations sampled while ``bist_result_idle`` is low are ignored. If
+``bist_result_idle`` is high at the edge that first samples ``bist_cmd_hold``
+low, an operation sampled at that edge is still applied.
 
-When ``bist_cmd_hold`` falls, the slice clears its write tracker, lowers
-``bist_result_idle`` and accepts waves and writes again within two cycles. The
-tile contents are then undefined until they are written again.
+When ``bist_cmd_hold`` falls after ``bist_result_idle`` has risen, the slice
+clears its write tracker, lowers ``bist_result_idle`` and accepts waves and
+writes again within two cycles. The tile contents are then undefined until
+they are written again.
 
 Top ports
 ---------
@@ -509,11 +515,10 @@ shows bit 1 set and bit 0 clear, and a launch starts the next test. A packet
 taken at an earlier edge of the test finds it still running, unless a packet
 ahead of it still waits for its register data or error response. In that case
 either outcome is allowed. The last result packet is sent within 6,000 cycles
-of the launch packet's transfer, provided that the
-cores accept their halo beats and ``disp_rsp_ready`` stays high, with no
-register reads or errors competing for the response channel. After the last
-result packet the slices take waves and writes again, with their write trackers
-cleared and their tile contents undefined.
+of the launch packet's transfer, provided that every ``coreN_halo_ready`` and
+``disp_rsp_ready`` is high from the launch packet's transfer to the last
+result. After the last result packet the slices take waves and writes again,
+with their write trackers cleared and their tile contents undefined.
 
 Reset
 -----
@@ -551,9 +556,10 @@ so no wave is taken for a slice that is already in reset.
 A reset held for its minimum length clears every window, write and wave in
 flight, the write tracker, the wave queues and credits, and the MBIST state
 and results. Windows in flight are dropped without their remaining beats. The
-tile contents are undefined after a reset. A transfer offered in the first
-cycle after ``rst_n`` rises is accepted once the port opens and is then
-handled as usual.
+tile contents are undefined after a reset. At power-up, what a port offers or
+takes before it first closes is undefined and is dropped. A transfer offered
+in the first cycle after ``rst_n`` rises is accepted once the port opens and
+is then handled as usual.
 
 Scan
 ----

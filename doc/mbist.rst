@@ -169,9 +169,9 @@ Cycle count
 -----------
 
 The specification allows 6,000 cycles from the launch packet's transfer to
-the transfer of the last result, with the cores taking their halo beats and
-``disp_rsp_ready`` high. Without traffic the count follows from the RTL step
-by step. L is the edge at which the launch packet is transferred.
+the transfer of the last result, under the condition stated in *Giewont-HLU
+interface*, section MBIST at the top. Without traffic the count follows from
+the RTL step by step. L is the edge at which the launch packet is transferred.
 
 ============================  ========  ======  ===================================================
 step                          from      cycles  what sets it

@@ -515,8 +515,8 @@ proceeds in these steps:
    slices clear their trackers and reopen.
 
 The budget is 6,000 cycles from the launch packet's transfer to the last result,
-with the cores accepting beats and ``disp_rsp_ready`` high. The top bench at
-commit 5201230 measures:
+under the condition stated in *Giewont-HLU interface*, section MBIST at the
+top. The top bench at commit 5201230 measures:
 
 ==============================  =====================  ==================================
 case                            cycles (*measured*)    where the cycles go
@@ -616,10 +616,11 @@ and the handshake flops rise at the same edge. A transfer offered in the first
 cycle after ``rst_n`` rises is therefore accepted at u + 2, 2 cycles after
 ``rst_n`` rises, within the 4 allowed.
 
-Since every control flop is reset directly, one edge with the logic in reset
-clears the slice, and no stage has to drain. One cycle of ``rst_n`` low is
-therefore enough for the slice as built. The specification's 8 cycles leave
-room for closure, for example for a reset register per region of the slice.
+Every control flop is reset directly, so no stage has to drain. Two cycles of
+``rst_n`` low are enough for the slice as built, because the handshake flops
+open at the logic's last reset edge and load from state that the edge before
+it has cleared. The specification's 8 cycles leave room for closure, for
+example for a reset register per region of the slice.
 
 At the top
 ~~~~~~~~~~
