@@ -55,6 +55,7 @@ include model/murphi/Makefile.inc
 include flow/flat/Makefile.inc
 include flow/targets.mk
 include flow/scan_chains.mk
+include flow/register_checks.mk
 include flow/handoff.mk
 include flow/signoff_steps.mk
 include tb/Makefile.inc

@@ -4,5 +4,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free. A constant 1 would stop the clock at every clock gate in the timer, which
+# passes no edge through an ICG whose SE is held high, and leave every gated register untimed. Free,
+# it times each register on D and SI, each clock gate open and closed, and scan_en's own paths.

@@ -338,7 +338,7 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5% OCV
 on cells and nets, and the slice adds 10% on the SRAM's own delays. The
 ``mbist`` mode uses the same budgets as ``func`` and differs only in holding
 ``bist_cmd_hold`` at 1. ``scan_en`` is held at 0 in ``func`` and ``mbist`` and
-at 1 in ``shift``. Every minimum delay is 0 ps, so the far side may change its
+left free in ``shift``, where its own paths are timed. Every minimum delay is 0 ps, so the far side may change its
 data at the mean clock edge. Every input is driven by a ``BUFx4_ASAP7_75t_L``,
 ``clk`` included.
 

@@ -666,8 +666,9 @@ mode       period  what it times
                    hold from ``scan_in`` stays timed.
 ``mbist``  909 ps  the same clock with ``bist_cmd_hold`` held at 1 by case
                    analysis at every slice, so the banks stay with MBIST
-``shift``  10 ns   scan shift with ``scan_en`` at 1, hold checked as in
-                   the other modes
+``shift``  10 ns   scan shift with ``scan_en`` free, so that every
+                   register is timed on D and SI and the paths from
+                   ``scan_en`` to every SE and clock gate are timed too
 =========  ======  ========================================================
 
 ``clk`` enters the top at the middle of its south edge. Port budgets count

@@ -22,11 +22,11 @@ scan-chains: scan-chains-slice scan-chains-top
 
 # The databases are not prerequisites, so these targets never start the flow.
 scan-chains-slice:
-	$(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc --output $(SCAN_SLICE_CHAINS)
+	$(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc --shift-enable scan_en --output $(SCAN_SLICE_CHAINS)
 
 # the top's chains count through the slices' chains, so the slice database is read too
 scan-chains-top:
-	$(SCAN_CHAINS) $(SCAN_TOP_ODB) --liberty $(SCAN_LIBERTY) --slice-database $(SCAN_SLICE_ODB) --shift-constraints constraints/hlu_top_shift.sdc \
+	$(SCAN_CHAINS) $(SCAN_TOP_ODB) --liberty $(SCAN_LIBERTY) --slice-database $(SCAN_SLICE_ODB) --shift-constraints constraints/hlu_top_shift.sdc --shift-enable scan_en \
 	  --output $(SCAN_TOP_CHAINS)
 
 # Must fail: the tracer on a slice chain cut or closed into a ring in memory, on a chain whose
@@ -35,22 +35,22 @@ scan-chains-top:
 # simulation on a description with one chain's polarity turned and another chain a flop short.
 scan-chains-altered:
 	@mkdir -p $(SCAN_CHAINS_BUILD)
-	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc \
+	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc --shift-enable scan_en \
 	  --output $(SCAN_CHAINS_BUILD)/break.txt --alter break --alter-chain $(SCAN_ALTER_CHAIN) --alter-position $(SCAN_ALTER_POSITION) \
 	  | tee $(SCAN_CHAINS_BUILD)/break.log
 	grep -q "^FAIL  hlu_slice chain $(SCAN_ALTER_CHAIN): after $(SCAN_ALTER_POSITION) flops, net .* reaches nothing" $(SCAN_CHAINS_BUILD)/break.log
-	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc \
+	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc --shift-enable scan_en \
 	  --output $(SCAN_CHAINS_BUILD)/ring.txt --alter ring --alter-chain $(SCAN_ALTER_CHAIN) --alter-position $(SCAN_ALTER_POSITION) \
 	  | tee $(SCAN_CHAINS_BUILD)/ring.log
 	grep -q "^FAIL  hlu_slice: 101 scan flops on no chain" $(SCAN_CHAINS_BUILD)/ring.log
-	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc \
+	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_LIBERTY) --shift-constraints constraints/hlu_slice_shift.sdc --shift-enable scan_en \
 	  --output $(SCAN_CHAINS_BUILD)/tap.txt --alter tap --alter-chain $(SCAN_ALTER_CHAIN) --alter-position $(SCAN_ALTER_POSITION) \
 	  | tee $(SCAN_CHAINS_BUILD)/tap.log
 	grep -q "^FAIL  hlu_slice chain $(SCAN_ALTER_CHAIN): scan_in\[$(SCAN_ALTER_CHAIN)\] reaches .*/D besides the chain" $(SCAN_CHAINS_BUILD)/tap.log
 	sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!SI)"/' \
 	  $(firstword $(SCAN_LIBERTY)) >$(SCAN_CHAINS_BUILD)/seq_si_always.lib
 	set -o pipefail; ! $(SCAN_CHAINS) $(SCAN_SLICE_ODB) --liberty $(SCAN_CHAINS_BUILD)/seq_si_always.lib $(lastword $(SCAN_LIBERTY)) \
-	  --shift-constraints constraints/hlu_slice_shift.sdc --output $(SCAN_CHAINS_BUILD)/function.txt | tee $(SCAN_CHAINS_BUILD)/function.log
+	  --shift-constraints constraints/hlu_slice_shift.sdc --shift-enable scan_en --output $(SCAN_CHAINS_BUILD)/function.txt | tee $(SCAN_CHAINS_BUILD)/function.log
 	grep -q '^FAIL  hlu_slice: SDFH.* next_state "(!D \* !SE) + (!SI)" depends on SI with SE at 0' $(SCAN_CHAINS_BUILD)/function.log
 	test ! -e $(SCAN_CHAINS_BUILD)/break.txt && test ! -e $(SCAN_CHAINS_BUILD)/ring.txt
 	test ! -e $(SCAN_CHAINS_BUILD)/tap.txt && test ! -e $(SCAN_CHAINS_BUILD)/function.txt

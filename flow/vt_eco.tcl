@@ -121,13 +121,17 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast 
 # Last setup misses, in functional mode (scan_en at 0, as the constraints hold it) at the slow
 # corner: each endpoint below the target has the
 # LVT cells of its worst path swapped for SLVT twins, from the endpoint back, while the hold slack
-# through the cell stays above the hold margin at both corners, with scan_en at 0 and at 1. A
+# through the cell stays above the hold margin at both corners, with scan_en at 0 and free. A
 # rebuild from the checkout came out of the ECO 2.2 ps short on one endpoint (clean-1), and the
 # sign-off of slice-signoff-5 read setup 2.3 ps below the flow's extraction, hence a target above 0.
 proc hold_through {cell} {
   set worst 1e9
-  foreach value {0 1} {
-    set_case_analysis $value [get_ports scan_en]
+  foreach value {0 free} {
+    if {$value eq "free"} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis $value [get_ports scan_en]
+    }
     foreach pin [get_pins -of_objects $cell] {
       set slack [get_property $pin slack_min]
       if {$slack ne "" && $slack < $worst} {

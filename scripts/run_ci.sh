@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every landing: function checks of both levels, the reference model, the mutant proofs, the
-# slice flow through global placement, early sign-off of both levels and the
-# floorplan check. Each step runs even when an earlier one failed.
+# slice flow through global placement, early sign-off of both levels, the
+# floorplan check and the register checks of every mode. Each step runs even when an earlier one failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -36,6 +36,8 @@ step slice-floorplan make slice-check
 step slice-floorplan-altered make slice-check-altered
 step top-synth      make top-synth
 step top-early      signoff run signoff/hlu_top.toml --early build/hlu_top/1_synth.v --out build/ci/hlu_top.early
+step register-checks make register-checks
+step register-checks-altered make register-checks-altered
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

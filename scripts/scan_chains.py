@@ -15,6 +15,7 @@ import odb
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("database", help="routed database, such as build/hlu_slice/6_final.odb")
 parser.add_argument("--shift-constraints", required=True, help="the level's scan shift constraints")
+parser.add_argument("--shift-enable", required=True, help="the scan enable port, which the shift mode leaves free")
 parser.add_argument("--slice-database", help="routed hlu_slice database, for a top that holds slices")
 parser.add_argument("--output", required=True)
 parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files that hold the scan flops' functions")
@@ -308,14 +309,15 @@ if not os.path.exists(arguments.shift_constraints):
 with open(arguments.shift_constraints) as file:
     constraints = file.read()
 clocks = re.findall(r"^\s*create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)\s+\[get_ports\s+(\w+)\]", constraints, re.M)
-cases = re.findall(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]", constraints, re.M)
-if len(clocks) != 1 or len(cases) != 1:
-    raise SystemExit(f"SCAN CHAINS FAIL: {arguments.shift_constraints} needs exactly one clock and one case value on the scan enable, "
-                     f"has {len(clocks)} and {len(cases)}")
+if len(clocks) != 1:
+    raise SystemExit(f"SCAN CHAINS FAIL: {arguments.shift_constraints} needs exactly one clock, has {len(clocks)}")
 clock_port = clocks[0][2]
 # the kit's libraries count time in ps
 period = float(clocks[0][1]) / 1000
-enable_value, enable = cases[0]
+
+# The scan flops take SI with SE at 1, which check_functions proves from their Liberty functions.
+enable = arguments.shift_enable
+enable_value = 1
 
 functions = liberty_functions(arguments.liberty)
 
@@ -364,7 +366,7 @@ level.check_enables(enable)
 check_functions(level, functions)
 for port in (clock_port, enable):
     if level.block.findBTerm(port) is None:
-        fail(f"{level.name} has no port {port} of the shift constraints")
+        fail(f"{level.name} has no port {port} of the shift constraints or the scan enable")
 if level.slice_count and slices is None:
     fail(f"{level.name} holds {level.slice_count} slices, and no --slice-database was given")
 stop_on_failures(f"{arguments.database} does not trace, no description written")

@@ -251,10 +251,10 @@ if {$reference ne ""} {
   }
 }
 
-# scan enable as the slices' own modes hold it: at the mode's value on every scan flop, and at 0
-# on every clock gate outside shift
-set scan_value [expr {$mode eq "shift" ? 1 : 0}]
-foreach {kind pattern expected} [list "scan flop" SDF* $scan_value "clock gate" ICG* [expr {$scan_value ? "X" : 0}]] {
+# scan enable as the slices' own modes hold it: at 0 on every scan flop and clock gate, and free
+# in shift
+set expected [expr {$mode eq "shift" ? "X" : 0}]
+foreach {kind pattern} {"scan flop" SDF* "clock gate" ICG*} {
   set values {}
   foreach instance [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *] {
     dict incr values [sta::pin_sim_logic_value [get_pins -of_objects $instance -filter "name == SE"]]

@@ -21,7 +21,8 @@ unset_case_analysis [get_ports scan_en]
 # An earlier capture clock also launches earlier from every flop on the branch and leaves less
 # setup time into them, so each swap is judged on the whole design in functional mode: the worst
 # hold of every other endpoint and the worst setup. A change of scan_en retimes the whole design,
-# so shift (scan_en at 1) is judged once for each endpoint's swaps together.
+# so shift (scan_en free, as the shift mode leaves it) is judged once for each endpoint's swaps
+# together.
 proc worst_hold {skip} {
   set worst 1e9
   foreach end [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 3 \
@@ -50,7 +51,7 @@ proc worst_setup {} {
 }
 
 proc shift_hold {} {
-  set_case_analysis 1 [get_ports scan_en]
+  unset_case_analysis [get_ports scan_en]
   set worst [worst_hold {}]
   set_case_analysis 0 [get_ports scan_en]
   return $worst

@@ -299,7 +299,7 @@ read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
 report_stage_timing tree $reports/4_cts_tree_timing.rpt
 
-# setup repair in functional mode, hold with scan_en at 0 and at 1
+# setup repair in functional mode, hold with scan_en at 0 and free
 repair_timing -setup -repair_tns 100 -setup_margin $::env(TOP_SETUP_MARGIN) -verbose
 unset_case_analysis [get_ports scan_en]
 split_input_registers BUFx2_ASAP7_75t_L

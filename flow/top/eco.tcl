@@ -11,15 +11,15 @@ rename_nets_apart_from_instances
 
 # Input hold paths that repair_timing leaves, on the routed top. As repair_input_hold (load.tcl),
 # a delay cell goes in front of the gate pin nearest the endpoint whose setup slack covers about
-# twice the cell's delay, for that pin alone, with scan_en at 0 and at 1; but where no pin takes
+# twice the cell's delay, for that pin alone, with scan_en at 0 and free; but where no pin takes
 # the cell that the whole miss needs, the largest cell that a pin can take goes in, and the next
 # round goes on from there. The new nets are timed without wire until the next estimate.
 proc repair_routed_input_hold {margin prefix} {
   set cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 31}
   set ratio 2.2
   set count 0
-  foreach value {0 1} {
-    set_case_analysis $value [get_ports scan_en]
+  foreach value {0 free} {
+    scan_enable $value
     for {set round 0} {$round < 6} {incr round} {
       set moves {}
       foreach scene {fast slow} {
@@ -364,7 +364,7 @@ if {$::env(TOP_ECO_REPAIR_ON) ne "none"} {
   }
   unset_case_analysis [get_ports scan_en]
 
-  # Hold below its margin in both values of scan_en, then the input paths that repair_timing leaves
+  # Hold below its margin with scan_en at 0 and free, then the input paths that repair_timing leaves
   # (RSZ-0064): top-eval-6 kept disp_req_data into disp_req_ready at -7.9 ps, since its buffers
   # would have gone on a net whose other loads are 1.3 ps from setup.
   if {[worst_hold] < $::env(TOP_HOLD_MARGIN)} {

@@ -22,7 +22,7 @@ set_case_analysis 0 [get_ports scan_en]
 report_stage_timing groute $reports/5_1_grt_timing.rpt
 
 # Repair only what the routed estimate breaks: setup in functional mode, since scan_en
-# switches at 100 MHz, and hold below its margin in both values of scan_en.
+# switches at 100 MHz, and hold below its margin with scan_en at 0 and free.
 set setup [scene_slack slow max]
 unset_case_analysis [get_ports scan_en]
 set hold [worst_hold]

@@ -97,51 +97,49 @@ unset_case_analysis [get_ports scan_en]
 
 # Then hold: each endpoint below the margin has its path's SLVT cells swapped, from the endpoint back, while
 # the setup slack through the cell stays above its own margin; a swap that breaks setup is undone.
-# Every scan_en value and both corners are read, since scan_en is free in the shift mode.
+# scan_en is free, as the shift mode leaves it, so that the paths of both its values are read,
+# at both corners.
 set setup_margin $::env(TOP_VT_SETUP_MARGIN)
-foreach value {0 1} {
-  set_case_analysis $value [get_ports scan_en]
-  for {set round 0} {$round < 4} {incr round} {
-    set ends [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $hold_margin \
-      -group_path_count 200 -endpoint_path_count 1]
-    if {![llength $ends]} {
-      break
-    }
-    # path objects do not outlive a swap, so only the endpoint pins are kept
-    set endpoints {}
-    foreach end $ends {
-      lappend endpoints [$end pin]
-    }
-    set changed 0
-    foreach endpoint $endpoints {
-      set end [lindex [find_timing_paths -to $endpoint -path_delay min -scenes {slow fast}] 0]
-      foreach pin [lreverse [[$end path] pins]] {
-        set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes {slow fast}] 0]
-        if {[$path slack] * 1e12 >= $hold_margin} {
-          break
-        }
-        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set instance [sta::sta_to_db_inst $cell]
-        set master [$instance getMaster]
-        set slower [twin $master SL L]
-        if {$slower eq "NULL" || [dict exists $swapped [$instance getName]]} {
-          continue
-        }
-        $instance swapMaster $slower
-        if {[setup_through $cell] < $setup_margin} {
-          $instance swapMaster $master
-          continue
-        }
-        dict set swapped [$instance getName] [list [$master getName] [$slower getName] [get_full_name $endpoint]]
-        incr changed
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $hold_margin \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  # path objects do not outlive a swap, so only the endpoint pins are kept
+  set endpoints {}
+  foreach end $ends {
+    lappend endpoints [$end pin]
+  }
+  set changed 0
+  foreach endpoint $endpoints {
+    set end [lindex [find_timing_paths -to $endpoint -path_delay min -scenes {slow fast}] 0]
+    foreach pin [lreverse [[$end path] pins]] {
+      set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes {slow fast}] 0]
+      if {[$path slack] * 1e12 >= $hold_margin} {
+        break
       }
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set instance [sta::sta_to_db_inst $cell]
+      set master [$instance getMaster]
+      set slower [twin $master SL L]
+      if {$slower eq "NULL" || [dict exists $swapped [$instance getName]]} {
+        continue
+      }
+      $instance swapMaster $slower
+      if {[setup_through $cell] < $setup_margin} {
+        $instance swapMaster $master
+        continue
+      }
+      dict set swapped [$instance getName] [list [$master getName] [$slower getName] [get_full_name $endpoint]]
+      incr changed
     }
-    if {!$changed} {
-      break
-    }
+  }
+  if {!$changed} {
+    break
   }
 }
 unset_case_analysis [get_ports scan_en]

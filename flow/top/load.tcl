@@ -23,26 +23,36 @@ proc read_constraints {files} {
   }
 }
 
-# Hold is repaired with scan_en held at 0 and then at 1, as the modes hold it. With scan_en free,
-# the repair also worked on the paths from the scan_en port to the scan flops' enables, which no
-# mode times, and stalled there (RSZ-0064 at -58 ps on a credit flop's SE pin).
+# Hold is read with scan_en at 0, as func and mbist hold it, and free, as shift leaves it, which
+# also times the paths from the scan_en port to every scan flop's SE and clock gate's test enable.
+# Those paths switch only in shift, where scan_en has 4 ns of the 10 ns cycle, so their setup is set
+# aside for the rest of the stage once hold repair starts, and every setup step here holds scan_en
+# at 0. Against the functional budget of 500 ps the repair could pad none of them and stalled
+# (RSZ-0064 at -58 ps on a credit flop's SE pin).
+proc scan_enable {value} {
+  if {$value eq "free"} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis $value [get_ports scan_en]
+  }
+}
+
 proc worst_hold {} {
   set worst {}
-  foreach value {0 1} {
-    set_case_analysis $value [get_ports scan_en]
+  foreach value {0 free} {
+    scan_enable $value
     lappend worst [tcl::mathfunc::min [scene_slack slow min] [scene_slack fast min]]
   }
-  unset_case_analysis [get_ports scan_en]
   return [tcl::mathfunc::min {*}$worst]
 }
 
 proc repair_hold {margin} {
   unset_dont_use $::env(TOP_HOLD_CELLS)
-  foreach value {0 1} {
-    set_case_analysis $value [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  foreach value {0 free} {
+    scan_enable $value
     repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
   }
-  unset_case_analysis [get_ports scan_en]
   set_dont_use $::env(TOP_DONT_USE)
 }
 
@@ -103,15 +113,15 @@ proc split_input_registers {buffer} {
 # Hold misses on paths from an input port that repair_timing leaves (RSZ-0064): its buffers go on
 # a driver's net and must keep every load's setup slack, while the short path of such an input
 # usually ends at one gate pin whose own setup slack is wide. A delay cell goes in front of the
-# pin nearest the endpoint that can take it, for that pin alone, with scan_en at 0 and at 1. The
+# pin nearest the endpoint that can take it, for that pin alone, with scan_en at 0 and free. The
 # cells' fast-corner delays in ps are read from their tables at light load, and a cell is taken
 # only where the pin's setup slack covers about twice that delay, its slow-corner delay.
 proc repair_input_hold {margin prefix parasitics} {
   set cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 31}
   set ratio 2.2
   set count 0
-  foreach value {0 1} {
-    set_case_analysis $value [get_ports scan_en]
+  foreach value {0 free} {
+    scan_enable $value
     for {set round 0} {$round < 4} {incr round} {
       set moves {}
       foreach scene {fast slow} {
