@@ -970,12 +970,14 @@ levels from a clean checkout to GDS, their ECO and twin stages included, and
 needs nothing on the command line, since the Makefile sets the thread counts
 (``SLICE_THREADS = 8``, ``TOP_THREADS = 12``).
 
-A rebuild from a clean checkout is not bit-exact. A clean rebuild on another
-machine at the same thread count gave 31,866 slice cells against release
-1.0's 31,680 (rebuild-6dee629 in *Giewont-HLU runs*), and one on this machine
-31,669 (clean-6), since the slice's clock tree stage orders the banks'
-drivers by memory address. We hold a rebuild to SIGNOFF PASS at both levels
-and to the sign-off record's tolerance, 2% of each figure recorded in
+A rebuild on another machine is not bit-exact. One at the same thread count
+gave 31,866 slice cells against release 1.0's 31,680 (rebuild-6dee629 in
+*Giewont-HLU runs*). On this machine the slice repeats exactly through its
+clock tree stage, the last stage compared: the clock tree stages order the
+banks' drivers and the trunk leaves by name, and two runs of the slice's
+clock tree stage at 3 threads wrote the same database as the build at 8
+(section cts-order). Later stages have not been compared. We hold a rebuild to SIGNOFF PASS at both
+levels and to the sign-off record's tolerance, 2% of each figure recorded in
 ``runs/signoff.csv`` (for a slack, 2% of the 909 ps period, about 18 ps).
 
 Budgets

@@ -1,7 +1,7 @@
 # Hand-off views of the signed-off levels, into build/handoff with MANIFEST.txt
 
-HANDOFF_SLICE_RUN ?= slice-release-5
-HANDOFF_TOP_RUN ?= top-release-5
+HANDOFF_SLICE_RUN ?= slice-release-6
+HANDOFF_TOP_RUN ?= top-release-6
 HANDOFF_WRITE = python3 scripts/handoff.py --out build/handoff
 
 .PHONY: handoff handoff-slice handoff-top

@@ -22,6 +22,14 @@ checks) and `hlu_top` (30 checks) in every mode (runs slice-release-4 and
 top-release-4), on the databases that `make signoff` built from a clean
 checkout (clean-4). The table below gives its figures.
 
+One fault has been found in release 1.0 since. Its shift constraints hold
+`scan_en` at 1 on the port, and the timer passes no clock edge through a
+clock gate whose test enable is a constant 1. Release 1.0's `shift` verdicts,
+and the shift constraints that it hands off, therefore time only the
+registers that no clock gate drives: in the slice 843 of the 11,670 register
+data pins that `func` times, in the top's own logic 389 of 2,357
+(*Giewont-HLU runs*, section shift-timing).
+
 Release 1.0.1 is in preparation. Its RTL is release 1.0's, and the flow
 changes:
 
@@ -34,21 +42,22 @@ changes:
 - The Makefile pins the thread counts, stages depend on the content of their
   inputs and settings, and `make signoff` runs as a graph of steps.
 - The top bench fails the last March operation of the first macro read back.
+- The clock tree stages order the banks' drivers and the trunk leaves by
+  name, not by handle address, so the slice's clock tree stage repeats
+  exactly (da931c4, section cts-order).
+- `shift` leaves `scan_en` free at both levels, so every register is timed
+  on D and SI and `scan_en`'s own paths against the shift budget, in sign-off,
+  flat timing and the hand-off alike. The flow's hold work reads `scan_en` at
+  0 and free where it held it at 1, and `make register-checks` in CI fails
+  when `shift` times fewer register pins than `func` (c39ed22).
 
-The new top was built with this flow on release 1.0's slice (top-route-5,
-top-final-5), and `make signoff` on those databases passes every step at
-5181b73 (candidate-3).
-
-The one-command build of 1.0.1, `make signoff` from an empty `build/` in a
-clean clone of 6fd2233 (clean-6), has built the slice and signed it off:
-SIGNOFF PASS with setup +9.5 ps and hold +7.5 ps, record 16 of 16, also with
-the release bars (slice-release-5), and the record now holds that slice
-(slice-record-6). Its clock tree stage did not repeat clean-4's, for the
-reason given under Open. The top routed without a marker (setup +25.9 ps after
-the route) and after its first ECO round, and the build was stopped there. The
-top's later stages, its sign-off runs, flat timing, the release runs and the
-hand-off are still to run, so release 1.0 stands (*Giewont-HLU runs*, sections
-cts-order and clean-6).
+The one-command build of 1.0.1 is clean-7, `make signoff` from an empty
+`build/` in a clean clone of c39ed22. Its slice is signed off in every mode:
+SIGNOFF PASS with setup +8.8 ps and hold +0.4 ps (slow corner), 28 checks,
+once its record was renewed for the new shift constraints (slice-record-7,
+ba7035f). The top's build, its sign-off runs, flat timing, the release runs
+and the hand-off have not finished on clean-7, so release 1.0 stands
+(*Giewont-HLU runs*, section clean-7).
 
 Each figure comes from the run named beside it, recorded in *Giewont-HLU
 runs*. Release 1.0's `make signoff` is the run at c28ab02.
@@ -99,13 +108,12 @@ runs and commits in *Giewont-HLU runs*, section Closed items up to release 1.0.
 - The top passes with small margins: hold +3.4 ps (fast) on a spine queue
   path in stage 7, and setup +3.3 ps from `disp_req_data` into its port
   register. Little is left for a change of the slice's views.
-- The slice's clock tree stage picks each bank's clock net from the first
-  register that drives the bank, and sorts those registers by their OpenDB
-  handles, whose text is a memory address. A build therefore repeats only
-  through placement (clean-6 against clean-4, section cts-order). Sorting by
-  name gave identical databases in two runs of the stage, and the top's clock
-  stage the same, in trial runs. The flow keeps the old order until release
-  1.0.1 is out, because that release's databases come from it.
+- The slice of clean-7 passes hold by 0.4 ps at the slow corner, on a scan
+  hop into a bank collar's address register. Its SLVT stage swapped the
+  buffers from the root of the registers' branch, for the clock skew of one
+  port register, which clocks most registers earlier.
+- Release 1.0's `shift` sign-off covers the ungated registers only (see
+  Status), and so do its hand-off shift constraints.
 - The ECO stage's second move of a cell at a short, for one that legalization
   leaves without free sites beside it, has not run on any database; the
   shorts case exercises the neighbour's move only.
@@ -135,8 +143,11 @@ The test command, which CI runs in about 20 minutes on 15 cores:
 
 It runs the reference model's tests, the mutant proofs, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice flow through
-global placement with its floorplan check, and `signoff run --early` at both
-levels.
+global placement with its floorplan check, `signoff run --early` at both
+levels, and `make register-checks`, which fails when `shift` times fewer
+register data pins with a setup and a hold check than `func`, on the placed
+slice and the top's synthesized netlist (with its failing twin,
+`register-checks-altered`).
 
 `make signoff` builds both levels from a clean checkout to GDS, ECO and twin
 stages included, and needs nothing added on the command line: the Makefile
@@ -149,12 +160,12 @@ with their logs and verdicts in `build/signoff_steps/`. A stage is redone only
 when the content of its inputs, or a setting that its scripts read, changes.
 `make handoff` then writes the hand-off views into `build/handoff/`.
 
-A rebuild is not bit-exact (rebuild-6dee629 on another machine gave 31,866
-slice cells against release 1.0's 31,680, and clean-6 on this machine
-31,669). It is held to SIGNOFF PASS at both levels and to the record's
-tolerance of 2% of each figure in `runs/signoff.csv` (for a slack, 2% of the
-909 ps period). On the same machine at the same thread count, a build repeats
-exactly through placement.
+A rebuild on another machine is not bit-exact (rebuild-6dee629 gave 31,866
+slice cells against release 1.0's 31,680). It is held to SIGNOFF PASS at both
+levels and to the record's tolerance of 2% of each figure in
+`runs/signoff.csv` (for a slack, 2% of the 909 ps period). On this machine the
+slice repeats exactly through its clock tree stage, the last stage compared,
+also at another thread count (cts-order).
 
 ## Tools
 
