@@ -349,8 +349,10 @@ corner and hold at the fast one. It is not a sign-off figure. Sign-off read
 the same database's worst setup at +3.3 ps on a path of the table, from
 ``disp_req_data[61]`` into the port register ``disp_req_ready`` (the flow reads
 +5.5 ps there), and its worst hold at +3.4 ps on a spine queue path inside the
-top. In ``shift`` every group has over 5 ns of setup slack
-and at least 16.5 ps of hold slack (``core4_halo_data[150]``).
+top. In ``shift`` every group had over 5 ns of setup slack and at least
+16.5 ps of hold slack (``core4_halo_data[150]``) under release 1.0's shift
+constraints, which leave every register behind a clock gate untimed. The top
+has not yet been timed with the shift constraints of this release.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +381,14 @@ and at least 16.5 ps of hold slack (``core4_halo_data[150]``).
      -
    * - slice
      - spine inputs: ``rst_n``, ``wave_valid``, ``wave_x``, ``wave_y``,
-       ``wave_tag``, ``bist_cmd_*``, ``scan_en``, ``scan_in``
+       ``wave_tag``, ``bist_cmd_*``, ``scan_in``
      - 363.6 / 0 ps (40%)
+     - 4,000 / 0 ps (40%)
+     -
+     -
+   * - slice
+     - ``scan_en``
+     - held at 0
      - 4,000 / 0 ps (40%)
      -
      -
@@ -440,11 +448,17 @@ and at least 16.5 ps of hold slack (``core4_halo_data[150]``).
      -
      - setup +6.6 ps, hold +40.9 ps
    * - top
-     - ``scan_en``, ``scan_in``
+     - ``scan_en``
+     - held at 0
+     - 4,000 / 0 ps
+     -
+     -
+   * - top
+     - ``scan_in``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - ``scan_in`` hold +18.5 ps; its setup is timed in shift only
+     - hold +18.5 ps; its setup is timed in shift only
    * - top
      - ``scan_out``
      - 500 / 0 ps
