@@ -16,15 +16,15 @@ hlu_slice,wire_length_um,245520
 hlu_top,bench_halo_latency_cycles,18
 hlu_top,bench_mbist_cycles,1463
 hlu_top,bench_window_cycles,9
-hlu_top,cell_area_um2,2345.81
+hlu_top,cell_area_um2,2359.09
 hlu_top,core_area_um2,142864
 hlu_top,die_area_um2,143544
 hlu_top,excepted_endpoints,288
-hlu_top,exceptions,6
-hlu_top,hold_slack_ns,0.003321
+hlu_top,exceptions,5
+hlu_top,hold_slack_ns,0.003094
 hlu_top,period_ns,0.909
-hlu_top,power_mw,350.3
-hlu_top,setup_slack_ns,0.015174
+hlu_top,power_mw,350.316
+hlu_top,setup_slack_ns,0.003768
 hlu_top,synth_cells,6838
-hlu_top,timed_endpoints,42544
-hlu_top,wire_length_um,167655
+hlu_top,timed_endpoints,45039
+hlu_top,wire_length_um,169165
