@@ -229,11 +229,11 @@ levels, since their drops add. Both levels read the drop at the typical corner
      - last reading
    * - slice
      - 0.8%, 5.6 mV
-     - 0.690% on VSS and 0.683% on VDD in clean-4 *(estimate)*
+     - 0.690% on VSS and 0.683% on VDD in clean-7 *(estimate)*
    * - top, from the bumps to the slice pins
      - 2.2%, 15.4 mV
-     - sign-off on the routed top, each slice at 42.56 mW: 0.858% VDD,
-       0.937% VSS *(estimate)* (clean-4)
+     - sign-off on the routed top, each slice at 42.56 mW: 0.859% VDD,
+       0.832% VSS *(estimate)* (clean-7)
 
 The top's analyses count each slice at 42.56 mW, about 61 mA *(estimate)*: its
 eight SRAMs at the specification's 3 mW each and its other cells at the
@@ -244,12 +244,12 @@ slice's own analysis cannot be set the same way. It counts each SRAM at about
 6.1 mW (3.1 mW from its Liberty and 3 mW from the slice's limits), so it reads
 its drop at 67.43 mW, 48.86 mW of it in the banks and 18.56 mW in the other
 cells, above the figure that the top uses. The slice built from a clean
-checkout reads 67.35 mW, 18.49 mW of it in the other cells (clean-4), so the
-top's figure per slice is 0.2% above what that run gives. The top draws
-350.1 mW on the workload with the slices (clean-4). The two drops add to
-1.541% on VDD and 1.627% on VSS against the specification's 3%.
+checkout reads 67.38 mW, 18.51 mW of it in the other cells (clean-7), so the
+top's figure per slice is 0.1% above what that run gives. The top draws
+350.3 mW on the workload with the slices (clean-7). The two drops add to
+1.541% on VDD and 1.522% on VSS against the specification's 3%.
 
-The drops here are those of clean-4, the sign-off of both levels built from a
+The drops here are those of clean-7, the sign-off of both levels built from a
 clean checkout.
 
 Clocking
@@ -342,17 +342,16 @@ left free in ``shift``, where its own paths are timed. Every minimum delay is 0 
 data at the mean clock edge. Every input is driven by a ``BUFx4_ASAP7_75t_L``,
 ``clk`` included.
 
-The top's slack is the flow's own timing of the routed top of clean-4, built
-from a clean checkout, with its final SPEF and the constraints of commit
-5082533 (unchanged since f7b00c7), in functional mode, setup at the slow
-corner and hold at the fast one. It is not a sign-off figure. Sign-off read
-the same database's worst setup at +3.3 ps on a path of the table, from
-``disp_req_data[61]`` into the port register ``disp_req_ready`` (the flow reads
-+5.5 ps there), and its worst hold at +3.4 ps on a spine queue path inside the
-top. In ``shift`` every group had over 5 ns of setup slack and at least
-16.5 ps of hold slack (``core4_halo_data[150]``) under release 1.0's shift
-constraints, which leave every register behind a clock gate untimed. The top
-has not yet been timed with the shift constraints of this release.
+The top's slack is the project's own timing of the routed top of clean-7,
+built from a clean checkout at c39ed22, with its final SPEF read before the
+constraints, as sign-off reads them, setup at the slow corner and hold at the
+fast one. It is not a sign-off figure. Sign-off read the same database's worst
+setup at +3.8 ps on a path of the table, from ``disp_req_data[54]`` into the
+port register ``disp_req_ready`` (the project's timing reads +2.1 ps there),
+and its worst hold at +3.1 ps on a spine queue path inside the top, in every
+mode. In ``shift`` sign-off read the worst setup at +2,734.5 ps, from
+``scan_en`` into the SE of ``u_dispatch.port_packet[0]``, and every port group
+has at least 9.9 ps of hold slack (``disp_req_data``).
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +362,7 @@ has not yet been timed with the shift constraints of this release.
      - func, mbist (max / min)
      - shift (max / min)
      - load
-     - top slack, clean-4's database
+     - top slack, clean-7's database
    * - slice
      - core-link inputs: ``core_halo_ready``, ``core_wr_valid``,
        ``core_wr_quad``, ``core_wr_mask``, ``core_wr_data``
@@ -403,79 +402,79 @@ has not yet been timed with the shift constraints of this release.
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +45.5 ps into the slices; hold +33.7 ps
+     - setup +32.3 ps into the slices; hold +23.9 ps
    * - top
      - ``coreN_wr_valid``, ``coreN_wr_quad``, ``coreN_wr_mask``,
        ``coreN_wr_data``
      - 364 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +54.4 ps, hold +25.4 ps
+     - setup +39.9 ps, hold +14.9 ps
    * - top
      - ``coreN_halo_*`` outputs, ``coreN_wr_ready``
      - 364 / 0 ps
      - 4,000 / 0 ps
      - 4 fF (10 fF in shift)
-     - setup +327.5 ps, hold +23.5 ps
+     - setup +304.1 ps, hold +22.4 ps
    * - top
      - ``disp_req_valid``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +11.0 ps, hold +3.7 ps
+     - setup +10.4 ps, hold +14.7 ps
    * - top
      - ``disp_req_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +5.5 ps, hold +3.4 ps
+     - setup +2.1 ps, hold +9.9 ps
    * - top
      - ``disp_rsp_ready``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +57.9 ps, hold +14.1 ps
+     - setup +3.4 ps, hold +30.5 ps
    * - top
      - ``disp_req_ready``, ``disp_rsp_valid``, ``disp_rsp_data``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +141.8 ps, hold +45.5 ps
+     - setup +145.1 ps, hold +32.3 ps
    * - top
      - ``rst_n``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - setup +6.6 ps, hold +40.9 ps
+     - setup +72.2 ps, hold +20.9 ps
    * - top
      - ``scan_en``
      - held at 0
      - 4,000 / 0 ps
      -
-     -
+     - in ``shift``: setup +2,732.8 ps, hold +24.0 ps
    * - top
      - ``scan_in``
      - 500 / 0 ps
      - 4,000 / 0 ps
      -
-     - hold +18.5 ps; its setup is timed in shift only
+     - hold +15.3 ps; its setup is timed in shift only (+5,580.9 ps)
    * - top
      - ``scan_out``
      - 500 / 0 ps
      - 4,000 / 0 ps
      - 10 fF
-     - setup +123.1 ps, hold +39.9 ps
+     - setup +142.9 ps, hold +47.7 ps
 
 Commit 5201230 registers the dispatch request at the port, and in the slice
 ``core_halo_ready`` reaches the halo output's clock gates through one gate,
 with the slice's own constraints including the top's share of the core link
 (*Giewont-HLU design plan*, sections Halo output and skid buffer, and Dispatch
 decoder and configuration registers). On the routed top every port group
-meets setup and hold: ``core_halo_ready`` +45.5 ps where top-eval-3 missed by
-84.7 ps, and ``disp_req_valid`` +11.0 ps where it missed by 66.7 ps. The
+meets setup and hold: ``core_halo_ready`` +32.3 ps where top-eval-3 missed by
+84.7 ps, and ``disp_req_valid`` +10.4 ps where it missed by 66.7 ps. The
 closest groups are the dispatch request into the port register
-``disp_req_ready`` (setup +5.5 ps, hold +3.4 ps) and ``rst_n`` into its
-port register (setup +6.6 ps). The hold misses of top-route-4 at the scan
+``disp_req_ready`` (setup +2.1 ps, +3.8 ps at sign-off) and ``disp_rsp_ready``
+into ``result_sent`` (setup +3.4 ps). The hold misses of top-route-4 at the scan
 inputs and at ``disp_req_data`` were repaired by the two ECO rounds
 (*Giewont-HLU runs*, sections top-eco-2 and top-eco-3).
 
@@ -506,7 +505,7 @@ that binds:
   view's arcs. The 40% is therefore a promise that the top must keep, not a
   budget that the top's run checks against. The budget that the top actually
   leaves at the slice pins is read from flat timing on the routed top
-  (clean-4's database, ``make flat`` at 7ce3b9e): every spine path into and out of
+  (clean-7's database, ``make flat`` at c39ed22): every spine path into and out of
   the slices meets setup and hold in every mode. Flat timing refers the top's
   budgets to the register that the top's own constraints choose on the top
   alone.
@@ -532,9 +531,9 @@ that binds:
   10 fF, for the long way to the cluster scheduler and the tester.
 
 The top built from a clean checkout meets setup and hold at sign-off in all
-three modes (setup +3.3 ps, hold +3.4 ps), and so does its slice (setup
-+5.3 ps, hold +6.1 ps), both in ``signoff run --release`` at release 1.0,
-commit b29710b (top-release-4, slice-release-4).
+three modes (setup +3.8 ps, hold +3.1 ps), and so does its slice (setup
++8.8 ps, hold +0.4 ps), both in ``signoff run --release`` on the databases of
+clean-7 (top-release-6 at e538f9d, slice-release-6 at ba7035f).
 
 Views and corners
 -----------------
@@ -583,8 +582,8 @@ the fast corner the kit's FF corner.
        ``doc/``
 
 The views are written from the databases built from a clean checkout
-(clean-4), which the release runs sign off, and the manifest names those runs
-(slice-release-4, top-release-4). top-eval-3 used a preliminary abstract and slow and
+(clean-7), which the release runs sign off, and the manifest names those runs
+(slice-release-6, top-release-6). top-eval-3 used a preliminary abstract and slow and
 fast Liberty, written from the global-route database of slice-route-4 with
 placement parasitics.
 
@@ -614,7 +613,7 @@ its figure. Its keys at this commit:
      - sign-off adds the locked 3 mW per SRAM to the 3.1 mW of the SRAM's
        Liberty, so the slice's power and ir checks draw 6.1 mW per SRAM where
        the specification says 3 mW. The slice's drop still passes (0.690%
-       against 0.8% in clean-4), and the top counts each slice at
+       against 0.8% in clean-7), and the top counts each slice at
        3 mW per SRAM plus its measured logic
 
 Outside that list, the README's open items give the known weaknesses of the
