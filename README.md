@@ -10,7 +10,7 @@ slices and runs March C- MBIST on all 64 SRAMs.
 
 ![routed slice](runs/hlu_slice_routed.png)
 
-The routed slice of run clean-4, built from a clean checkout: banks in two
+The routed slice of release 1.0.1 (run clean-7), built from a clean checkout: banks in two
 columns facing the centre, the core link along the north edge and the spine
 pins in the middle of the south edge.
 
