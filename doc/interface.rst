@@ -285,7 +285,10 @@ waves or writes. Transfers accepted before that are completed: every accepted
 write lands and every accepted window is delivered in full. The slice then
 raises ``bist_result_idle``, and the banks belong to MBIST until
 ``bist_cmd_hold`` falls. The hold may fall before ``bist_result_idle`` rises.
-Transfers accepted before the hold still complete.
+Transfers accepted before the hold then still complete, the tile and the write
+tracker are kept, and from the edge that first samples the hold low the slice
+works as in normal operation, with an offer that stands at that edge counted
+as first sampled there.
 
 The hold closes the write port together with the wave port. A core may hold
 ``core_halo_ready`` low until one of its writes is accepted, and a window still
